@@ -1,0 +1,493 @@
+Tulameen-VFU interface
+======================
+
+Tulameen-VFU fuses depth and label samples into a cache of 2x2x2-voxel bricks.
+Each of its lanes takes one update per cycle from the projection unit and
+returns one output record per update to the mesher, a fixed number of cycles
+later. The brick manager installs and evicts bricks over the fill and drain
+ports between depth frames. A register ring node on its own clock configures
+the block and reads its counters.
+
+This document gives what is seen at the ports and in the registers, in enough
+detail to verify the block from it. Bit fields are written MSB first. ``LANES``
+is 4 unless the parameter is overridden (3 is the only other legal value).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 1,067 MHz (0.937 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - (async)
+     - south
+     - core reset, active low
+   * - ``upd_valid``
+     - in
+     - ``LANES``
+     - ``clk``
+     - west
+     - one update valid per lane
+   * - ``upd_data``
+     - in
+     - ``68*LANES``
+     - ``clk``
+     - west
+     - update records, lane L in bits ``68*L+67:68*L``
+   * - ``out_valid``
+     - out
+     - ``LANES``
+     - ``clk``
+     - east
+     - one output record valid per lane
+   * - ``out_data``
+     - out
+     - ``96*LANES``
+     - ``clk``
+     - east
+     - output records, lane L in bits ``96*L+95:96*L``
+   * - ``fill_valid``, ``fill_data[63:0]``
+     - in
+     - 1, 64
+     - ``clk``
+     - north
+     - fill beats from the brick manager
+   * - ``fill_ready``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - fill beat accepted at an edge where both are high
+   * - ``drain_valid``, ``drain_data[63:0]``
+     - out
+     - 1, 64
+     - ``clk``
+     - north
+     - drain beats to the brick manager
+   * - ``drain_ready``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - drain beat taken at an edge where both are high
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - north
+     - ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - (async)
+     - north
+     - ring reset, active low
+   * - ``ring_in_valid``, ``ring_in_data[47:0]``
+     - in
+     - 1, 48
+     - ``ring_clk``
+     - north
+     - ring frame from the previous node
+   * - ``ring_out_valid``, ``ring_out_data[47:0]``
+     - out
+     - 1, 48
+     - ``ring_clk``
+     - north
+     - ring frame to the next node
+   * - ``ring_node_id``
+     - in
+     - 2
+     - static
+     - north
+     - strap, the node address of this slice
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - static in function
+     - south
+     - shift enable and test mode, 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 17, 17
+     - both
+     - south
+     - scan chains 0 to 15 on ``clk``, chain 16 on ``ring_clk``
+
+Lane 0 is the northmost lane on both the west and the east edge. Every output
+that is not valid is driven to zero: ``out_data`` lane L while ``out_valid[L]``
+is low, ``drain_data`` while ``drain_valid`` is low and ``ring_out_data``
+while ``ring_out_valid`` is low. ``scan_out`` carries the chains only in shift
+mode and has no defined value in functional operation.
+
+Records
+-------
+
+Update record (68 bits, one per lane and cycle, valid only, never stalled):
+
+=========  =====  ==========================================================
+bits       width  field
+=========  =====  ==========================================================
+67:57      11     brick x, signed
+56:46      11     brick y, signed
+45:35      11     brick z, signed
+34:32      3      voxel offset inside the brick
+31:20      12     distance sample ``d``, signed
+19:12      8      sample weight ``w``, unsigned, 0 allowed
+11:4       8      class ``k``
+3:0        4      confidence ``q`` (unused by the base revision)
+=========  =====  ==========================================================
+
+The brick coordinate ``{x, y, z}`` (33 bits) is the brick's tag.
+
+Voxel word (64 bits, one per voxel in the payload memories and on the fill and
+drain ports):
+
+=========  =====  ==========================================================
+bits       width  field
+=========  =====  ==========================================================
+63:48      16     weighted distance sum ``S``, signed
+47:40      8      weight ``W``
+39:32      8      class entry 0, class ``c0``
+31:27      5      class entry 0, count ``n0``
+26:19      8      class entry 1, class ``c1``
+18:14      5      class entry 1, count ``n1``
+13:6       8      class entry 2, class ``c2``
+5:1        5      class entry 2, count ``n2``
+0          1      marker, always 0 in a voxel word
+=========  =====  ==========================================================
+
+An entry with a count of 0 is empty. A freshly installed voxel is usually all
+zeros.
+
+Output record (96 bits, one per lane and cycle):
+
+=========  =====  ==========================================================
+bits       width  field
+=========  =====  ==========================================================
+95:63      33     brick coordinate ``{x, y, z}`` of the update
+62:60      3      voxel offset of the update
+59:42      18     normalized distance, signed, 10 fraction bits
+41:34      8      weight after the update
+33:26      8      top class
+25:18      8      top confidence, 255 means 1.0
+17         1      miss
+16         1      halved
+15:0       16     reserved, 0
+=========  =====  ==========================================================
+
+A miss record carries the coordinate and offset, the miss bit set, and zeros
+in every other field.
+
+Latency and throughput
+----------------------
+
+Each enabled lane takes one update at every rising edge of ``clk`` at which its
+``upd_valid`` bit is high. The record for that update leaves with
+``out_valid`` at exactly the tenth edge after the one that sampled the update.
+The latency is the same for hits, misses and repeated voxels, and nothing
+stalls, so ``out_valid[L]`` repeats ``upd_valid[L]`` ten cycles later for every
+update that the lane accepts. A lane drops an update, and returns no record
+for it, only when the lane is disabled or the core is in reset.
+
+Lanes are independent. A brick installed in one lane is never seen by another.
+
+Lookup
+------
+
+The brick table of a lane holds 32 bricks. An update's table index is a fold of
+the low five bits of each coordinate:
+
+``index = x[4:0] ^ {y[2:0], y[4:3]} ^ {z[0], z[4:1]}``
+
+The update hits when the brick at that index is valid and its tag equals the
+update's coordinate. The voxel's payload address inside the lane is
+``{index, offset[2]}`` in bank ``offset[1:0]``. A miss writes nothing.
+
+Fusion
+------
+
+A hit updates the voxel word ``(S, W, entries)`` with the update ``(d, w, k)``,
+using the truncation band ``B`` and the weight cap ``C`` from the
+configuration:
+
+1. The sample is clamped, ``dc = min(max(d, -B), B)``.
+2. ``S1 = S + dc*w`` and ``W1 = W + w`` are formed without overflow.
+3. If ``W1 <= C`` the new word has ``S' = S1`` and ``W' = W1``.
+4. If ``W1 > C`` the voxel is halved once. For an even ``W1``,
+   ``S' = S1 >>> 1`` and ``W' = W1 / 2``. For an odd ``W1``,
+   ``S' = (S1 + dc) >>> 1`` and ``W' = (W1 + 1) / 2``. The shift is
+   arithmetic and rounds toward minus infinity. The halved bit of the record is
+   set.
+5. ``S'`` is stored as its low 16 bits.
+
+The odd case adds the clamped sample once more, so that the sum matches the
+weight rounded up. A run of equal samples therefore keeps its distance through
+any number of halvings. Halving happens at most once per update, so after the
+cap is lowered below a stored weight the weight can stay above the cap for
+several updates, and it is halved again by each of them. Every voxel word
+written by the block keeps ``|S| <= 127*W`` and ``W <= 255``. A word installed
+through the fill port that breaks this rule is fused by the same steps, and
+its sum then wraps in step 5.
+
+Class entries are updated on every hit, whatever the weight:
+
+- The update matches the lowest-numbered entry with ``c == k`` and a count
+  above 0. A matching count rises by 1 and stays at 31 once there.
+- Without a match, the entry with the smallest count is replaced by
+  ``(k, 1)``. Ties go to the lowest-numbered entry.
+
+A saturation event is a halving, or a matching count that was already 31. An
+update with either, or both, counts once in the lane's saturation counter.
+
+Normalized output
+-----------------
+
+The record of a hit is formed from the new word ``(S', W', entries)``:
+
+- ``weight = W'``.
+- ``distance = 0`` when ``W' = 0``. Otherwise
+  ``distance = sat18((S' * R[W'] + 512) >>> 10)``, where
+  ``R[W] = floor((2^20 + floor(W/2)) / W)`` for ``W`` from 1 to 255 and
+  ``sat18`` clamps to the range -131072 to 131071.
+- The top entry has the largest count, ties to the lowest-numbered entry.
+  ``top class`` is its class. With ``T = n0 + n1 + n2``, ``top confidence = 0``
+  when ``T = 0`` and otherwise ``(n_top * RC[T] + 2^15) >> 16`` with
+  ``RC[T] = floor((255 * 2^16 + floor(T/2)) / T)`` for ``T`` from 1 to 93.
+  A single entry holding every count gives 255.
+
+Repeated voxels
+---------------
+
+Every update sees the result of all earlier updates of its lane, in the order
+of their sampling edges, whatever their spacing. Two updates of one voxel at
+distance 1, 2, 3 or 4 cycles give the same records and the same stored word as
+the same updates far apart. The payload memories return the old word when a
+read meets a write of the same word on one edge, and the pipeline bypass hides
+this at the ports.
+
+Fill and drain
+--------------
+
+Fill and drain run on ``clk`` and are meant for the gaps between depth frames.
+A beat moves at a rising edge at which the port's valid and ready are both
+high. ``fill_ready`` is driven from a flop, so it can fall one edge after the
+buffer behind it fills. ``drain_data`` is registered, and ``drain_ready`` may
+fall at any edge without loss.
+
+Fill beats are headers or voxel words. Bit 0 is the marker, 1 in a header and
+0 in a voxel word.
+
+Header (fill and drain):
+
+=========  =====  ==========================================================
+bits       width  field
+=========  =====  ==========================================================
+63:62      2      opcode: 01 install, 10 evict, 00 and 11 ignored
+61:60      2      lane
+59:55      5      brick table index
+54:22      33     brick coordinate ``{x, y, z}``
+21:10      12     DRAM handle
+9          1      valid flag (drain header only, 0 in a fill header)
+8:1        8      0
+0          1      marker, 1
+=========  =====  ==========================================================
+
+Commands:
+
+- **Install.** The header is followed by eight voxel words for offsets 0 to 7
+  in order. The engine clears the index's valid flop when it takes the header,
+  writes the tag and handle into the brick table and the words into the
+  payload banks, and sets the valid flop after the eighth word is written. The
+  index is used as given. A brick installed at an index other than the hash of
+  its coordinate is never hit.
+- **Evict.** The header's coordinate and handle are ignored. The engine clears
+  the valid flop when it takes the header, then sends on the drain port one
+  header (opcode 10, the lane, the index, the stored tag and handle, and the
+  valid flag as it was before the clear) followed by the eight stored voxel
+  words for offsets 0 to 7.
+- A header with the opcode 00 or 11, or for a lane at or above ``LANES``, is
+  dropped.
+
+One command completes its memory accesses before the next header is taken. A
+voxel word (marker 0) that arrives while the engine waits for a header is
+dropped, so a stream that was cut by a reset finds its framing again at the
+next header. A header (marker 1) that arrives in place of an install's voxel
+word ends that install with the brick left invalid, and starts the new
+command. The manager must send again, from its header, any command that was
+cut by a core reset.
+
+The updates own the memory ports of their lane. The engine moves a word into or
+out of a lane's memories only in a cycle in which that lane holds no valid
+update in the stages before the payload write (five cycles after sampling), so
+a fill or drain that meets traffic is slowed but never corrupts a voxel. While
+the core is unconfigured (see Resets), ``fill_ready`` stays low.
+
+Update against install or evict on one lane:
+
+- An update to the index of a command in progress is a hit when it compared
+  its tag before the engine took the header, and a miss from then until the
+  install sets the valid flop. Which updates near the header fall on which side
+  is free. A hit's write always lands before the command touches the memories,
+  so an evict drains every hit that was recorded, and an install overwrites
+  them.
+- Updates to other indices of the lane are unaffected, apart from the delay
+  that they cause to the command.
+
+Register ring
+-------------
+
+The node runs on ``ring_clk``. A frame that enters on ``ring_in_*`` leaves on
+``ring_out_*`` at the next edge. A frame is served when its node field equals
+``ring_node_id`` and its done bit is 0. The node then sets done, error and
+fresh, and for a read replaces the data field. Every other frame leaves
+unchanged. A node never holds or creates a frame.
+
+Frame (48 bits):
+
+=========  =====  ==========================================================
+bits       width  field
+=========  =====  ==========================================================
+47:46      2      node address
+45         1      write (1) or read (0)
+44         1      done, set by the node that served the frame
+43         1      error, set for a reserved address or a write to a
+                  read-only register
+42         1      fresh, set on a read whose data is valid (see counters)
+41:40      2      0
+39:32      8      register address
+31:0       32     write data, or read data in a served read
+=========  =====  ==========================================================
+
+A served write returns its data field unchanged with fresh at 0.
+
+Register map:
+
+=======  ===========  ======  ==============  ===================================
+address  name         access  reset           fields
+=======  ===========  ======  ==============  ===================================
+0x00     ``ID``       RO      n/a             31:16 0x5646, 15:8 revision 0x01,
+                                              7:4 ``LANES``, 1:0 ``ring_node_id``
+0x01     ``CONTROL``  RW      ``LANES`` ones  ``LANES-1:0`` lane enable,
+                                              31 configured
+0x02     ``BAND``     RW      127             6:0 truncation band
+0x03     ``CAP``      RW      255             7:0 weight cap
+0x10+L   ``MISS_L``   RC      0 (core)        31:0 misses of lane L, saturating
+0x18+L   ``SAT_L``    RC      0 (core)        31:0 saturation events of lane
+                                              L, saturating
+=======  ===========  ======  ==============  ===================================
+
+- Every other address, and ``MISS_L`` and ``SAT_L`` for L at or above
+  ``LANES``, is reserved. A read returns 0 and a write changes nothing, and
+  both set error. No address aliases another.
+- Unused bits of a RW register read 0 and ignore writes.
+- A write of 0 to ``BAND`` or ``CAP`` stores 1, so both stay in their ranges
+  of 1 to 127 and 1 to 255.
+- A write to ``ID`` changes nothing and sets error.
+- RC registers are read-only counters. A write with any data clears the
+  counter in the core, and does not set error.
+- Reads of ``ID``, ``CONTROL``, ``BAND`` and ``CAP`` return fresh at 1. A
+  counter read returns fresh at 1 once a copy of that counter has arrived since
+  the last ring reset, and 0 before.
+
+Configuration
+-------------
+
+The core runs on its own copy of ``CONTROL``, ``BAND`` and ``CAP``. The ring
+node copies all three, and any pending counter clears, to the core in a
+continuous handshake. The core takes a copy only while ``configured`` is 1,
+and keeps its last configuration otherwise. Counter clears are taken in either
+case. Software sets ``configured`` after it has written the other registers.
+
+- A configuration write takes effect in the core within 12 ``ring_clk``
+  periods of the ring edge that served it. All fields of one copy take effect
+  at one ``clk`` edge.
+- A lane's enable is read when an update is sampled. A disabled lane drops new
+  updates, and finishes those already taken.
+- ``BAND`` is read two cycles after an update is sampled and ``CAP`` four
+  cycles after. Updates sampled within the copy's landing window use the old or
+  the new value, and which one is free.
+
+Counters
+--------
+
+Each lane has a miss counter and a saturation counter in the core. Both are 32
+bits wide and stop at 0xFFFFFFFF. The core sends the counters to the ring node
+one at a time, in a continuous round robin, with the counter's number beside
+its value.
+
+- A counter read from the ring is at most 64 ``ring_clk`` periods old. Its value
+  lies between the count at that age and the count at the read.
+- A clear takes effect in the core within 12 ``ring_clk`` periods. The event
+  of the cycle in which it takes effect is counted after the clear, so no event
+  is lost.
+- The mirror of a cleared counter shows the old value until the next copy of
+  that counter arrives.
+
+Resets
+------
+
+Both resets are asynchronous inputs, synchronized inside the block on both
+edges. A reset acts from the second or third edge of its clock after the pin
+falls, until the second or third edge after it rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - ports during reset
+     - minimum low time
+   * - ``rst_n``
+     - lanes, brick valid flops, fill and drain engine and buffers, counters,
+       the core's configuration copy (unconfigured), core handshake halves
+     - ``out_valid``, ``fill_ready`` and ``drain_valid`` low, updates dropped
+     - 4 ``ring_clk`` periods (40 ns)
+   * - ``ring_rst_n``
+     - ring node, ``CONTROL``, ``BAND``, ``CAP``, pending clears, counter
+       mirror and fresh bits, ring handshake halves
+     - ``ring_out_valid`` low, frames lost
+     - 4 ``ring_clk`` periods (40 ns)
+
+The memory contents are not cleared by either reset. A brick is lost from the
+table by a core reset because its valid flop is cleared.
+
+- **Core reset alone.** ``fill_ready`` falls one ``clk`` edge before the
+  buffers behind it are cleared, so no fill beat is taken into logic in reset.
+  After the reset the core is unconfigured until the next configuration copy
+  with ``configured`` set lands, within 12 ``ring_clk`` periods. While
+  unconfigured, every lane is enabled, ``fill_ready`` is low and every update
+  returns a miss record at the fixed latency. An update sampled at the first
+  edge after the reset ends is taken. The counters restart from 0 and the ring
+  mirror shows the old values until the next copies arrive.
+- **Ring reset alone.** The core keeps its configuration and its traffic. The
+  ring registers return to their reset values with ``configured`` at 0, so the
+  core ignores the copies until software has configured the node again. A
+  counter read before the counter's next copy returns fresh at 0. A frame that
+  arrives at the first edge after the reset ends is served.
+- **Both.** The block returns to its state after power-up.
+
+Each handshake sender waits, after its own reset, until it sees the partner's
+signal low before it raises a request, so a reset of one side never pairs a new
+request with an old acknowledge.
+
+Scan
+----
+
+Scan is for test only. With ``scan_mode`` at 1 the reset synchronizers pass
+their inputs through, and with ``scan_en`` at 1 every chain shifts by one bit
+at each edge of its clock. Both clocks run at 10 ns in shift. A chain may
+invert, because the scan flip-flop has only an inverted output.
