@@ -1,0 +1,194 @@
+Tulameen-VFU design review
+==========================
+
+The plan was reviewed before design work, from the requirements and the plan
+alone. The review looked for three kinds of failure:
+
+- in ordinary operation
+- at limits, errors and mode changes
+- in the timing, area and power budgets
+
+Concrete cases were walked through the plan and its budgets recomputed, and
+only faults that could be shown with a failing case were kept. A second round of
+cases found four more faults (R2-1 to R2-4), which the Tulameen-VFU interface
+now settles. The plan and the interface carry every fix below.
+
+A test is a run of the self-checking testbench (bench), on RTL unless a
+netlist is named. A run is a flow or sign-off run on the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - DR-1
+     - One update, then idle. With valid bits on gated clocks, R2 gets no
+       edge once R1 is empty and keeps the update, so R5 fuses it again every
+       cycle, ``out_valid`` stays high and fill waits for ever.
+     - high
+     - Valid, hit, write-enable and bypass-tag flops on free-running clocks.
+       Only data registers are gated, and every match and write enable is
+       qualified by valid.
+     - Bench: one update then 30 idle cycles, on RTL and on the netlist from
+       a random start. One record at the fixed latency, one payload write,
+       and an install in the gap that completes.
+   * - DR-2
+     - Band 127, cap 100, samples of -127 at weight 1. The halving at
+       W = 101 gives S = -6,414 over W = 50, a distance of -128.3 that wraps
+       to +127.7.
+     - high
+     - Arithmetic shift of the sum and weight rounded up, which keeps
+       \|S\| <= 127 W. R9 saturates the distance.
+     - Bench: caps 100, 101 and 200, both signs, weight 1 and random
+       weights. Every distance has the sum's sign and lies in the band, and
+       the model checks \|S\| <= 127 W.
+   * - DR-3
+     - Clamp (about 240 ps) and 8x8 multiply (620 to 650 ps) between R1 and
+       R2 need 860 to 890 ps at SS against about 713 ps, and SLVT cannot
+       close it under the 35% cap.
+     - high
+     - R2 keeps the hash and the clamp. The product is built across R2 to
+       R4, because R5 is its first user.
+     - Run: first placement, timing at SS through the product bits and the
+       SLVT share after repair.
+   * - DR-4
+     - With the scan flop's 100 to 125 ps clock to QN and 35 ps setup the
+       fusion loop has about 700 ps of logic, and the drop adds 100 to
+       130 ps without a new stage.
+     - high
+     - Base loop at most 600 ps, LVT scan flops on R5 and its delay
+       registers, R5's fanout behind one buffer.
+     - Run: trial synthesis of the drop's loop at SS, R5-to-R5 slack
+       recorded before the floorplan is frozen.
+   * - DR-5
+     - Core reset alone. The next configuration copy lands 3 to about 35
+       cycles later, and until then fills are taken and updates fused with
+       reset-value band and cap, or dropped by a phase-dependent count.
+     - high
+     - Core unconfigured until a copy lands, with ``fill_ready`` low, every
+       lane enabled and every update a miss. The bound is given in ring
+       periods.
+     - Bench: core reset alone in mid-traffic at ten ring phases, with a
+       configuration unlike the reset values. Records and ``fill_ready``
+       checked for 80 cycles.
+   * - DR-6
+     - A 3-cycle ``rst_n`` while the counter request and acknowledge are both
+       high. The ring never sees the request fall, and the next request meets
+       the old acknowledge, so counter 0 is taken as sent.
+     - medium
+     - Each sender waits for the partner's signal at 0 after its reset, the
+       counter number travels with the value, and ``rst_n`` lasts at least
+       4 ring periods.
+     - Bench: ``rst_n`` of minimum length at each core cycle of a counter
+       round at several ring phases. Every ring read matches the model
+       within the stated age.
+   * - DR-7
+     - Ring reset alone with 5,000 misses on lane 3. The mirror is cleared,
+       and a read in the first cycle after release returns 0 for up to 53
+       ring cycles.
+     - medium
+     - A fresh bit per mirror entry, cleared by ring reset and returned with
+       the read.
+     - Bench: ring reset alone with nonzero counters, then a read of every
+       counter from the first cycle after release.
+   * - DR-8
+     - ``drain_ready`` falls in the cycle in which word k is read from the
+       macro. The output register still holds word k-1, so word k is lost.
+       Holding the read needs a 439 ps path from pin to macro.
+     - medium
+     - Four-entry drain buffer, with a read issued only for a free entry.
+     - Bench: an evict with ``drain_ready`` low in each of the nine beat
+       cycles in turn, and once with an update during the stall. Header and
+       words equal the model's.
+   * - DR-9
+     - Weight 0 on a fresh voxel gives W = 0, outside the reciprocal table.
+       In the drop, confidence 0 gives a count total of 0.
+     - medium
+     - W = 0 gives distance 0, a count total of 0 gives confidence 0 and a
+       defined class, and 1.0 is coded as 255.
+     - Bench: a fresh brick hit with w = 0 at cap 1, and 0 kept in the
+       random weight and confidence ranges. In the drop, confidence 0.
+   * - DR-10
+     - Hold at FF needs three to five buffers on each of 1,460 macro inputs.
+       With R4, R5 and the fusion logic a 7 um channel is 65 to 106% full
+       before taps, and macro placement is frozen for the drop.
+     - medium
+     - Channels of about 12 um at 55% local density with hold buffers,
+       macros clocked about 50 ps early, ring and fill/drain registers in the
+       north gap.
+     - Run: first placement with hold repair at FF, with cell area in each
+       channel and global-route overflow at the channel ends.
+   * - DR-11
+     - Four 11.2 um brick tables stacked at the west end of the 42 um band
+       need 44.8 um, and lanes 1 and 3 drive their payload macros from 70 to
+       120 um away.
+     - medium
+     - Each table just inside its own payload group, near the R2 registers.
+     - Run: the floorplan script with ``check_placement``, and the macro
+       legality check in CI.
+   * - DR-12
+     - The flow holds ``scan_en`` at 1 on the clock gates' test enable, so
+       its timer passes no edge to about 4,500 gated flops. They get no shift
+       hold repair, and a hop with more than about 25 ps of capture skew
+       fails at FF in sign-off.
+     - medium
+     - Flow constraints leave ``scan_en`` and ``scan_mode`` free, and only
+       sign-off's ``shift`` mode sets them.
+     - Run: sign-off timing on the first routed database, compared with the
+       flow's hold report.
+   * - DR-13
+     - Sign-off's ``utilisation_pct`` counts the macros, (5,300 + 4,018) /
+       14,400 = 64.7%, so a 51% target on it fails a floorplan that meets the
+       plan's definition.
+     - medium
+     - The plan defines utilization, the project's script measures it, and
+       the outline is locked as a die area.
+     - Run: the utilization script on the first placement, beside sign-off's
+       figure.
+   * - R2-1
+     - Rounding the weight up at each halving pulls a constant distance
+       toward zero. Samples of 100 at weight 1 settle at 500 / 6 = 83.3 with
+       cap 10 and at 97.0 with cap 64.
+     - high
+     - For an odd weight sum the clamped sample is added once more before
+       the shift. R4 prepares ``d*(w+1)`` beside ``d*w``, and the distance
+       stays at 100.
+     - Bench: constant samples of 100 at weight 1 at caps 10 and 64, with
+       the distance checked after every halving.
+   * - R2-2
+     - A core reset during an install. The manager's next voxel word is
+       taken as a header, which gives a false install or evict, and the
+       framing is lost for good.
+     - high
+     - Bit 0 of every fill beat marks a header (1) or a voxel word (0).
+       Voxel words are dropped while a header is awaited, a header in place
+       of a voxel word ends the install, and the manager resends any command
+       cut by a core reset.
+     - Bench: core reset in mid-install, the manager continuing the old
+       stream and then resending the command. No false command, and the
+       resent brick is installed.
+   * - R2-3
+     - A ring reset alone sends an all-zero configuration to running lanes
+       (lanes disabled, band 0, cap 0).
+     - high
+     - ``CONTROL`` bit 31 (configured), cleared by ring reset and set by
+       software. The core takes copies only with it set and keeps its last
+       configuration otherwise. ``BAND`` and ``CAP`` reset to 127 and 255,
+       and a write of 0 stores 1.
+     - Bench: ring reset alone in mid-traffic with records unchanged, then
+       a new configuration that takes effect within 12 ring periods.
+   * - R2-4
+     - Asynchronous reset assertion into flops with synchronous reset.
+       ``fill_ready`` stays high into the reset, so a beat is taken by logic
+       in reset, and the port flops can go metastable.
+     - medium
+     - Both edges of each reset are synchronized. ``fill_ready`` falls one
+       ``clk`` edge before the skid buffer and the engine are reset, and
+       these cycles are inside the minimum reset length.
+     - Bench: ``rst_n`` falling with ``fill_valid`` high in each clock phase.
+       No beat is taken after ``fill_ready`` falls, and no output is valid
+       during reset.

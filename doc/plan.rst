@@ -1,0 +1,464 @@
+Tulameen-VFU plan
+=================
+
+Tulameen-VFU is one of the four fuser slices of the scene-understanding chip.
+It keeps the 2x2x2-voxel bricks that lie near visible surfaces and fuses depth
+and label samples into them. Four independent lanes each take one update per
+cycle from the projection unit on the west edge, without stalls, and deliver
+one record per update to the mesher on the east edge 10 cycles later. Each
+lane looks its brick up in a 32-entry brick table, reads and rewrites the
+voxel in one of four payload memories, and normalizes the result into the
+output record. The brick manager installs and evicts bricks over the
+fill and drain ports between depth frames, and a 100 MHz register ring sets the
+configuration and reads the counters. We build it on ASAP7 at 1,067 MHz as one
+flat level of about 48,000 cells and 20 SRAM macros.
+
+What is seen at the ports and registers, including the fusion arithmetic, is
+given in the Tulameen-VFU interface. These notes cover how the block is built.
+
+==========================  ====================================================
+item                        name
+==========================  ====================================================
+base level                  ``vfu``
+final RTL drop              ``vfu_drop``, built from a patch in ``eco/``
+clocks (SDC name = port)    ``clk`` (core), ``ring_clk`` (ring)
+modes                       ``func``, ``shift``
+resets                      ``rst_n``, ``ring_rst_n``, both active low
+size parameter              ``LANES``, 4 (3 is allowed after trial synthesis)
+wrappers                    ``vfu_brick_ram``, ``vfu_voxel_ram``, ``vfu_sync``,
+                            ``vfu_reset_sync``, ``vfu_clock_gate``
+==========================  ====================================================
+
+The design is flat. At this size one layout takes minutes and one sign-off
+run fits the machine, so a hierarchy would add views and budgets without
+saving a run. Sign-off's timing of ``vfu`` is therefore the flat timing of the
+block, and no separate flat-timing run is needed.
+
+
+Lane pipeline
+-------------
+
+Registers are named by the clock edge that loads them, counting the input
+register as R1.
+
+=======  ====================================================================
+stage    work
+=======  ====================================================================
+R1       input register at the west edge
+R2       brick index hash, payload address ``{index, offset[2]}`` and bank
+         select ``offset[1:0]``, distance clamp to the band
+R3       R2 drives the read ports of the brick table and the four payload
+         macros directly. R3 carries the rest of the update beside the
+         macros. The products ``d*w`` and ``d*(w+1)`` are built across R2
+         to R4.
+R4       tag compare against the table entry and the brick's valid flop, 4:1
+         read select, bypass match flags for the next cycle
+R5       fusion: bypass select, sum and weight update with halving at the
+         cap, class match or weakest replacement. R5 drives the payload write
+         port.
+R6       reciprocal of the weight from a 255-entry table, top class select,
+         count total
+R7, R8   distance product ``S' * R[W']`` and confidence product
+         ``n_top * RC[T]``, each over two stages
+R9       rounding, 18-bit saturation of the distance, record packing
+R10      spare stage for the run to the east edge
+R11      output register at the east edge
+=======  ====================================================================
+
+An update sampled at the edge that loads R1 leaves with ``out_valid`` from
+R11 ten edges later, so the latency is 10 cycles. The specification's limit is
+14, and we keep the four cycles between them free. They are the reserve for
+wire stages if the west-to-east run of a lane or the final drop needs them.
+Every record, hit or miss, passes through the same registers, so a stage added
+later still gives one fixed latency. Nothing stalls, and no stage has a hold
+condition.
+
+The multiply is kept out of R2 because the clamp and an 8x8 product in one
+cycle need 860 to 890 ps at the slow corner, against about 713 ps of logic
+time. R5 is the first user of the product, so it is spread over three stages.
+The second product ``d*(w+1)`` serves the odd-weight halving. When
+``W + w`` is odd and the cap is passed, the clamped sample is added once more
+before the shift. The loop then only selects between two prepared products by
+the parity of ``W + w``.
+
+A miss writes nothing. Its record keeps the coordinate and offset with the
+miss bit set and every other field at 0.
+
+
+Repeated voxels
+---------------
+
+The payload macros return the old word when a read meets a write of the same
+word at one edge. Take update A sampled at edge n. R2 presents its read
+address at edge n+1, the macro reads at edge n+2, R5 holds the fused word
+after edge n+4, and the macro writes it at edge n+5. A later update B of the
+same voxel, sampled k cycles after A, reads the macro at edge n+k+2.
+
+==========  ==================  ===============================================
+distance k  B's macro read      source of A's word for B
+==========  ==================  ===============================================
+1           edge n+3            R5 itself (the one-cycle loop)
+2           edge n+4            first delay register behind R5
+3           edge n+5            second delay register, because the read
+                                meets A's write and returns the old word
+4 or more   edge n+6 or later   the macro, since A's write has landed
+==========  ==================  ===============================================
+
+Distance 3 is the last case that needs the bypass. At distance 4 the read
+comes one edge after the write, so the macro already holds A's word. When
+several in-flight words match, the youngest wins. The match flags are compared
+one stage early in R4 against R5 and both delay registers, using the payload
+address and bank of valid hits only. The loop therefore holds only the select,
+the class compare, the weakest-entry select, the count and sum update and the
+cap halving.
+
+The fill and drain engine moves a word for a lane only in a cycle in which the
+lane holds no valid update in R1 to R5, so the bypass never has to cover a
+fill write.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - per lane
+     - macro
+     - size (um)
+     - wrapper
+     - use
+   * - brick table
+     - 1
+     - ``fakeram_32x46``
+     - 6.08 x 11.2
+     - ``vfu_brick_ram``
+     - tag (33 bits) and DRAM handle (12 bits) of 32 bricks, read every cycle
+       by R2, written only by fill
+   * - payload
+     - 4
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - ``vfu_voxel_ram``
+     - bank ``offset[1:0]``, two voxels of each brick, read by R2 or drain,
+       written by R5 or fill
+
+The brick valid bits are 32 flops per lane, not memory bits, so a core reset
+empties every table at one edge. The memory contents are kept through both
+resets.
+
+The kit ships no usable model of either macro, so we write our own behind the
+wrappers. Both follow the read-during-write rule above. The Liberty views are
+typical only, so every slack through a macro is an estimate, and the
+constraints derate the macro arcs by 10% in place of the 5% used elsewhere.
+Macro inputs need about 50 ps of hold at every corner (see Clock gating).
+
+
+Fill and drain
+--------------
+
+The fill and drain ports run on ``clk`` and cross no clock boundary. Their
+port registers sit in the north gap under the pins. ``fill_ready`` is driven
+from a flop, so it falls one edge after the buffer behind it fills. The
+buffer therefore has two entries, and the second takes the beat of that
+edge. The drain side has a four-entry buffer, and the engine
+issues a macro read only when an entry is free for it, counting the reads in
+flight. A fall of ``drain_ready`` then never loses a word that is already
+read. Holding the read instead would need a path from the pin to the macros
+of about 440 ps across 70 um.
+
+The engine takes one command at a time and moves a word for a lane only when
+that lane has no valid update in R1 to R5. The beat framing (bit 0 marks a
+header) and the rules for an update that meets a command are given in the
+Tulameen-VFU interface, section Fill and drain.
+
+
+Clocking
+--------
+
+=============  =================  ======================  =====================================
+clock          period             source                  loads
+=============  =================  ======================  =====================================
+``clk``        0.937 ns           south edge, centre      lanes, memories, fill and drain,
+                                                          core counters and configuration copy
+``ring_clk``   10 ns, async       north edge              ring node, registers, counter mirror
+=============  =================  ======================  =====================================
+
+The ``clk`` tree is rooted at the die centre. In ``shift`` both clocks run at
+10 ns with ``scan_en`` and ``scan_mode`` at 1.
+
+The clocks are asynchronous to each other. The only crossings are two
+four-phase level handshakes, the data that they qualify, and the two reset
+synchronizers. Each handshake has a two-flop ``vfu_sync`` on its request and on
+its acknowledge. The first copies ``CONTROL``, ``BAND``, ``CAP`` and any
+pending counter clears from the ring to the core. The second returns the
+counters to the ring in a round robin, each with its counter number beside its
+value. Both run continuously. The data of a handshake is loaded into a holding
+register when the request rises and held until the acknowledge returns, so it
+is sampled without a synchronizer. The constraints bound the request,
+acknowledge and holding paths by one core period, with hold cut, because the
+receiver takes the data at least two of its own edges after the request.
+
+The specification's bounds follow from the round trip of a handshake. A
+change is acted on by the receiving logic at the second or third receiving
+edge after it, the third when the first stage resolves late. The core answers
+a ring change within four ``clk`` cycles (3.75 ns), which is inside the ring
+period in which it arrives. One round trip is therefore two ring-side
+synchronizations of at most 3 ring periods each, 6 ring periods in all.
+
+- A configuration write that is served at the edge on which a copy is loaded
+  misses that copy. It waits for the copy's round trip (6 periods) and goes
+  out with the next request, which the core takes within 3.75 ns, so it takes
+  effect after at most 7 ring periods. The specification gives 12, two full
+  round trips, which leaves 5 periods of margin.
+- With four lanes there are 8 counters and each round trip carries one, so a
+  counter is copied again at most 8 x 6 = 48 ring periods after its last copy
+  was read in the core. A copy lands in the mirror within 3 periods of its
+  read. A mirror value is at most 48 + 3 = 51 periods old, against the
+  specification's 64. With three lanes the figure is 6 x 6 + 3 = 39.
+
+After its own reset each sender waits until it sees the partner's signal at
+0 before it raises a request. A reset of one side alone then never pairs a new
+request with an old acknowledge.
+
+
+Clock gating
+------------
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``vfu_clock_gate``, with their
+test enable on ``scan_en``. The data registers of each lane past R1 are gated
+by the valid bit of the stage before them. The valid, hit, write-enable and
+bypass-tag flops run on free-running clocks, and every match and write enable
+is qualified by valid. A gated register that holds a stale value is then never
+used, and a random start state cannot leave a valid bit stuck.
+
+The port registers (R1, R11 and the fill and drain port registers) also stay
+on free-running branches. Sign-off counts port budgets from the mean clock
+arrival and holds the registers on port paths to within 5% of the period or
+30 ps of it, and a gate in front of them would move them away from the mean.
+
+The macros are clocked about 50 ps ahead of the registers around them, from a
+branch of the register tree. This covers most of their 50 ps of hold.
+Without it, the 1,460 macro inputs would need three to five hold buffers
+each (4,400 to 7,300 cells) at the fast corner. The early clock costs setup
+only on the register-to-macro paths (R2 to the read ports, R5 and the engine
+to the write ports), which have several hundred picoseconds of slack, and it
+gives 50 ps back on the read paths into R4.
+
+
+Resets
+------
+
+Each reset enters through ``vfu_reset_sync``, three flops on the reset's own
+clock. Both the assertion and the release pass through the chain, so no flop
+sees an untimed reset edge, and every other flop uses a synchronous reset (no
+ASAP7 scan flop has an asynchronous one). The second flop gives the early
+output and the third gives the main output, one edge later. The flops at the
+transfer ports (``fill_ready``, ``drain_valid``, the valid bits of R1 and R11,
+and ``ring_out_valid`` on the ring side) take the early output, and
+everything else takes the main output. ``fill_ready`` therefore falls one
+``clk`` edge before the skid buffer and the engine are reset, and no beat is
+taken into logic that is in reset. In ``scan_mode`` both outputs
+follow the reset pin, so that test controls the resets. The synchronizer flops
+are not scanned.
+
+What each reset clears, and what a reset of one domain alone does, is given in
+the Tulameen-VFU interface, section Resets. Both minimum lengths are 4
+``ring_clk`` periods (40 ns), derived as follows.
+
+- ``rst_n``. The main output clears the core's handshake halves within four
+  ``clk`` edges of the pin falling (3.75 ns). The ring side must see them at
+  0 before the core leaves reset, which takes at most 3 ring periods more.
+  3.75 + 30 = 33.75 ns fits in 40 ns. The early-to-main edge and the one edge
+  of synchronous reset that clears every pipeline stage fall inside the same
+  time.
+- ``ring_rst_n``. Four ring periods give at least two ring edges at which the
+  first stage captures the reset, so the main output asserts even when one
+  capture resolves late. The core sees the ring's halves at 0 for far longer
+  than its own four cycles.
+
+After a core reset the core is unconfigured. It keeps every lane enabled,
+holds ``fill_ready`` low and returns a miss for every update until a copy with
+``configured`` (``CONTROL`` bit 31) set lands. A ring reset alone clears
+``configured``, so the core ignores the copies and keeps its last
+configuration until software configures the node again. ``BAND`` and ``CAP``
+reset to 127 and 255 and store 1 for a written 0, so a copy never carries an
+illegal value.
+
+
+Scan
+----
+
+Every flop except the reset synchronizers is swapped for a scan flop after the
+floorplan and stitched by location after the first global placement. There
+are 17 chains:
+
+- chains 0 to 15 on ``clk``, about 5,000 core flops, balanced to within 10%
+  of each other (about 310 flops each)
+- chain 16 on ``ring_clk``, every scanned ring-domain flop
+
+A chain stays inside one clock domain, so shift needs no lockup latch.
+``SDFHx1`` has only an inverted output, so a chain may invert, and the shift
+simulation allows for it. No chain ends on the first stage of a synchronizer,
+so that flop never drives a long wire to a port and keeps its settling time.
+
+An ICG whose test enable is held at 1 passes no edge in the flow's timer.
+The flow's constraints therefore leave ``scan_en`` and ``scan_mode`` free, and
+only sign-off's ``shift`` mode sets them. The shift paths behind the clock
+gates then get hold repair in the flow.
+
+
+Floorplan
+---------
+
+Area
+~~~~
+
+=================================================  =============
+item                                               area
+=================================================  =============
+standard cells and scan flops, 48,000 x 0.11       5,300 um2
+payload macros, 16 x (8.36 x 28.0) = 16 x 234.1    3,746 um2
+brick tables, 4 x (6.08 x 11.2) = 4 x 68.1         272 um2
+macros in all                                      4,018 um2
+core, 4,018 + 5,300 / 0.51                         14,400 um2
+core outline at 1.5:1                              about 147 x 98 um
+=================================================  =============
+
+The core follows from the 51% utilization target: 5,300 / 0.51 = 10,390 um2
+outside the macros. At 1.5:1 the height is sqrt(14,400 / 1.5) = 98 um and the
+width 147 um, with the long side running west to east between the
+neighbouring blocks.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+A payload macro is 28 um tall and a quarter of the core height is 24.5 um, so
+one row of macros per lane does not fit. The payload macros stand in two rows
+flush with the north and south core edges. The north row serves lane 0 (west
+half) and lane 1 (east half), and the south row lanes 2 and 3.
+
+- In each lane's group of four, the macros stand in facing pairs (MY, channel,
+  R0), so that the pin edges of a pair face one channel. The channel carries
+  the read capture, the fusion logic and the write data.
+- Each channel is sized from its contents at no more than 55% local density,
+  hold buffers included, which gives about 12 um. A lane group then takes
+  4 x 8.36 + 2 x 12 = 57.4 um, and two groups take 115 um of the row.
+- The north row leaves a gap of about 14 um between its two groups. It holds
+  the ring node and the fill and drain port registers under their pins. With
+  the gap the north row uses 129 um of 147, leaving about 9 um at each end.
+  The south row has about 32 um to spare.
+- Each brick table stands in the central band just inside its own payload
+  group, near the R2 registers that drive both. The band is
+  98 - 2 x 28 = 42 um tall, and a north and a south table of 11.2 um each
+  leave about 20 um between them.
+- The central band and the west and east margins hold the rest of each lane
+  (R1, R6 to R11 and the output logic).
+
+Macros are mirrored but never rotated, because their pins lie on M4 along one
+edge.
+
+Pins
+~~~~
+
+=====  ========================================  =====
+edge   ports                                     pins
+=====  ========================================  =====
+west   ``upd_``, lane 0 northmost                276
+east   ``out_``, lane 0 northmost                388
+north  ``fill_``, ``drain_``, ``ring_``          234
+south  ``clk``, ``rst_n``, ``scan_``             38
+=====  ========================================  =====
+
+The east edge is the densest, with 388 pins on 98 um, one per 0.25 um or
+about five M4 tracks per pin. The north pins are grouped over the gap and
+spread over the macros on either side as far as needed. Their wires, and the
+fill data from the gap to the macros, cross the macros on M5 and M7. Signals
+route on M1 to M7.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps, which are the
+block's supply pins. The macro supply pins are on M4 and are met by M5 straps
+over the macros.
+
+The static IR drop must stay within 3% of the supply on each rail, which is
+21 mV at the typical 0.7 V at which sign-off computes it. The macros are
+counted at 1.2 mW per payload macro and 0.3 mW per brick table, so
+16 x 1.2 + 4 x 0.3 = 20.4 mW in all (estimate, from the typical-only SRAM
+views).
+
+
+Utilization
+-----------
+
+Our utilization is the area of the placed cells, taps included and fill and
+decap left out, over the core area outside the macros. It is measured after
+placement repair and before the clock tree. The clock tree and hold repair add
+several points on top of it.
+
+Sign-off's ``utilisation_pct`` counts the macros too and will read about
+(5,300 + 4,018) / 14,400 = 65%. The project's own script therefore measures
+our figure, and the outline is locked as a die area. The outline is
+recomputed from the first placement so that our figure reads 51%, and it is
+fixed at RTL freeze.
+
+
+Timing budgets
+--------------
+
+Budgets are at SS, 0.63 V, 100 C with 5% OCV, against the setup uncertainty
+of 28 ps on ``clk`` and 300 ps on ``ring_clk``.
+
+==========================  ===========================================  ===============
+path                        arithmetic                                   budget
+==========================  ===========================================  ===============
+west pin to R1              937 - 28 - 330                               579 ps, less
+                                                                         clock-path derate
+R11 to east pin             937 - 28 - 375                               534 ps
+fill and drain ports        937 - 28 - 420                               489 ps
+macro read to R4            937 - 28 - 1.1 x 218 (access) - setup        about 600 ps
+                                                                         (estimate)
+fusion loop, R5 to R5       937 - 28 - 125 (clock to QN) - 35 (setup)    about 700 ps of
+                            - 5% of 937                                  logic, base uses
+                                                                         at most 600 ps
+ring ports                  10 - 0.3 - 5                                 4.7 ns
+==========================  ===========================================  ===============
+
+The macro read figure rests on the typical-only views and includes no credit
+for the early macro clock. The fusion loop is held to 600 ps in the base,
+which leaves about 100 ps for the drop. The drop's extra logic is estimated
+at 100 to 130 ps, so the trial synthesis of its loop decides the question
+before the floorplan is frozen. The select between the two prepared products
+for the odd-weight halving is part of the base's 600 ps. R5 and its two delay
+registers use LVT scan flops, and R5's fanout sits behind one buffer.
+
+SLVT cells are at most 35% of all cells. RVT and LVT carry most of the logic,
+and the multiply is spread over R2 to R4 so that it needs no SLVT.
+
+
+Final RTL drop
+--------------
+
+The drop makes class counts rise by the update's confidence (up to 15 per
+update), halves all three counts together when one would pass 31, and puts
+the runner-up class and its confidence into the reserved field of the record.
+The count field is already sized for it. The drop adds about 4,000 cells, which
+gives (48,000 + 4,000) x 0.11 / 10,390 = 55% in the same outline.
+
+The drop adds logic inside existing stages only. Latency stays at 10 with R10
+spare. The outline, pins, macro placement and power grid are those of the
+base. It is built later as ``vfu_drop`` from a patch in ``eco/``, with its
+own sign-off configuration under the same limits. Its fusion loop is
+synthesized early from a scratch patch, and the R5-to-R5 slack is recorded
+before the base floorplan is frozen.
+
+
+Status
+------
+
+The area, outline and channel widths above are derived, not measured. The
+outline will be recomputed from the first placement and fixed at RTL freeze,
+and these notes will then carry the measured figures.
