@@ -350,8 +350,9 @@ Update against install or evict on one lane:
 Register ring
 -------------
 
-The node runs on ``ring_clk``. A frame that enters on ``ring_in_*`` leaves on
-``ring_out_*`` at the next edge. A frame is served when its node field equals
+The node runs on ``ring_clk``. A frame on ``ring_in_*`` is sampled at a rising
+edge and driven on ``ring_out_*`` from that same edge, so the next node samples
+it one ``ring_clk`` cycle later. A frame is served when its node field equals
 ``ring_node_id`` and its done bit is 0. The node then sets done, error and
 fresh, and for a read replaces the data field. Every other frame leaves
 unchanged. A node never holds or creates a frame.
@@ -367,7 +368,7 @@ bits       width  field
 43         1      error, set for a reserved address or a write to a
                   read-only register
 42         1      fresh, set on a read whose data is valid (see counters)
-41:40      2      0
+41:40      2      0, passed through unchanged
 39:32      8      register address
 31:0       32     write data, or read data in a served read
 =========  =====  ==========================================================
@@ -391,8 +392,8 @@ address  name         access  reset           fields
 =======  ===========  ======  ==============  ===================================
 
 - Every other address, and ``MISS_L`` and ``SAT_L`` for L at or above
-  ``LANES``, is reserved. A read returns 0 and a write changes nothing, and
-  both set error. No address aliases another.
+  ``LANES``, is reserved. A read returns 0 with fresh at 0 and a write changes
+  nothing, and both set error. No address aliases another.
 - Unused bits of a RW register read 0 and ignore writes.
 - A write of 0 to ``BAND`` or ``CAP`` stores 1, so both stay in their ranges
   of 1 to 127 and 1 to 255.
@@ -417,8 +418,8 @@ case. Software sets ``configured`` after it has written the other registers.
   at one ``clk`` edge.
 - A lane's enable is read when an update is sampled. A disabled lane drops new
   updates, and finishes those already taken.
-- ``BAND`` is read two cycles after an update is sampled and ``CAP`` four
-  cycles after. Updates sampled within the copy's landing window use the old or
+- ``BAND`` is used in the first cycle after an update's sampling edge and
+  ``CAP`` in its fourth. Updates sampled within the copy's landing window use the old or
   the new value, and which one is free.
 
 Counters
@@ -441,8 +442,11 @@ Resets
 ------
 
 Both resets are asynchronous inputs, synchronized inside the block on both
-edges. A reset acts from the second or third edge of its clock after the pin
-falls, until the second or third edge after it rises.
+edges by three flops. Counting the edges of the reset's own clock after the
+pin changes, the port handshakes (``fill_ready``, the drain port) are cleared
+at the third edge after the pin falls and all other logic at the fourth. The
+first update, fill beat or ring frame after the pin rises is taken at the
+fourth edge. A synchronizer that resolves late adds one edge to each count.
 
 .. list-table::
    :header-rows: 1
