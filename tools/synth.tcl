@@ -1,0 +1,56 @@
+# ARGUMENTS
+# gatesyn tools/synth.tcl OUT_DIR LANES SDC_FILES SOURCES..
+lassign $argv out_dir lanes sdc_files
+set sources [lrange $argv 3 end]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+set_thread_count 8
+
+# LIBRARIES
+# The slow corner of all three flavours. RVT goes first because the first
+# file sets the units and the SDC names its buffer.
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    lappend libraries {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]]
+  }
+}
+lappend libraries $lib_dir/fakeram_32x46.lib $lib_dir/fakeregfile_64x64.lib
+read_liberty $libraries
+
+# CELL CHOICE
+# FAx1 comes in one weak drive that repair cannot size, and its ripple
+# chains missed the clock after placement. DFFHQx4 has no scan twin. Scan
+# flops come in by the layout's swap, and the only clock gates are those
+# that the RTL instantiates.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ* SDF* ICG*}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
+
+# REGISTERS
+# Registers stay one for one with the RTL and in its polarity, so that the
+# equivalence and crossing checks can pair them by name.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# SOURCES
+read_rtl -top vfu -parameter LANES=$lanes $sources
+
+# CONSTRAINTS
+foreach file $sdc_files {
+  read_sdc -read_dir /opt/signoff $file
+}
+
+# VT MIX
+# SLVT cells are held under 35% of the count. A higher price on the
+# leakiest twin moves the share onto LVT and RVT.
+set_layout_estimate -figures {leak_price 0.4}
+
+# BUILD
+synthesize -effort high -stages $out_dir/stages
+
+# RESULTS
+write_netlist $out_dir/1_synth.v
+report_results > $out_dir/synth_results.txt
+report_cell_usage -flat > $out_dir/synth_cells.txt
+report_checks -path_count 20 > $out_dir/synth_paths.txt
