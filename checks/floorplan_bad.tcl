@@ -1,0 +1,34 @@
+source flow/settings.tcl
+
+# A copy of the placed layout with one fault of each kind.
+read_lef $tech_lef
+foreach file [concat $cell_lefs $macro_lefs] {
+  read_lef $file
+}
+read_def $::env(FLOW_BUILD)/3_4_detail.def
+set block [ord::get_db_block]
+
+# a payload macro flipped the wrong way
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $payload_master} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    break
+  }
+}
+
+# an update pin on the east edge
+set pin [lindex [[$block findBTerm {upd_data[5]}] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set width [expr {[$box xMax] - [$box xMin]}]
+set height [expr {[$box yMax] - [$box yMin]}]
+set die [$block getDieArea]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer [expr {[$die xMax] - $width}] [$box yMin] [$die xMax] [expr {[$box yMin] + $height}]
+
+# a scan chain cut open
+set flop [lindex [lmap inst [$block getInsts] {expr {[$inst findITerm SI] ne "NULL" ? $inst : [continue]}}] 0]
+[$flop findITerm SI] disconnect
+
+write_def $::env(FLOW_BUILD)/floorplan_bad.def
