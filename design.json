@@ -19,24 +19,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.937, "target_ns": 0.937},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "vfu_tb",
-    "files": ["tb/vfu_model.sv", "tb/vfu_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/vfu_model.sv",
+      "tb/vfu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=fusion +seed=1",
+      "+test=fill +seed=2",
+      "+test=ring +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=counter_reset +seed=5",
+      "+test=ring_reset +seed=6",
+      "+test=resets +seed=7",
+      "+test=landing +seed=10",
+      "+test=random +seed=8",
+      "+test=random +seed=9"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/vfu_model.sv",
-  "macros": ["fakeram_32x46", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_32x46",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_updates_per_lane_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_updates_per_lane_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -402,7 +402,7 @@ address  name         access  reset           fields
   counter in the core, and does not set error.
 - Reads of ``ID``, ``CONTROL``, ``BAND`` and ``CAP`` return fresh at 1. A
   counter read returns fresh at 1 once a copy of that counter has arrived since
-  the last ring reset, and 0 before.
+  the last ring reset, and fresh at 0 with data 0 before.
 
 Configuration
 -------------

@@ -1,0 +1,220 @@
+Verification
+============
+
+The top-level testbench ``vfu_tb`` drives ``vfu`` at its ports only and checks
+every output against a reference model that we wrote from the interface
+specification (Tulameen-VFU interface), not from the RTL. The model
+(``tb/vfu_model.sv``) holds the brick tables, the voxel words, the fusion and
+normalizer arithmetic with the ``R[W]`` and ``RC[T]`` formulas, the fill and
+drain command semantics, the ring registers and the counter history. The bench
+(``tb/vfu_tb.sv`` with its tests in ``tb/vfu_tb_tests.svh``) runs the two
+clocks, drives traffic, fill beats and ring frames, and compares the ports with
+the model on every cycle. It uses no DPI, writes no file and never looks inside
+``dut``.
+
+Testbench
+---------
+
+``clk`` runs at ``+period_ns`` (0.937 ns in every run) and ``ring_clk`` at 10 ns
+with an offset drawn from the seed. Inputs change on falling edges and outputs
+are judged on falling edges, so no check depends on the order of events at a
+rising edge. Stimulus comes from the bench's own random generator, seeded by
+``+seed``. Simulators may still draw in a different order where one call passes
+several random arguments, so a seed gives the same stimulus only within one
+simulator.
+
+Every update that a lane takes is queued with its sampling edge. A record must
+leave exactly ``LATENCY`` (10) edges later, and the bench also matches each
+record to its update by coordinate and offset to measure the latency that it
+prints. The model evaluates an update when its record leaves, in sampling
+order, so that the outcome of every earlier update of the lane is known.
+
+These checks hold in every cycle once a reset has acted:
+
+- ``out_data``, ``drain_data`` and ``ring_out_data`` are zero while their valid
+  is low, and no valid or ready output is unknown.
+- Every record equals the model's, bit for bit. A hit also keeps the sign of
+  the stored sum and, unless the fill port wrote a word outside the rule, stays
+  within the widest band up to the rounding of the reciprocal (``127*W/2048``
+  steps of 1/1024). The model flags any fused word that breaks
+  ``|S| <= 127*W`` when the word before it kept the rule.
+- Drained headers and words equal the model's, in order.
+- Every ring frame leaves at the edge that takes it, served or unchanged as the
+  register map says.
+- A counter read must equal the count at some cycle no more than 64
+  ``ring_clk`` periods old. The count is bounded from both sides by the
+  sampling edge and the record edge of each counted update, and a clear or a
+  core reset opens a new epoch inside its own window.
+- ``fill_ready`` is low while the core is unconfigured or in reset, and no fill
+  beat is taken then.
+- A stuck port cannot end a run quietly. The fill port must take a beat within
+  3,000 cycles of being offered one, and each run has a watchdog of 80 us
+  (150 us for the counter-reset run).
+
+Freedoms in the specification
+-----------------------------
+
+Where the specification leaves an order free, the bench accepts the port's
+outcome, checks the record for that outcome, and moves the model to the
+earliest state that allows it.
+
+- An update at the index of an install or evict near its header may hit or
+  miss. A miss where the model gives a hit takes the first pending command on
+  that index, and a hit where the model gives a miss finishes the install that
+  carries the update's tag. Every command ahead of it is then finished too,
+  because one command completes before the next header is taken.
+- A drained beat is compared 12 cycles after it moves, when every update that
+  could have hit the evicted brick before its header was taken has left.
+- A configuration copy lands at one edge within 12 ``ring_clk`` periods of the
+  write. The bench keeps the range of possible landing edges and, for each
+  update near it, tries every split of enable, ``BAND`` and ``CAP`` that one
+  landing edge allows. Each record narrows the range, and a record that fits
+  no landing edge fails.
+- An output launched where a reset may or may not act yet is free, and so is
+  an update or frame taken at such an edge.
+
+Runs
+----
+
+Each run is one plusargs entry. ``+period_ns=0.937`` is added last by the
+sign-off flow. Every run prints ``FIGURE latency_cycles``, and the workload run
+also prints ``FIGURE updates_per_lane_cycle`` and the start and end of its
+stretch (``workload_start_ns``, ``workload_end_ns``) for the power window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what it covers
+     - rule or finding
+   * - ``+test=workload``
+     - a brick at every index of every lane, then one update per lane per
+       cycle for 3,000 cycles with hits, repeats and misses; evicts and counter
+       reads afterwards
+     - throughput, latency, power activity
+   * - ``+test=directed``
+     - one update and 30 idle cycles with an install in the gap; fresh brick
+       with ``w = 0`` at cap 1; constant samples at caps 10 and 64; repeated
+       voxels at distances 1 to 4 against the same updates far apart; misses,
+       other lanes' bricks and a brick off its fold; halving at caps 1, 100,
+       101 and 255; a lowered cap; class match, replacement, ties, empty
+       entries and count saturation; fill words outside ``|S| <= 127*W`` that
+       saturate the distance and wrap the sum
+     - DR-1, DR-9, Fusion, Repeated voxels, Lookup
+   * - ``+test=fusion +seed=1``
+     - equal-sign samples at and beyond the band at caps 100, 101 and 200, with
+       weight 1 and random weights; random fusion with heavy voxel reuse and
+       changing caps
+     - DR-2, Fusion
+   * - ``+test=fill +seed=2``
+     - ``drain_ready`` low in each of the nine beats of an evict, and once with
+       updates in the stall; back-pressure on both ports under traffic;
+       updates to the index of an evict and an install while their headers go
+       in; stray words, ignored opcodes, an install cut by a header, a brick
+       off its fold
+     - DR-8, Fill and drain
+   * - ``+test=ring +seed=3``
+     - every address read at reset and after distinct writes, writes to ID and
+       reserved addresses, 0 and out-of-range writes to ``BAND`` and ``CAP``,
+       frames for other nodes and served frames, configurations reaching the
+       core, counter clears
+     - Register ring, Configuration, Counters
+   * - ``+test=core_reset +seed=4``
+     - core reset alone in mid-traffic at ten ring phases with lane 2
+       disabled, band 50 and cap 100; installs cut by the reset and sent
+       again; fill beats offered while the reset falls; a long reset
+     - DR-5, Resets
+   * - ``+test=counter_reset +seed=5``
+     - 96 minimum-length core resets, each placed one cycle later after the
+       last release than the one before, so that every cycle of a counter
+       transfer up to 96 cycles long is hit at changing ring phases, while
+       every counter is read from the ring
+     - DR-6, Counters
+   * - ``+test=ring_reset +seed=6``
+     - ring reset alone in mid-traffic with nonzero counters, every counter
+       read from the first edge after it; the core keeps its configuration;
+       a new configuration afterwards
+     - DR-7, Resets
+   * - ``+test=resets +seed=7``
+     - power-up with both resets at 40 ns, then 96 minimum-length resets of
+       the core, the ring and both in turn, each one cycle later after the
+       last release, so that every cycle of a transfer between the clocks is
+       hit
+     - Resets
+   * - ``+test=landing +seed=10``
+     - 16 configuration copies landing while every lane takes an update at
+       every edge, each toggling one lane's enable and changing ``BAND`` and
+       ``CAP``, with clamped samples and large weights, so that the landing
+       edge and the read edge of each field are pinned
+     - Configuration
+   * - ``+test=random +seed=8``, ``+test=random +seed=9``
+     - random traffic, installs and evicts under traffic, configuration
+       changes landing under traffic, counter clears, resets of either side
+     - all
+
+The gate-level runs start every flop and memory at random values, so the bench
+judges no output before the first reset has acted. We also run every entry in
+four-state simulation and from random two-state starts of ``vfu``.
+
+Readings of the specification
+-----------------------------
+
+Where the specification can be read more than one way, the bench takes the
+reading below.
+
+- A ring frame leaves on ``ring_out_*`` at the edge that takes it, so a node
+  adds one ``ring_clk`` period.
+- A reset "acts" when its synchronized signal asserts, at the second or third
+  edge after the pin falls, so logic is cleared at the third or fourth edge.
+  It releases at the second or third edge after the pin rises, so an update or
+  frame taken at the fourth edge must be served.
+- ``fill_ready`` may still be high at the second edge after the pin falls and
+  must be low from the third.
+- A counter read with fresh at 0 has no defined data, and a read of a reserved
+  address has no defined fresh bit. Neither is checked.
+- The specification gives no time for the engine to finish a command. With the
+  lanes idle for 40 cycles after the last beat is taken, every command must
+  have finished and drained.
+- One counter copy takes at least three ``ring_clk`` edges, so no more than
+  three counters turn fresh in the first eight edges after a ring reset.
+- Only the spacing of the configuration reads is visible at the ports. The
+  bench uses the specified offsets of 0, 1 and 4 edges after sampling for the
+  lane enable, ``BAND`` and ``CAP`` (``ENABLE_READ``, ``BAND_READ`` and
+  ``CAP_READ`` in the bench).
+- A distance may pass ``B*1024`` by the rounding of the reciprocal. For
+  example ``S = 2794`` and ``W = 22`` (exactly 127) give 130049, one step above
+  ``127*1024``. The same rounding moves a constant sample of 100 by up to
+  ``50*W/1024`` steps once ``W`` passes 10, so the constant-distance case is
+  exact only at cap 10 with weight 1.
+
+A header lane at or above ``LANES`` cannot be sent with 4 lanes, because the
+lane field has two bits, and the counters' stop at 0xFFFFFFFF cannot be reached
+in simulation. Neither is tested. Scan is left to its own shift simulation.
+
+Running
+-------
+
+``tb/vfu_tb.f`` lists the RTL, the macro models and a behavioural model of
+the kit's clock-gate cell (``tb/cells``), which the sign-off flow supplies
+itself. From the project root, for example::
+
+    verilator --binary --timing --top-module vfu_tb -f tb/vfu_tb.f
+    obj_dir/Vvfu_tb +test=workload +period_ns=0.937
+
+``+verbose`` prints the ring writes and every step of a configuration landing.
+The simulator commands for four-state and random-start runs stand in
+``tools/``.
+
+Status
+------
+
+Against the first complete RTL, the landing run and two random runs failed
+in every simulator, because the bench then read ``BAND`` two edges after
+sampling. In the landing run's first copy (lane 0 disabled, ``BAND`` 100 to
+20, ``CAP`` 200 to 40) the update sampled at edge 443 on lane 1 used the new
+``CAP`` and the old ``BAND``, and the update sampled at edge 445 on lane 0
+still used the old ``BAND``. No single landing edge gives both with reads at
+0, 2 and 4 edges, while a ``BAND`` read one edge after sampling fits every
+record. The clamp sits at R2 in the plan, so the specification was corrected
+to one edge, and the bench follows it. Every run then passes in the testbench
+simulator, in four-state simulation and from random starts.
