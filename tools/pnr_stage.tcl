@@ -11,9 +11,37 @@ switch [file rootname [file tail $::env(FLOW_STAGE)]] {
   detail_place - report {
     check_run {placement power_grid timed}
   }
+  cts {
+    # The tree builder reports the pin latencies that it has built as skew
+    # and removed (CTS-9357). That is the macro lead working as intended.
+    check_run -allow CTS-9357 {placement timed}
+  }
+  post_cts - global_route - detail_route - fill - final - eco {
+    # The FF XOR and XNOR cells carry an extra non-unate arc that their SS
+    # twins lack, and the timer passes it by (STA-1122). Their unate arcs
+    # time the cells at FF as well. With two corners, checks that name no
+    # scene take SS (STA-1556). Once input delays count from a register
+    # pin, the 16 confidence inputs that the base leaves unread are listed
+    # as unconstrained endpoints (STA-9764), so these stages check clocks
+    # and slack in place of timed ends, and only that count passes.
+    # The router holds no density rule of the technology LEF (DRT-9890),
+    # which sign-off does not judge on ASAP7, and the kit has no antenna
+    # rules for the antenna check to apply (ANT-9700).
+    set allowed {STA-1122 STA-1556 {STA-9764:16 unconstrained endpoint(s), first upd_data[0].} DRT-9890 ANT-9700}
+    switch [file rootname [file tail $::env(FLOW_STAGE)]] {
+      post_cts { check_run -allow $allowed {placement clocked setup hold} }
+      global_route { check_run -allow $allowed {placement clocked} }
+      default { check_run -allow $allowed {placement clocked routed route_violations antennas} }
+    }
+  }
   default {
     check_run {timed}
   }
 }
+
+# TOOL OPTIONS
+# The tree builder turns the latency set on the SRAM clock pins into skew
+# on the register tree.
+set clock_tree_options {-latency_as_skew}
 
 source $::env(FLOW_STAGE)

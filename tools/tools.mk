@@ -7,7 +7,10 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # at any object or constraint that matches nothing and at any value that the
 # tool would otherwise guess.
 PNR := laypnr
-PNR_STAGE = FLOW_STAGE=$(1) $(PNR) --no-guess -exit tools/pnr_stage.tcl
+# Layout runs are pinned to the eight cores that their thread count names,
+# so that a run repeats exactly.
+PNR_CPUS ?= 0-7
+PNR_STAGE = FLOW_STAGE=$(1) taskset -c $(PNR_CPUS) $(PNR) --no-guess -exit tools/pnr_stage.tcl
 
 # SIMULATION AND EQUIVALENCE
 SIM := poppy
