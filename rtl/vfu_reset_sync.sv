@@ -20,7 +20,28 @@ module vfu_reset_sync (
   end
 
   // TEST BYPASS
-  assign early_reset = scan_mode ? !rst_n : stage2_q;
-  assign reset = scan_mode ? !rst_n : stage3_q;
+  // Each bypass is a kit AO22 cell. Synthesis built the mux with a consensus
+  // term, which left the pin timed into every reset with scan_mode at 0.
+  logic pin_reset;
+  logic functional;
+
+  assign pin_reset = !rst_n;
+  assign functional = !scan_mode;
+
+  AO22x1_ASAP7_75t_R u_early_bypass (
+    .A1 (stage2_q),
+    .A2 (functional),
+    .B1 (pin_reset),
+    .B2 (scan_mode),
+    .Y  (early_reset)
+  );
+
+  AO22x1_ASAP7_75t_R u_reset_bypass (
+    .A1 (stage3_q),
+    .A2 (functional),
+    .B1 (pin_reset),
+    .B2 (scan_mode),
+    .Y  (reset)
+  );
 
 endmodule

@@ -1,5 +1,6 @@
 -Itb
 tb/cells/ICGx1_ASAP7_75t_R.v
+tb/cells/AO22x1_ASAP7_75t_R.v
 models/fakeram_32x46.v
 models/fakeregfile_64x64.v
 rtl/vfu_sync.sv
