@@ -101,3 +101,25 @@ floorplan-check-bad: $(FLOW_DIR)/3_4_detail.odb checks/floorplan_check.tcl check
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
+
+include flow/backend.mk
+
+# ---------------------------------------------------------------------------
+# CONTINUOUS INTEGRATION
+# ---------------------------------------------------------------------------
+SIGNOFF_DIR := build/signoff
+CI_CORES ?= 12
+
+.PHONY: ci ci-bench ci-flow ci-early
+
+# The README's test command
+ci: ci-bench ci-flow equiv-ci ci-early floorplan-check floorplan-check-bad
+	@echo "ci: every check passed"
+
+ci-bench:
+	signoff run signoff/vfu.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ci_function
+
+ci-flow: place-ci flow
+
+ci-early: $(FLOW_DIR)/3_2_stitch.checked
+	signoff run signoff/vfu.toml -j $(CI_CORES) --early $(FLOW_DIR)/3_2_stitch.def --out $(SIGNOFF_DIR)/ci_early

@@ -106,7 +106,7 @@ set_max_delay 937 -ignore_clock_latency -from [get_cells {u_core_regs.counter_ho
 set_false_path -hold -from [get_cells {u_core_regs.counter_hold_q*}] -to [get_clocks ring_clk]
 
 # RESETS
-# Both resets are sampled by the two-flop synchronizers in vfu_reset_sync,
+# Both resets are sampled by the three-flop synchronizers in vfu_reset_sync,
 # so they are asynchronous inputs. Their delays give the path a start, the
 # bound holds the skew to the synchronizer and the scan bypass within one
 # period of the receiving clock, and hold is not checked against an input

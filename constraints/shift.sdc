@@ -79,9 +79,10 @@ set_max_delay 937 -ignore_clock_latency -from [get_cells {u_core_regs.counter_ho
 set_false_path -hold -from [get_cells {u_core_regs.counter_hold_q*}] -to [get_clocks ring_clk]
 
 # RESETS
-# The tester holds both resets steady while it shifts, so they keep the
-# asynchronous bounds of functional mode.
-set_max_delay 937 -ignore_clock_latency -from [get_ports rst_n]
+# The tester holds both resets steady while it shifts. In shift the core
+# reset passes the synchronizer bypass to every reset, so it is bounded to
+# one shift period of clk rather than to a functional period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # Asynchronous reset input, bounded to one ring period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]

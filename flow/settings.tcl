@@ -13,12 +13,14 @@ set site asap7sc7p5t
 set thread_count 8
 
 # LIBRARIES BY CORNER
+# FF has a second, later SIMPLE library beside the one that the platform
+# lists. The earliest of each group is the platform's.
 proc corner_libs {corner} {
   global lib_dir
   set files {}
   foreach vt {RVT LVT SLVT} {
     foreach group {INVBUF SIMPLE AO OA SEQ} {
-      lappend files {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]]
+      lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
     }
   }
   return $files
@@ -76,6 +78,31 @@ set reset_sync_pattern {u_rst_sync.* u_ring_rst_sync.*}
 set routing_layers M2-M7
 set place_density 0.70
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ* ICG* SDFL*}
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_slew 50             ;# ps at SS, under sign-off's 60 ps at typical
+set clock_max_skew 25             ;# ps, inside the 30 ps port register window
+set clock_cluster_size 24
+set macro_lead 50                 ;# ps that the SRAM clock pins run ahead of the registers
+
+# CLOCK TREE CHECK
+set clock_skew_limit 40           ;# ps, register spread at any corner
+set port_register_window 30       ;# ps from the mean, or 5% of the period if wider
+set macro_lead_tolerance 20       ;# ps around macro_lead at SS
+set macro_clock_pin_count 36      ;# rclk and wclk of 16 payload macros, clk of 4 brick tables
+
+# REPAIR AFTER THE TREE
+set setup_margin 10               ;# ps at SS, for extraction after routing
+set hold_margin 12                ;# ps at FF, for the extraction sign-off makes
+
+# ROUTING
+set route_time_limit 2400         ;# s of detailed routing before it stops
+# The filler picks the flavour of the cells beside each gap, so it needs
+# all three.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # TIMING
 set sdc_file constraints/flow.sdc
