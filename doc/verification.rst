@@ -170,8 +170,8 @@ reading below.
   frame taken at the fourth edge must be served.
 - ``fill_ready`` may still be high at the second edge after the pin falls and
   must be low from the third.
-- A counter read with fresh at 0 has no defined data, and a read of a reserved
-  address has no defined fresh bit. Neither is checked.
+- A counter read with fresh at 0 must return data 0, and a read of a
+  reserved address must return fresh at 0.
 - The specification gives no time for the engine to finish a command. With the
   lanes idle for 40 cycles after the last beat is taken, every command must
   have finished and drained.
@@ -190,6 +190,28 @@ reading below.
 A header lane at or above ``LANES`` cannot be sent with 4 lanes, because the
 lane field has two bits, and the counters' stop at 0xFFFFFFFF cannot be reached
 in simulation. Neither is tested. Scan is left to its own shift simulation.
+
+Mutants
+-------
+
+Sign-off's mutation check catches 28 of 30 mutants over all modules and 18
+of 20 in control logic (run r09). Four mutants survive. Each was traced by
+hand, and none changes anything that the ports can show, so no test can
+catch it:
+
+- ``!reset`` stuck at 1 in the term of ``saturation_event``. An event raised
+  in the cycle of a core reset reaches a counter that the same reset clears.
+- ``r2_read_bank`` stuck at 1 in lane 3. Every bank is then read every cycle.
+  A read changes nothing in the SRAM, the bank that R4 selects is read at the
+  right address anyway, and an engine read is read again at the same address
+  in the next cycle.
+- The reset of ``r4_valid`` stuck inactive. ``r3_valid`` is cleared by the
+  same reset, so ``r4_valid`` is 0 one cycle later, long before the reset's
+  minimum length of 40 ns ends.
+- The engine's read enable inverted in bank 3 of lane 3. The bank is then
+  read in every cycle in which the engine does not read it. The engine reads
+  only in an idle lane, so the cycle before its read of the bank presents the
+  same word address, and the bank's output already holds the drained word.
 
 Running
 -------

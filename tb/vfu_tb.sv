@@ -1009,6 +1009,8 @@ module vfu_tb;
       counter = model.counter_number(e.in.address);
       expected.data = out.data;
       expected.fresh = out.fresh;
+      if (!out.fresh)
+        expected.data = 32'd0;
       if (out.fresh) begin
         counter_check_t check;
         int early;
@@ -1037,7 +1039,7 @@ module vfu_tb;
       end
     end
     if (e.fresh_free)
-      expected.fresh = out.fresh;
+      expected.fresh = 1'b0;
     if (out !== expected)
       fail($sformatf("ring frame %h out, expected %h (in %h)", out, expected, e.in));
   endfunction
