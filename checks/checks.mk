@@ -1,0 +1,105 @@
+# ---------------------------------------------------------------------------
+# PROJECT CHECKS ON THE FINAL LAYOUT
+# ---------------------------------------------------------------------------
+CHECKS_DIR := build/checks
+# -B keeps the scripts' byte code out of the source tree.
+CHECK_PYTHON := python3 -B
+FINAL_NETLIST := $(FLOW_DIR)/6_final.v
+FINAL_DEF := $(FLOW_DIR)/6_final.def
+SCAN_RECORD := $(FLOW_DIR)/scan_chains.txt
+KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+MACRO_MODELS := models/fakeram_32x46.v models/fakeregfile_64x64.v
+NETLIST_MODELS = $(KIT_MODELS) $(CHECKS_DIR)/vt_cells.v $(MACRO_MODELS)
+OWN_CHECKS := scan-shift-check reset-x-check slvt-check floorplan-check clock-tree-check
+OWN_CHECKS_BAD := scan-shift-check-bad reset-x-check-bad slvt-check-bad floorplan-check-bad clock-tree-check-bad
+
+.PHONY: own-checks own-checks-bad scan-shift-check scan-shift-check-bad reset-x-check reset-x-check-bad \
+  slvt-check slvt-check-bad
+
+# Runs a command into a log and passes only on success with a PASS line.
+# $(1) log, $(2) command
+define expect_pass
+	@mkdir -p $(CHECKS_DIR)
+	@{ $(2); } > $(1) 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL)|^ERROR|broken|differs" $(1); \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS" $(1); then \
+	    echo "FAIL $(notdir $(1)): exit $$status, see $(1)"; exit 1; fi
+endef
+
+# Runs a check on a bad input, which must fail with a FAIL line.
+# $(1) log, $(2) command, $(3) what the bad input is
+define expect_fail
+	@mkdir -p $(CHECKS_DIR)
+	@if { $(2); } > $(1) 2>&1; then tail -5 $(1); echo "the check passed $(3)"; exit 1; fi
+	@grep -E "^FAIL|^ERROR" $(1) || { tail -20 $(1); echo "the check stopped without a verdict on $(3)"; exit 1; }
+	@echo "the check failed $(3), as it must"
+endef
+
+# The kit has models for its RVT cells alone.
+$(CHECKS_DIR)/vt_cells.v: checks/vt_cells.py $(KIT_MODELS)
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_PYTHON) checks/vt_cells.py --out $@ $(KIT_MODELS)
+
+# SCAN SHIFT
+# Lengths and polarity come from the stitch record and the final netlist,
+# whatever netlist is simulated. $(1) run folder, $(2) netlist simulated
+scan_shift = $(CHECK_PYTHON) checks/scan_trace.py --netlist $(FINAL_NETLIST) --record $(SCAN_RECORD) \
+  --out $(CHECKS_DIR)/$(1)/scan_chains.svh && \
+  $(call SIM_NETLIST_RUN,scan_shift_tb,$(CHECKS_DIR)/$(1),$(NETLIST_MODELS) $(2) tests/scan/scan_shift_tb.sv)
+
+scan-shift-check: $(FLOW_DIR)/6_final.odb $(CHECKS_DIR)/vt_cells.v checks/scan_trace.py tests/scan/scan_shift_tb.sv
+	@mkdir -p $(CHECKS_DIR)/scan_shift
+	$(call expect_pass,$(CHECKS_DIR)/scan_shift.log,$(call scan_shift,scan_shift,$(FINAL_NETLIST)))
+
+# Two flops on chains 3 and 7 swap their scan inputs, so each chain takes
+# the other's tail.
+scan-shift-check-bad: $(FLOW_DIR)/6_final.odb $(CHECKS_DIR)/vt_cells.v checks/scan_bad.py checks/scan_trace.py
+	@mkdir -p $(CHECKS_DIR)/scan_shift_bad
+	@$(CHECK_PYTHON) checks/scan_bad.py --netlist $(FINAL_NETLIST) --out $(CHECKS_DIR)/scan_shift_bad/6_final.v
+	$(call expect_fail,$(CHECKS_DIR)/scan_shift_bad.log,\
+	  $(call scan_shift,scan_shift_bad,$(CHECKS_DIR)/scan_shift_bad/6_final.v),a netlist with two links swapped)
+
+# UNKNOWN CONTROL OUTPUTS AFTER RESET
+reset_x_netlist = $(call SIM_NETLIST_RUN,reset_x_tb,,+view=netlist $(NETLIST_MODELS) $(1) tests/cases/reset_x_tb.sv)
+
+reset-x-check: $(FLOW_DIR)/6_final.odb $(CHECKS_DIR)/vt_cells.v tests/cases/reset_x_tb.sv $(RTL_FILES)
+	$(call expect_pass,$(CHECKS_DIR)/reset_x_rtl.log,\
+	  $(call SIM_RUN,reset_x_tb,,+view=rtl $(wildcard tb/cells/*.v) $(MACRO_MODELS) $(RTL_FILES) tests/cases/reset_x_tb.sv))
+	$(call expect_pass,$(CHECKS_DIR)/reset_x_netlist.log,$(call reset_x_netlist,$(FINAL_NETLIST)))
+
+# One cut leaves fill_ready unknown for two edges. The other leaves
+# ring_out_valid known but high while the ring reset is held.
+reset-x-check-bad: $(FLOW_DIR)/6_final.odb $(CHECKS_DIR)/vt_cells.v checks/reset_bad.py tests/cases/reset_x_tb.sv
+	@mkdir -p $(CHECKS_DIR)/reset_x_bad
+	@$(CHECK_PYTHON) checks/reset_bad.py --netlist $(FINAL_NETLIST) --out $(CHECKS_DIR)/reset_x_bad/fill_ready.v \
+	  --flop u_fill_drain.u_fill_skid.fill_ready_q
+	$(call expect_fail,$(CHECKS_DIR)/reset_x_bad_fill_ready.log,\
+	  $(call reset_x_netlist,$(CHECKS_DIR)/reset_x_bad/fill_ready.v),a netlist with the reset of fill_ready cut)
+	@$(CHECK_PYTHON) checks/reset_bad.py --netlist $(FINAL_NETLIST) --out $(CHECKS_DIR)/reset_x_bad/ring_out_valid.v \
+	  --flop u_ring_node.ring_out_valid_q
+	$(call expect_fail,$(CHECKS_DIR)/reset_x_bad_ring_out_valid.log,\
+	  $(call reset_x_netlist,$(CHECKS_DIR)/reset_x_bad/ring_out_valid.v),a netlist with the reset of ring_out_valid cut)
+
+# SLVT SHARE
+slvt-check: $(FLOW_DIR)/6_final.odb checks/slvt_share.py
+	$(call expect_pass,$(CHECKS_DIR)/slvt_share.log,$(CHECK_PYTHON) checks/slvt_share.py --def $(FINAL_DEF))
+
+slvt-check-bad: $(FLOW_DIR)/6_final.odb checks/slvt_share.py tests/cases/slvt_bad.def
+	$(call expect_fail,$(CHECKS_DIR)/slvt_share_bad.log,\
+	  $(CHECK_PYTHON) checks/slvt_share.py --def tests/cases/slvt_bad.def,a list with 40% SLVT)
+	$(call expect_fail,$(CHECKS_DIR)/slvt_share_limit.log,\
+	  $(CHECK_PYTHON) checks/slvt_share.py --def $(FINAL_DEF) --limit 1,the final layout against a 1% limit)
+
+# ALL OWN CHECKS
+# Every check runs, so that one failure does not hide another.
+own-checks:
+	@failed=""; for target in $(OWN_CHECKS); do \
+	  echo "$$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL own checks:$$failed"; exit 1; fi; \
+	echo "PASS own checks: $(OWN_CHECKS)"
+
+own-checks-bad:
+	@failed=""; for target in $(OWN_CHECKS_BAD); do \
+	  echo "$$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL own checks on bad inputs:$$failed"; exit 1; fi; \
+	echo "PASS own checks on bad inputs: every check failed its bad input"
