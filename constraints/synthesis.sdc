@@ -8,8 +8,8 @@ set_timing_derate -late 1.10 -net_delay
 
 # FUSION LOOP
 # The final RTL drop adds 100 to 130 ps inside the one-cycle fusion loop at
-# R5, so the base loop must keep 130 ps of slack after placement. Synthesis
-# builds it with 200 ps in hand, because placement gave back about 70 ps of
-# the estimate. The bound is the core period less its uncertainty and that
-# reserve.
+# R5, so the base loop must keep 130 ps of slack after placement. The bound
+# is 228 ps inside the period, and synthesis takes the 28 ps uncertainty off
+# it again, so the loop is built with about 250 ps in hand. Placement gave
+# back about 75 ps of that.
 set_max_delay 709 -to [get_cells {g_lane*.u_lane.r5_word*}]
