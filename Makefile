@@ -6,13 +6,29 @@ include tools/tools.mk
 LANES ?= 4
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# CONTENT DIGESTS
+# A stage depends on a digest of its sources rather than on their dates, so
+# a fresh checkout over a kept build folder redoes only the stages whose
+# sources changed. The digest is rewritten only when the content differs.
+DIGEST_DIR := build/digest
+
+define digest_rule
+$$(DIGEST_DIR)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(DIGEST_DIR)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 # ---------------------------------------------------------------------------
 # FLOW: SYNTHESIS TO PLACEMENT
 # ---------------------------------------------------------------------------
 FLOW_DIR := build/flow
 export FLOW_BUILD := $(FLOW_DIR)
 export FLOW_NETLIST := $(FLOW_DIR)/1_synth.v
-FLOW_COMMON := flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl tools/pnr_stage.tcl $(wildcard constraints/*.sdc)
 
 # Runs one stage script and keeps its log beside the database.
 define run_stage
@@ -29,60 +45,76 @@ place-ci: $(FLOW_DIR)/3_2_stitch.checked
 place: $(FLOW_DIR)/3_4_detail.odb
 flow: $(FLOW_DIR)/reports/placed_summary.txt $(FLOW_DIR)/reports/placed.png floorplan-check
 
-$(FLOW_DIR)/1_synth.v: design.json $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
+$(eval $(call digest_rule,1_synth_v,design.json $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)))
+$(FLOW_DIR)/1_synth.v: $(DIGEST_DIR)/1_synth_v.sha256
 	@mkdir -p $(FLOW_DIR)
 	@echo "stage 1_synth"
 	@$(SYNTH_RUN) $(FLOW_DIR) $(LANES) "constraints/flow.sdc constraints/synthesis.sdc" $(RTL_FILES) > $(FLOW_DIR)/1_synth.log 2>&1 || { tail -30 $(FLOW_DIR)/1_synth.log; exit 1; }
 
-$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
+$(eval $(call digest_rule,2_1_floorplan_odb,flow/floorplan.tcl $(FLOW_COMMON)))
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v $(DIGEST_DIR)/2_1_floorplan_odb.sha256
 	$(call run_stage,2_1_floorplan,floorplan)
 
-$(FLOW_DIR)/2_2_macros.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/macros.tcl $(FLOW_COMMON)
+$(eval $(call digest_rule,2_2_macros_odb,flow/macros.tcl $(FLOW_COMMON)))
+$(FLOW_DIR)/2_2_macros.odb: $(FLOW_DIR)/2_1_floorplan.odb $(DIGEST_DIR)/2_2_macros_odb.sha256
 	$(call run_stage,2_2_macros,macros)
 
-$(FLOW_DIR)/2_3_pins.odb: $(FLOW_DIR)/2_2_macros.odb flow/pins.tcl $(FLOW_COMMON)
+$(eval $(call digest_rule,2_3_pins_odb,flow/pins.tcl $(FLOW_COMMON)))
+$(FLOW_DIR)/2_3_pins.odb: $(FLOW_DIR)/2_2_macros.odb $(DIGEST_DIR)/2_3_pins_odb.sha256
 	$(call run_stage,2_3_pins,pins)
 
-$(FLOW_DIR)/2_4_taps.odb: $(FLOW_DIR)/2_3_pins.odb flow/taps.tcl $(FLOW_COMMON)
+$(eval $(call digest_rule,2_4_taps_odb,flow/taps.tcl $(FLOW_COMMON)))
+$(FLOW_DIR)/2_4_taps.odb: $(FLOW_DIR)/2_3_pins.odb $(DIGEST_DIR)/2_4_taps_odb.sha256
 	$(call run_stage,2_4_taps,taps)
 
-$(FLOW_DIR)/2_5_power.odb: $(FLOW_DIR)/2_4_taps.odb flow/power_grid.tcl $(FLOW_COMMON)
+$(eval $(call digest_rule,2_5_power_odb,flow/power_grid.tcl $(FLOW_COMMON)))
+$(FLOW_DIR)/2_5_power.odb: $(FLOW_DIR)/2_4_taps.odb $(DIGEST_DIR)/2_5_power_odb.sha256
 	$(call run_stage,2_5_power,power_grid)
 
-$(FLOW_DIR)/2_6_scan.odb: $(FLOW_DIR)/2_5_power.odb flow/scan_swap.tcl $(FLOW_COMMON)
+$(eval $(call digest_rule,2_6_scan_odb,flow/scan_swap.tcl $(FLOW_COMMON)))
+$(FLOW_DIR)/2_6_scan.odb: $(FLOW_DIR)/2_5_power.odb $(DIGEST_DIR)/2_6_scan_odb.sha256
 	$(call run_stage,2_6_scan,scan_swap)
 
-$(FLOW_DIR)/3_1_place.odb: $(FLOW_DIR)/2_6_scan.odb flow/global_place.tcl $(FLOW_COMMON)
+$(eval $(call digest_rule,3_1_place_odb,flow/global_place.tcl $(FLOW_COMMON)))
+$(FLOW_DIR)/3_1_place.odb: $(FLOW_DIR)/2_6_scan.odb $(DIGEST_DIR)/3_1_place_odb.sha256
 	$(call run_stage,3_1_place,global_place)
 
-$(FLOW_DIR)/3_2_stitch.odb: $(FLOW_DIR)/3_1_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+$(eval $(call digest_rule,3_2_stitch_odb,flow/scan_stitch.tcl $(FLOW_COMMON)))
+$(FLOW_DIR)/3_2_stitch.odb: $(FLOW_DIR)/3_1_place.odb $(DIGEST_DIR)/3_2_stitch_odb.sha256
 	$(call run_stage,3_2_stitch,scan_stitch)
 
 # CI stops here: unconstrained endpoints, illegal macros and open supplies
 # fail the check, and a constraint that matches nothing fails every stage.
-$(FLOW_DIR)/3_2_stitch.checked: $(FLOW_DIR)/3_2_stitch.odb flow/place_check.tcl $(FLOW_COMMON)
+$(eval $(call digest_rule,3_2_stitch_checked,flow/place_check.tcl $(FLOW_COMMON)))
+$(FLOW_DIR)/3_2_stitch.checked: $(FLOW_DIR)/3_2_stitch.odb $(DIGEST_DIR)/3_2_stitch_checked.sha256
 	$(call run_stage,3_2_place_check,place_check)
 	@touch $@
 
 # The stitched netlist, without the scan outputs, against the RTL.
 equiv-ci: $(FLOW_DIR)/equiv/report.json
-$(FLOW_DIR)/3_2_stitch_functional.v: $(FLOW_DIR)/3_2_stitch.checked flow/write_netlist.tcl
+$(eval $(call digest_rule,3_2_stitch_functional_v,flow/write_netlist.tcl))
+$(FLOW_DIR)/3_2_stitch_functional.v: $(FLOW_DIR)/3_2_stitch.checked $(DIGEST_DIR)/3_2_stitch_functional_v.sha256
 	$(call run_stage,3_2_netlist,write_netlist)
-$(FLOW_DIR)/equiv/report.json: $(FLOW_DIR)/3_2_stitch_functional.v tools/equiv.sh
+$(eval $(call digest_rule,equiv_report_json,tools/equiv.sh))
+$(FLOW_DIR)/equiv/report.json: $(FLOW_DIR)/3_2_stitch_functional.v $(DIGEST_DIR)/equiv_report_json.sha256
 	@echo "stage equivalence"
 	@$(EQUIV_RUN) $(FLOW_DIR) $< $(LANES) $(RTL_FILES) > $(FLOW_DIR)/equiv.log 2>&1 || { tail -30 $(FLOW_DIR)/equiv.log; exit 1; }
 
-$(FLOW_DIR)/3_3_repair.odb: $(FLOW_DIR)/3_2_stitch.checked flow/repair.tcl $(FLOW_COMMON)
+$(eval $(call digest_rule,3_3_repair_odb,flow/repair.tcl $(FLOW_COMMON)))
+$(FLOW_DIR)/3_3_repair.odb: $(FLOW_DIR)/3_2_stitch.checked $(DIGEST_DIR)/3_3_repair_odb.sha256
 	$(call run_stage,3_3_repair,repair)
 
-$(FLOW_DIR)/3_4_detail.odb: $(FLOW_DIR)/3_3_repair.odb flow/detail_place.tcl $(FLOW_COMMON)
+$(eval $(call digest_rule,3_4_detail_odb,flow/detail_place.tcl $(FLOW_COMMON)))
+$(FLOW_DIR)/3_4_detail.odb: $(FLOW_DIR)/3_3_repair.odb $(DIGEST_DIR)/3_4_detail_odb.sha256
 	$(call run_stage,3_4_detail,detail_place)
 
-$(FLOW_DIR)/reports/placed_summary.txt: $(FLOW_DIR)/3_4_detail.odb flow/report.tcl $(FLOW_COMMON)
+$(eval $(call digest_rule,reports_placed_summary_txt,flow/report.tcl $(FLOW_COMMON)))
+$(FLOW_DIR)/reports/placed_summary.txt: $(FLOW_DIR)/3_4_detail.odb $(DIGEST_DIR)/reports_placed_summary_txt.sha256
 	$(call run_stage,3_5_report,report)
 
 picture: $(FLOW_DIR)/reports/placed.png
-$(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/3_4_detail.odb flow/picture.tcl
+$(eval $(call digest_rule,reports_placed_png,flow/picture.tcl))
+$(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/3_4_detail.odb $(DIGEST_DIR)/reports_placed_png.sha256
 	@QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
 # The check holds the placed layout and the flow settings to the floorplan
@@ -117,9 +149,27 @@ ci: ci-bench ci-flow equiv-ci ci-early floorplan-check floorplan-check-bad
 	@echo "ci: every check passed"
 
 ci-bench:
-	signoff run signoff/vfu.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ci_function
+	signoff run signoff/vfu.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_function
 
 ci-flow: place-ci flow
 
 ci-early: $(FLOW_DIR)/3_2_stitch.checked
 	signoff run signoff/vfu.toml -j $(CI_CORES) --early $(FLOW_DIR)/3_2_stitch.def --out $(SIGNOFF_DIR)/ci_early
+
+include checks/checks.mk
+include eco/trial/drop_loop.mk
+
+# ---------------------------------------------------------------------------
+# SIGN-OFF
+# ---------------------------------------------------------------------------
+.PHONY: signoff signoff-record
+
+# The whole flow to GDS, the ECO stage, the sign-off command and the
+# project's own checks. From a clean checkout it rebuilds every result.
+signoff: backend
+	@$(MAKE) --no-print-directory eco
+	signoff run signoff/vfu.toml --out $(SIGNOFF_DIR)/vfu
+	@$(MAKE) --no-print-directory own-checks
+
+signoff-record: backend
+	signoff run signoff/vfu.toml --record --out $(SIGNOFF_DIR)/vfu

@@ -24,32 +24,40 @@ gds: $(FLOW_DIR)/6_final.gds
 final-picture: $(FLOW_DIR)/reports/final.png
 backend: gds final-picture clock-tree-check
 
-$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_4_detail.odb flow/cts.tcl $(BACKEND_COMMON)
+$(eval $(call digest_rule,4_1_cts_odb,flow/cts.tcl $(BACKEND_COMMON)))
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_4_detail.odb $(DIGEST_DIR)/4_1_cts_odb.sha256
 	$(call run_stage,4_1_cts,cts)
 
-$(FLOW_DIR)/4_2_post_cts.odb: $(FLOW_DIR)/4_1_cts.odb flow/post_cts.tcl $(BACKEND_COMMON)
+$(eval $(call digest_rule,4_2_post_cts_odb,flow/post_cts.tcl $(BACKEND_COMMON)))
+$(FLOW_DIR)/4_2_post_cts.odb: $(FLOW_DIR)/4_1_cts.odb $(DIGEST_DIR)/4_2_post_cts_odb.sha256
 	$(call run_stage,4_2_post_cts,post_cts)
 
-$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_2_post_cts.odb flow/global_route.tcl $(BACKEND_COMMON)
+$(eval $(call digest_rule,5_1_grt_odb,flow/global_route.tcl $(BACKEND_COMMON)))
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_2_post_cts.odb $(DIGEST_DIR)/5_1_grt_odb.sha256
 	$(call run_stage,5_1_grt,global_route)
 
-$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_COMMON)
+$(eval $(call digest_rule,5_2_route_odb,flow/detail_route.tcl $(BACKEND_COMMON)))
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(DIGEST_DIR)/5_2_route_odb.sha256
 	$(call run_stage,5_2_route,detail_route)
 
-$(FLOW_DIR)/5_3_fill.odb: $(FLOW_DIR)/5_2_route.odb flow/fill.tcl $(BACKEND_COMMON)
+$(eval $(call digest_rule,5_3_fill_odb,flow/fill.tcl $(BACKEND_COMMON)))
+$(FLOW_DIR)/5_3_fill.odb: $(FLOW_DIR)/5_2_route.odb $(DIGEST_DIR)/5_3_fill_odb.sha256
 	$(call run_stage,5_3_fill,fill)
 
 # The final stage writes the database, DEF, netlist and SPEF together.
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_fill.odb flow/final.tcl $(BACKEND_COMMON)
+$(eval $(call digest_rule,6_final_odb,flow/final.tcl $(BACKEND_COMMON)))
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_fill.odb $(DIGEST_DIR)/6_final_odb.sha256
 	$(call run_stage,6_final,final)
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds_merge.py
+$(eval $(call digest_rule,6_final_gds,flow/gds_merge.py))
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(DIGEST_DIR)/6_final_gds.sha256
 	@echo "stage 6_final.gds"
 	@$(PYTHON_EXE) flow/gds_merge.py --tech $(GDS_TECH) --def $(FLOW_DIR)/6_final.def --lef $(GDS_LEFS) \
 	  --gds $(GDS_CELLS) --black-box 'fake.*' --top vfu --out $@ > $(FLOW_DIR)/6_gds.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
 
-$(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/6_final.odb flow/final_picture.tcl
+$(eval $(call digest_rule,reports_final_png,flow/final_picture.tcl))
+$(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/6_final.odb $(DIGEST_DIR)/reports_final_png.sha256
 	@QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/final_picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/final_picture.log; exit 1; }
 

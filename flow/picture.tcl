@@ -14,4 +14,4 @@ foreach net {VDD VSS} {
   }
 }
 
-save_image -resolution 0.15 $::env(FLOW_BUILD)/reports/placed.png
+save_image -resolution 0.2 $::env(FLOW_BUILD)/reports/placed.png

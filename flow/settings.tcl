@@ -27,11 +27,10 @@ proc corner_libs {corner} {
 }
 
 # FLOORPLAN
-# The outline is fixed at RTL freeze. Until then it is sized from the netlist
-# for the target utilization, with the expected growth from scan swap, taps
-# and placement repair.
-set core_width {}                 ;# um, empty until the outline is locked
-set core_height {}
+# The outline is frozen with the base RTL. It gave 51.8% utilization by the
+# plan's definition after placement repair, and the final RTL drop keeps it.
+set core_width 142.452            ;# um, die 144.612 x 96.390
+set core_height 94.230
 set aspect_ratio 1.5              ;# width over height
 set target_utilization 0.51       ;# placed cells over core area outside macros
 set placement_growth 1.06         ;# taps and placement repair over the swapped netlist

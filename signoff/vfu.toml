@@ -80,3 +80,5 @@ reason = "held stable while the request is high and sampled after the synchroniz
 # POWER
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
