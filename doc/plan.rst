@@ -456,9 +456,26 @@ synthesized early from a scratch patch, and the R5-to-R5 slack is recorded
 before the base floorplan is frozen.
 
 
-Status
-------
+RTL freeze
+----------
 
-The area, outline and channel widths above are derived, not measured. The
-outline will be recomputed from the first placement and fixed at RTL freeze,
-and these notes will then carry the measured figures.
+The base RTL is frozen at commit ``9563691`` with the outline below (run r11). Later RTL
+changes need a reason from a report, a review or a failing test, and the
+final RTL drop keeps this outline, the pins, the macro placement and the
+power grid.
+
+====================  ====================================================
+item                  value
+====================  ====================================================
+die                   144.612 x 96.390 um (13,939 um2), 1.50:1
+core                  142.452 x 94.230 um (13,423 um2), 1.08 um margin
+macros                4,018 um2
+placed cells          4,833 um2 with taps, after placement repair
+utilization           51.4% by the definition above, 65.9% by sign-off's
+                      ``utilisation_pct`` at placement, 68.7% after routing
+====================  ====================================================
+
+The measured cell area is about 9% below the estimate of the Floorplan
+section. The full-size RTL maps to about 28,000 cells rather than 48,000,
+but its cells average 0.17 um2 rather than 0.11. The outline was sized for 51% from the placement of run r06 and fixed
+there, so the core is smaller than the 147 x 98 um that the estimate gave.

@@ -1,0 +1,42 @@
+r11: sign-off on the frozen outline
+===================================
+
+The outline of r06 was written into the settings (core 142.452 x 94.230 um)
+and the whole flow rebuilt from synthesis. The layout is the one of r09, the
+same to the last cell. ``make signoff``'s steps then ran in turn: the ECO
+stage, the sign-off command with ``--record``, and the project's own checks.
+
+::
+
+  PASS  slack        36 of 36 items passed
+  PASS  power        4 of 4 items passed
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS vfu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  eco: no violations, the routed layout stands
+  PASS scan shift: 17 chains, 814 shifts
+  PASS slvt share: 5.0% SLVT of 34461 logic cells, limit 35%
+  PASS outline ratio 1.500, utilization 51.4% of the core outside macros
+  PASS own checks: scan-shift-check reset-x-check slvt-check floorplan-check clock-tree-check
+
+=============================================  ===========  ==========
+figure                                          r09          r11
+=============================================  ===========  ==========
+worst setup slack, func SS                      +26.4 ps     +26.4 ps
+worst hold slack, FF                            +10.7 ps     +10.7 ps
+power at TT                                     143.8 mW     153.4 mW
+static drop, VDD                                1.63%        1.65%
+=============================================  ===========  ==========
+
+Power now covers the workload's sustained stretch (1,413 to 4,224 ns), where
+every lane takes an update in every cycle, rather than the whole run with its
+installs and idle cycles, so it rose by 10 mW.
+
+The placed fusion loop reads +97.6 ps in this build, against +135.4 ps in
+r06 before the reset bypass change, and the R2 product path +92.8 ps. The
+drop's loop trial (r10) costs about 30 ps at full speed, so the drop should
+still fit, but with less margin than the plan's 130 ps. This is the first
+point to check when the drop is placed.
+
+The utilization of r06 read 51.8% in the flow's placed report. That report
+was not rebuilt after the reset bypass change, and the frozen layout reads
+51.4% in both the report and the floorplan check.
