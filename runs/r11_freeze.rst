@@ -40,3 +40,42 @@ point to check when the drop is placed.
 The utilization of r06 read 51.8% in the flow's placed report. That report
 was not rebuilt after the reset bypass change, and the frozen layout reads
 51.4% in both the report and the floorplan check.
+
+Channels after hold repair at FF (review finding DR-10), from the post-tree
+stage of this build, with 2,221 hold cells in the whole block:
+
+=================  =======  ==========
+channel            density  hold cells
+=================  =======  ==========
+lane 0 banks 0-1   68.5%    2
+lane 0 banks 2-3   72.9%    43
+lane 1 banks 0-1   68.6%    4
+lane 1 banks 2-3   52.3%    18
+lane 2 banks 0-1   41.6%    167
+lane 2 banks 2-3   72.8%    49
+lane 3 banks 0-1   61.3%    53
+lane 3 banks 2-3   60.7%    57
+=================  =======  ==========
+
+Six of the eight channels are above the plan's 55%. Global route ends with no
+overflow anywhere, the channel mouths included, and detailed route with no
+violation, so the channels were left at their width. The macro clock lead of
+about 50 ps at SS keeps the hold cells at the SRAM inputs to a few, and most
+hold cells sit on scan-in pins (shift paths) and R1 inputs.
+
+r12: make signoff from a clean checkout
+---------------------------------------
+
+``make signoff`` ran in a fresh clone of commit ``5fb396d`` with an empty
+build folder. It rebuilt the flow from synthesis to GDS, ran the ECO stage
+(no violations), the sign-off command and the project's own checks in
+11 min 44 s on 15 cores:
+
+::
+
+  eco: no violations, the routed layout stands
+  SIGNOFF PASS vfu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS own checks: scan-shift-check reset-x-check slvt-check floorplan-check clock-tree-check
+
+The final DEF was bit-identical to the one of r11, and the check ``record``
+found every figure within 2% of ``runs/signoff.csv``.

@@ -10,3 +10,4 @@ r08,0577050 + back-end flow in progress,GDS,+24.1,0,+10.8,0,0,38920,5238,first r
 r09,44a6f79,GDS,+22.3,0,+11.2,0,0,38436,5204,reset bypass from kit cells; SIGNOFF PASS
 r10,5ff86a2,synthesis,+209.8 (loop),,,,,30259,,trial of the final RTL drop's fusion loop; base +209.3
 r11,134171f,GDS,+26.4 (sign-off),0,+10.7 (sign-off),0,0,34461,5088,outline frozen; SIGNOFF PASS; own checks pass
+r12,5fb396d,GDS,+26.4 (sign-off),0,+10.7 (sign-off),0,0,34461,5088,make signoff from a clean checkout; SIGNOFF PASS with record; own checks pass; 11 min 44 s
