@@ -36,6 +36,8 @@ netlist is named. A run is a flow or sign-off run on the layout.
      - Bench: one update then 30 idle cycles, on RTL and on the netlist from
        a random start. One record at the fixed latency, one payload write,
        and an install in the gap that completes.
+       Run ``+test=directed``, and sign-off gate simulation of every run
+       on the final netlist from three random starts (r11).
    * - DR-2
      - Band 127, cap 100, samples of -127 at weight 1. The halving at
        W = 101 gives S = -6,414 over W = 50, a distance of -128.3 that wraps
@@ -46,6 +48,7 @@ netlist is named. A run is a flow or sign-off run on the layout.
      - Bench: caps 100, 101 and 200, both signs, weight 1 and random
        weights. Every distance has the sum's sign and lies in the band, and
        the model checks \|S\| <= 127 W.
+       Run ``+test=fusion +seed=1``.
    * - DR-3
      - Clamp (about 240 ps) and 8x8 multiply (620 to 650 ps) between R1 and
        R2 need 860 to 890 ps at SS against about 713 ps, and SLVT cannot
@@ -55,6 +58,8 @@ netlist is named. A run is a flow or sign-off run on the layout.
        R4, because R5 is its first user.
      - Run: first placement, timing at SS through the product bits and the
        SLVT share after repair.
+       Runs r03 to r06: the product path placed at +106.2 ps, SLVT 7.7%
+       after repair (r06).
    * - DR-4
      - With the scan flop's 100 to 125 ps clock to QN and 35 ps setup the
        fusion loop has about 700 ps of logic, and the drop adds 100 to
@@ -64,6 +69,8 @@ netlist is named. A run is a flow or sign-off run on the layout.
        registers, R5's fanout behind one buffer.
      - Run: trial synthesis of the drop's loop at SS, R5-to-R5 slack
        recorded before the floorplan is frozen.
+       Runs r06 (loop +135.4 ps placed), r10 (drop loop +209.8 ps at
+       synthesis) and r11 (+97.6 ps placed).
    * - DR-5
      - Core reset alone. The next configuration copy lands 3 to about 35
        cycles later, and until then fills are taken and updates fused with
@@ -75,6 +82,7 @@ netlist is named. A run is a flow or sign-off run on the layout.
      - Bench: core reset alone in mid-traffic at ten ring phases, with a
        configuration unlike the reset values. Records and ``fill_ready``
        checked for 80 cycles.
+       Run ``+test=core_reset +seed=4``.
    * - DR-6
      - A 3-cycle ``rst_n`` while the counter request and acknowledge are both
        high. The ring never sees the request fall, and the next request meets
@@ -86,6 +94,7 @@ netlist is named. A run is a flow or sign-off run on the layout.
      - Bench: ``rst_n`` of minimum length at each core cycle of a counter
        round at several ring phases. Every ring read matches the model
        within the stated age.
+       Run ``+test=counter_reset +seed=5``.
    * - DR-7
      - Ring reset alone with 5,000 misses on lane 3. The mirror is cleared,
        and a read in the first cycle after release returns 0 for up to 53
@@ -95,6 +104,7 @@ netlist is named. A run is a flow or sign-off run on the layout.
        the read.
      - Bench: ring reset alone with nonzero counters, then a read of every
        counter from the first cycle after release.
+       Run ``+test=ring_reset +seed=6``.
    * - DR-8
      - ``drain_ready`` falls in the cycle in which word k is read from the
        macro. The output register still holds word k-1, so word k is lost.
@@ -104,6 +114,7 @@ netlist is named. A run is a flow or sign-off run on the layout.
      - Bench: an evict with ``drain_ready`` low in each of the nine beat
        cycles in turn, and once with an update during the stall. Header and
        words equal the model's.
+       Run ``+test=fill +seed=2``.
    * - DR-9
      - Weight 0 on a fresh voxel gives W = 0, outside the reciprocal table.
        In the drop, confidence 0 gives a count total of 0.
@@ -112,6 +123,7 @@ netlist is named. A run is a flow or sign-off run on the layout.
        defined class, and 1.0 is coded as 255.
      - Bench: a fresh brick hit with w = 0 at cap 1, and 0 kept in the
        random weight and confidence ranges. In the drop, confidence 0.
+       Run ``+test=directed``.
    * - DR-10
      - Hold at FF needs three to five buffers on each of 1,460 macro inputs.
        With R4, R5 and the fusion logic a 7 um channel is 65 to 106% full
@@ -122,6 +134,8 @@ netlist is named. A run is a flow or sign-off run on the layout.
        north gap.
      - Run: first placement with hold repair at FF, with cell area in each
        channel and global-route overflow at the channel ends.
+       Run r11: six of eight channels above 55% after hold repair, no
+       overflow, no routing violation.
    * - DR-11
      - Four 11.2 um brick tables stacked at the west end of the 42 um band
        need 44.8 um, and lanes 1 and 3 drive their payload macros from 70 to
@@ -130,6 +144,8 @@ netlist is named. A run is a flow or sign-off run on the layout.
      - Each table just inside its own payload group, near the R2 registers.
      - Run: the floorplan script with ``check_placement``, and the macro
        legality check in CI.
+       Run r11: the floorplan check and sign-off's macros and placement
+       checks pass.
    * - DR-12
      - The flow holds ``scan_en`` at 1 on the clock gates' test enable, so
        its timer passes no edge to about 4,500 gated flops. They get no shift
@@ -140,6 +156,7 @@ netlist is named. A run is a flow or sign-off run on the layout.
        sign-off's ``shift`` mode sets them.
      - Run: sign-off timing on the first routed database, compared with the
        flow's hold report.
+       Run r11: sign-off hold in shift +10.7 ps at FF.
    * - DR-13
      - Sign-off's ``utilisation_pct`` counts the macros, (5,300 + 4,018) /
        14,400 = 64.7%, so a 51% target on it fails a floorplan that meets the
@@ -149,6 +166,8 @@ netlist is named. A run is a flow or sign-off run on the layout.
        the outline is locked as a die area.
      - Run: the utilization script on the first placement, beside sign-off's
        figure.
+       Run r11: 51.4% by the floorplan check, 65.9% by
+       ``utilisation_pct`` at placement.
    * - R2-1
      - Rounding the weight up at each halving pulls a constant distance
        toward zero. Samples of 100 at weight 1 settle at 500 / 6 = 83.3 with
@@ -159,6 +178,7 @@ netlist is named. A run is a flow or sign-off run on the layout.
        stays at 100.
      - Bench: constant samples of 100 at weight 1 at caps 10 and 64, with
        the distance checked after every halving.
+       Run ``+test=directed`` (constant samples at caps 10 and 64).
    * - R2-2
      - A core reset during an install. The manager's next voxel word is
        taken as a header, which gives a false install or evict, and the
@@ -171,6 +191,7 @@ netlist is named. A run is a flow or sign-off run on the layout.
      - Bench: core reset in mid-install, the manager continuing the old
        stream and then resending the command. No false command, and the
        resent brick is installed.
+       Runs ``+test=core_reset +seed=4`` and ``+test=fill +seed=2``.
    * - R2-3
      - A ring reset alone sends an all-zero configuration to running lanes
        (lanes disabled, band 0, cap 0).
@@ -181,6 +202,7 @@ netlist is named. A run is a flow or sign-off run on the layout.
        and a write of 0 stores 1.
      - Bench: ring reset alone in mid-traffic with records unchanged, then
        a new configuration that takes effect within 12 ring periods.
+       Run ``+test=ring_reset +seed=6``.
    * - R2-4
      - Asynchronous reset assertion into flops with synchronous reset.
        ``fill_ready`` stays high into the reset, so a beat is taken by logic
@@ -192,3 +214,5 @@ netlist is named. A run is a flow or sign-off run on the layout.
      - Bench: ``rst_n`` falling with ``fill_valid`` high in each clock phase.
        No beat is taken after ``fill_ready`` falls, and no output is valid
        during reset.
+       Run ``+test=core_reset +seed=4`` and the reset X check on the
+       final netlist (r11).

@@ -98,19 +98,21 @@ same voxel, sampled k cycles after A, reads the macro at edge n+k+2.
 distance k  B's macro read      source of A's word for B
 ==========  ==================  ===============================================
 1           edge n+3            R5 itself (the one-cycle loop)
-2           edge n+4            first delay register behind R5
-3           edge n+5            second delay register, because the read
-                                meets A's write and returns the old word
+2           edge n+4            R5, taken into R4 with B one cycle early
+3           edge n+5            R6, taken into R4 with B one cycle early,
+                                because the read meets A's write and returns
+                                the old word
 4 or more   edge n+6 or later   the macro, since A's write has landed
 ==========  ==================  ===============================================
 
 Distance 3 is the last case that needs the bypass. At distance 4 the read
-comes one edge after the write, so the macro already holds A's word. When
-several in-flight words match, the youngest wins. The match flags are compared
-one stage early in R4 against R5 and both delay registers, using the payload
-address and bank of valid hits only. The loop therefore holds only the select,
-the class compare, the weakest-entry select, the count and sum update and the
-cap halving.
+comes one edge after the write, so the macro already holds A's word. While B
+is in R3 it is compared against the valid hits in R4, R5 and R6 by payload
+address and bank. A match in R5 or R6 replaces the memory word that R4 takes,
+so R6 serves as the only delay register, and a match in R4 sets a flag that
+makes R5 take its own output in the next cycle. The youngest match wins. The
+loop therefore holds only a 2:1 select, the class compare, the weakest-entry
+select, the count and sum update and the cap halving.
 
 The fill and drain engine moves a word for a lane only in a cycle in which the
 lane holds no valid update in R1 to R5, so the bypass never has to cover a
@@ -432,8 +434,10 @@ for the early macro clock. The fusion loop is held to 600 ps in the base,
 which leaves about 100 ps for the drop. The drop's extra logic is estimated
 at 100 to 130 ps, so the trial synthesis of its loop decides the question
 before the floorplan is frozen. The select between the two prepared products
-for the odd-weight halving is part of the base's 600 ps. R5 and its two delay
-registers use LVT scan flops, and R5's fanout sits behind one buffer.
+for the odd-weight halving is part of the base's 600 ps. Synthesis builds the
+loop with about 250 ps in hand (``constraints/synthesis.sdc``), so R5 needed
+no flops of a chosen flavour. The loop placed at +97.6 ps in the frozen
+build, and the drop's trial loop costs about 30 ps (runs r10 and r11).
 
 SLVT cells are at most 35% of all cells. RVT and LVT carry most of the logic,
 and the multiply is spread over R2 to R4 so that it needs no SLVT.
