@@ -165,11 +165,13 @@ include eco/trial/drop_loop.mk
 .PHONY: signoff signoff-record
 
 # The whole flow to GDS, the ECO stage, the sign-off command and the
-# project's own checks. From a clean checkout it rebuilds every result.
+# project's own checks, each also seen to fail its bad input. From a clean
+# checkout it rebuilds every result.
 signoff: backend
 	@$(MAKE) --no-print-directory eco
 	signoff run signoff/vfu.toml --out $(SIGNOFF_DIR)/vfu
 	@$(MAKE) --no-print-directory own-checks
+	@$(MAKE) --no-print-directory own-checks-bad
 
 signoff-record: backend
 	signoff run signoff/vfu.toml --record --out $(SIGNOFF_DIR)/vfu
