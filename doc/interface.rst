@@ -148,7 +148,7 @@ bits       width  field
 31:20      12     distance sample ``d``, signed
 19:12      8      sample weight ``w``, unsigned, 0 allowed
 11:4       8      class ``k``
-3:0        4      confidence ``q`` (unused by the base revision)
+3:0        4      confidence ``q``, 0 to 15 (read by revision 2 only)
 =========  =====  ==========================================================
 
 The brick coordinate ``{x, y, z}`` (33 bits) is the brick's tag.
@@ -186,7 +186,7 @@ bits       width  field
 25:18      8      top confidence, 255 means 1.0
 17         1      miss
 16         1      halved
-15:0       16     reserved, 0
+15:0       16     reserved, 0 in revision 1, runner-up in revision 2
 =========  =====  ==========================================================
 
 A miss record carries the coordinate and offset, the miss bit set, and zeros
@@ -269,6 +269,54 @@ The record of a hit is formed from the new word ``(S', W', entries)``:
   ``RC[T] = floor((255 * 2^16 + floor(T/2)) / T)`` for ``T`` from 1 to 93.
   A single entry holding every count gives 255.
 
+Revision 2
+----------
+
+The block exists in two revisions with the same ports, timing and layout
+outline. Revision 1 is the base level ``vfu``. Revision 2 is the final RTL
+drop, level ``vfu_drop``, which weights the class counts by the update's
+confidence and reports the runner-up class. Everything in this document holds
+for both, apart from the rules in this section. The revision field of ``ID``
+reads 0x01 and 0x02.
+
+Class entries in revision 2, on every hit and whatever the weight:
+
+- The update matches the lowest-numbered entry with ``c == k`` and a count
+  above 0, as in revision 1. The matching count rises by ``q``.
+- When the match's ``n + q`` would pass 31, all three counts are halved first,
+  ``n_i = floor(n_i / 2)``, and the match then adds ``q`` to its halved count.
+  The result is at most 30, so one halving always suffices. A count of 1 is
+  halved to 0, which empties that entry and keeps its class field.
+- Without a match and with ``q > 0``, the entry with the smallest count is
+  replaced by ``(k, q)``, ties to the lowest-numbered entry. The other entries
+  keep their counts, and nothing is halved.
+- An update with ``q = 0`` leaves every entry unchanged.
+
+The count halving and the weight halving of the fusion steps are decided
+independently, so one update can halve both. The halved bit of the record
+reports the weight halving alone. A saturation event in revision 2 is a weight
+halving, a count halving, or both, and counts once in ``SAT_L``.
+
+The reserved field of a hit's record carries the runner-up entry, formed from
+the new word like the top entry:
+
+=========  =====  ==========================================================
+bits       width  field
+=========  =====  ==========================================================
+15:8       8      runner-up class
+7:0        8      runner-up confidence, 255 means 1.0
+=========  =====  ==========================================================
+
+- The runner-up is the entry with the largest count of the two that are not
+  the top entry, ties to the lower-numbered one. When the top and another
+  entry have equal counts, the lower-numbered is the top and the other is the
+  runner-up, with an equal confidence.
+- Its confidence is ``(n_ru * RC[T] + 2^15) >> 16``, with ``RC`` and ``T`` as
+  for the top confidence.
+- When the runner-up's count is 0, so that the word has fewer than two
+  non-empty entries, both fields are 0.
+- A miss record has the field at 0, like its other fields.
+
 Repeated voxels
 ---------------
 
@@ -277,7 +325,9 @@ of their sampling edges, whatever their spacing. Two updates of one voxel at
 distance 1, 2, 3 or 4 cycles give the same records and the same stored word as
 the same updates far apart. The payload memories return the old word when a
 read meets a write of the same word on one edge, and the pipeline bypass hides
-this at the ports.
+this at the ports. In revision 2 each update applies the count rules to the
+word that the previous update of the voxel left, so halvings and replacements
+of close updates follow one another exactly as they would far apart.
 
 Fill and drain
 --------------
@@ -380,7 +430,7 @@ Register map:
 =======  ===========  ======  ==============  ===================================
 address  name         access  reset           fields
 =======  ===========  ======  ==============  ===================================
-0x00     ``ID``       RO      n/a             31:16 0x5646, 15:8 revision 0x01,
+0x00     ``ID``       RO      n/a             31:16 0x5646, 15:8 revision,
                                               7:4 ``LANES``, 1:0 ``ring_node_id``
 0x01     ``CONTROL``  RW      ``LANES`` ones  ``LANES-1:0`` lane enable,
                                               31 configured
