@@ -158,6 +158,7 @@ ci-early: $(FLOW_DIR)/3_2_stitch.checked
 
 include checks/checks.mk
 include eco/trial/drop_loop.mk
+include eco/drop.mk
 
 # ---------------------------------------------------------------------------
 # SIGN-OFF
