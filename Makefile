@@ -4,13 +4,29 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 LANES ?= 4
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# LEVELS
+# The base level vfu builds from the committed sources. The final RTL drop,
+# vfu_drop, builds by the same rules from its patched copy (eco/drop.mk), in
+# folders of its own and on the base's floorplan.
+LEVEL ?= vfu
+ifeq ($(LEVEL),vfu)
+DESIGN_JSON := design.json
+LEVEL_BUILD := build
+else ifeq ($(LEVEL),vfu_drop)
+DESIGN_JSON := build/drop/design.json
+LEVEL_BUILD := build/drop
+else
+$(error LEVEL is vfu or vfu_drop)
+endif
+export FLOW_LEVEL := $(LEVEL)
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # CONTENT DIGESTS
 # A stage depends on a digest of its sources rather than on their dates, so
 # a fresh checkout over a kept build folder redoes only the stages whose
 # sources changed. The digest is rewritten only when the content differs.
-DIGEST_DIR := build/digest
+DIGEST_DIR := $(LEVEL_BUILD)/digest
 
 define digest_rule
 $$(DIGEST_DIR)/$(1).sha256: $(2) FORCE
@@ -25,7 +41,7 @@ FORCE:
 # ---------------------------------------------------------------------------
 # FLOW: SYNTHESIS TO PLACEMENT
 # ---------------------------------------------------------------------------
-FLOW_DIR := build/flow
+FLOW_DIR := $(LEVEL_BUILD)/flow
 export FLOW_BUILD := $(FLOW_DIR)
 export FLOW_NETLIST := $(FLOW_DIR)/1_synth.v
 FLOW_COMMON := flow/settings.tcl flow/load.tcl tools/pnr_stage.tcl $(wildcard constraints/*.sdc)
@@ -45,12 +61,13 @@ place-ci: $(FLOW_DIR)/3_2_stitch.checked
 place: $(FLOW_DIR)/3_4_detail.odb
 flow: $(FLOW_DIR)/reports/placed_summary.txt $(FLOW_DIR)/reports/placed.png floorplan-check
 
-$(eval $(call digest_rule,1_synth_v,design.json $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)))
+$(eval $(call digest_rule,1_synth_v,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)))
 $(FLOW_DIR)/1_synth.v: $(DIGEST_DIR)/1_synth_v.sha256
 	@mkdir -p $(FLOW_DIR)
 	@echo "stage 1_synth"
 	@$(SYNTH_RUN) $(FLOW_DIR) $(LANES) "constraints/flow.sdc constraints/synthesis.sdc" $(RTL_FILES) > $(FLOW_DIR)/1_synth.log 2>&1 || { tail -30 $(FLOW_DIR)/1_synth.log; exit 1; }
 
+ifeq ($(LEVEL),vfu)
 $(eval $(call digest_rule,2_1_floorplan_odb,flow/floorplan.tcl $(FLOW_COMMON)))
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v $(DIGEST_DIR)/2_1_floorplan_odb.sha256
 	$(call run_stage,2_1_floorplan,floorplan)
@@ -70,6 +87,14 @@ $(FLOW_DIR)/2_4_taps.odb: $(FLOW_DIR)/2_3_pins.odb $(DIGEST_DIR)/2_4_taps_odb.sh
 $(eval $(call digest_rule,2_5_power_odb,flow/power_grid.tcl $(FLOW_COMMON)))
 $(FLOW_DIR)/2_5_power.odb: $(FLOW_DIR)/2_4_taps.odb $(DIGEST_DIR)/2_5_power_odb.sha256
 	$(call run_stage,2_5_power,power_grid)
+else
+# The drop's floorplan, pins, macros, taps and grid are read from the
+# base's floorplan DEF, not made again.
+export BASE_FLOORPLAN_DEF := build/flow/2_5_power.def
+$(eval $(call digest_rule,2_5_power_odb,flow/drop_floorplan.tcl $(FLOW_COMMON) $(BASE_FLOORPLAN_DEF)))
+$(FLOW_DIR)/2_5_power.odb: $(FLOW_DIR)/1_synth.v $(DIGEST_DIR)/2_5_power_odb.sha256
+	$(call run_stage,2_5_power,drop_floorplan)
+endif
 
 $(eval $(call digest_rule,2_6_scan_odb,flow/scan_swap.tcl $(FLOW_COMMON)))
 $(FLOW_DIR)/2_6_scan.odb: $(FLOW_DIR)/2_5_power.odb $(DIGEST_DIR)/2_6_scan_odb.sha256
@@ -141,20 +166,30 @@ include flow/backend.mk
 # ---------------------------------------------------------------------------
 SIGNOFF_DIR := build/signoff
 CI_CORES ?= 12
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
-.PHONY: ci ci-bench ci-flow ci-early
+# The drop runs the same targets in a second make, once its sources are
+# patched and the base's floorplan DEF exists.
+DROP_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_drop
+
+.PHONY: ci ci-level ci-bench ci-flow ci-early ci-drop
 
 # The README's test command
-ci: ci-bench ci-flow equiv-ci ci-early floorplan-check floorplan-check-bad
-	@echo "ci: every check passed"
+ci: ci-level ci-drop
+	@echo "ci: every check passed on both levels"
+
+ci-level: ci-bench ci-flow equiv-ci ci-early floorplan-check floorplan-check-bad
 
 ci-bench:
-	signoff run signoff/vfu.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_function
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_function_$(LEVEL)
 
 ci-flow: place-ci flow
 
 ci-early: $(FLOW_DIR)/3_2_stitch.checked
-	signoff run signoff/vfu.toml -j $(CI_CORES) --early $(FLOW_DIR)/3_2_stitch.def --out $(SIGNOFF_DIR)/ci_early
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $(FLOW_DIR)/3_2_stitch.def --out $(SIGNOFF_DIR)/ci_early_$(LEVEL)
+
+ci-drop: drop-src build/flow/2_5_power.odb
+	@$(DROP_MAKE) ci-level
 
 include checks/checks.mk
 include eco/trial/drop_loop.mk
@@ -163,16 +198,28 @@ include eco/drop.mk
 # ---------------------------------------------------------------------------
 # SIGN-OFF
 # ---------------------------------------------------------------------------
-.PHONY: signoff signoff-record
+.PHONY: signoff signoff-level signoff-record drop-backend
 
 # The whole flow to GDS, the ECO stage, the sign-off command and the
-# project's own checks, each also seen to fail its bad input. From a clean
-# checkout it rebuilds every result.
-signoff: backend
+# project's own checks, each also seen to fail its bad input, for the base
+# and then the drop. From a clean checkout it rebuilds every result. A
+# failure of the base does not stop the drop, so that both are judged.
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-level || failed="$$failed vfu"; \
+	$(MAKE) --no-print-directory drop-src build/flow/2_5_power.odb && \
+	  $(DROP_MAKE) signoff-level || failed="$$failed vfu_drop"; \
+	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
+	echo "PASS make signoff: both levels"
+
+signoff-level: backend
 	@$(MAKE) --no-print-directory eco
-	signoff run signoff/vfu.toml --out $(SIGNOFF_DIR)/vfu
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/$(LEVEL)
 	@$(MAKE) --no-print-directory own-checks
 	@$(MAKE) --no-print-directory own-checks-bad
 
 signoff-record: backend
-	signoff run signoff/vfu.toml --record --out $(SIGNOFF_DIR)/vfu
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/$(LEVEL)
+
+drop-backend: drop-src build/flow/2_5_power.odb
+	@$(DROP_MAKE) backend

@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # PROJECT CHECKS ON THE FINAL LAYOUT
 # ---------------------------------------------------------------------------
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(LEVEL_BUILD)/checks
 # -B keeps the scripts' byte code out of the source tree.
 CHECK_PYTHON := python3 -B
 FINAL_NETLIST := $(FLOW_DIR)/6_final.v
@@ -13,7 +13,7 @@ NETLIST_MODELS = $(KIT_MODELS) $(CHECKS_DIR)/vt_cells.v $(MACRO_MODELS)
 OWN_CHECKS := scan-shift-check reset-x-check slvt-check floorplan-check clock-tree-check
 OWN_CHECKS_BAD := scan-shift-check-bad reset-x-check-bad slvt-check-bad floorplan-check-bad clock-tree-check-bad
 
-.PHONY: own-checks own-checks-bad scan-shift-check scan-shift-check-bad reset-x-check reset-x-check-bad \
+.PHONY: own-checks own-checks-bad frozen-floorplan-check frozen-floorplan-check-bad scan-shift-check scan-shift-check-bad reset-x-check reset-x-check-bad \
   slvt-check slvt-check-bad
 
 # Runs a command into a log and passes only on success with a PASS line.
@@ -89,6 +89,26 @@ slvt-check-bad: $(FLOW_DIR)/6_final.odb checks/slvt_share.py tests/cases/slvt_ba
 	  $(CHECK_PYTHON) checks/slvt_share.py --def tests/cases/slvt_bad.def,a list with 40% SLVT)
 	$(call expect_fail,$(CHECKS_DIR)/slvt_share_limit.log,\
 	  $(CHECK_PYTHON) checks/slvt_share.py --def $(FINAL_DEF) --limit 1,the final layout against a 1% limit)
+
+# DROP AGAINST THE BASE
+# The drop's macros and supply grid must be the base's final layout.
+BASE_FINAL_DEF := build/flow/6_final.def
+
+frozen-floorplan-check: $(FLOW_DIR)/6_final.odb checks/frozen_floorplan.py
+	$(call expect_pass,$(CHECKS_DIR)/frozen_floorplan.log,\
+	  $(CHECK_PYTHON) checks/frozen_floorplan.py --base $(BASE_FINAL_DEF) --def $(FINAL_DEF))
+
+frozen-floorplan-check-bad: $(FLOW_DIR)/6_final.odb checks/frozen_floorplan.py checks/frozen_bad.py
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_PYTHON) checks/frozen_bad.py --def $(FINAL_DEF) --out $(CHECKS_DIR)/frozen_bad.def
+	$(call expect_fail,$(CHECKS_DIR)/frozen_floorplan_bad.log,\
+	  $(CHECK_PYTHON) checks/frozen_floorplan.py --base $(BASE_FINAL_DEF) --def $(CHECKS_DIR)/frozen_bad.def,\
+	  a layout with one macro moved and one strap missing)
+
+ifeq ($(LEVEL),vfu_drop)
+OWN_CHECKS += frozen-floorplan-check
+OWN_CHECKS_BAD += frozen-floorplan-check-bad
+endif
 
 # ALL OWN CHECKS
 # Every check runs, so that one failure does not hide another.
