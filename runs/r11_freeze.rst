@@ -27,6 +27,39 @@ power at TT                                     143.8 mW     153.4 mW
 static drop, VDD                                1.63%        1.65%
 =============================================  ===========  ==========
 
+Worst paths, from the sign-off reports of the same layout (``make signoff``
+of r12, bit-identical). The setup path is the R7 to R8 distance add of lane 2,
+a carry chain of MAJ cells behind the partial-product register, 26.4 ps clear:
+
+::
+
+  Startpoint: g_lane[2].u_lane.r7_distance_part[28]$_DFF_P_ (clk)
+  Endpoint:   g_lane[2].u_lane.r8_distance[26]$_DFF_P_ (clk)
+    0.2977 ^ g_lane[2].u_lane.r7_distance_part[28]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    0.4001 v g_lane[2].u_lane.r7_distance_part[28]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+    0.5812 ^ _39451_/Y (MAJx2_ASAP7_75t_L)
+    ...    (16 more carry and sum stages)
+    1.1186 ^ g_lane[2].u_lane.r8_distance[26]$_DFF_P_/D (SDFHx3_ASAP7_75t_R)
+   -0.0280   clock uncertainty
+   -0.0311   library setup time
+    1.1451   data required time
+    0.0264   slack (MET)           func, SS
+
+The hold path is a scan link, timed in ``func`` as well because the scan
+input pin is only disabled by ``scan_en`` inside the cell. It runs from a
+lane 1 register to a lane 0 register, so the chain crosses from one lane's
+leaf clusters to the other's:
+
+::
+
+  Startpoint: g_lane[1].u_lane.r3_coord[19]$_DFF_P_ (clk)
+  Endpoint:   g_lane[0].u_lane.r3_product_high[9]$_DFF_P_ (clk)
+    0.1795 v g_lane[0].u_lane.r3_product_high[9]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+    0.0048   library hold time
+    0.0107   slack (MET)           func, FF
+
+``shift`` has the same hold path (+10.7 ps at FF) and 427 ps of setup at SS.
+
 Power now covers the workload's sustained stretch (1,413 to 4,224 ns), where
 every lane takes an update in every cycle, rather than the whole run with its
 installs and idle cycles, so it rose by 10 mW.

@@ -1,4 +1,4 @@
-run,commit,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,overflow,DRC,cells,cell area um2,note
+run,commit,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,overflow,DRC,cells (stage netlist with taps; no fill or macros),cell area um2 (same cells),note
 r01,29fa498,synthesis,,,,,,25351,,first full-size synthesis with the stock cell set (LANES 4)
 r02,29fa498,synthesis,+1,,,,,28107,3943,registers kept one for one; LANES 3 gave 21666 cells
 r03,29fa498,detailed placement,-202,,,,,,,R3 to R4 product add built from FAx1 cells that repair cannot size
@@ -9,5 +9,5 @@ r07,0577050 + back-end flow in progress,clock tree,-55,,,,,,,flow SDC gave rst_n
 r08,0577050 + back-end flow in progress,GDS,+24.1,0,+10.8,0,0,38920,5238,first routed layout; sign-off FAIL on rst_n slack and reset crossing
 r09,44a6f79,GDS,+22.3,0,+11.2,0,0,38436,5204,reset bypass from kit cells; SIGNOFF PASS
 r10,5ff86a2,synthesis,+209.8 (loop),,,,,30259,,trial of the final RTL drop's fusion loop; base +209.3
-r11,134171f,GDS,+26.4 (sign-off),0,+10.7 (sign-off),0,0,34461,5088,outline frozen; SIGNOFF PASS; own checks pass
-r12,5fb396d,GDS,+26.4 (sign-off),0,+10.7 (sign-off),0,0,34461,5088,make signoff from a clean checkout; SIGNOFF PASS with record; own checks pass; 11 min 44 s
+r11,134171f,GDS,+26.4 (sign-off),0,+10.7 (sign-off),0,0,38436,5204,outline frozen; SIGNOFF PASS; own checks pass
+r12,5fb396d,GDS,+26.4 (sign-off),0,+10.7 (sign-off),0,0,38436,5204,make signoff from a clean checkout; SIGNOFF PASS with record; own checks pass; 11 min 44 s
