@@ -16,7 +16,7 @@ switch [file rootname [file tail $::env(FLOW_STAGE)]] {
     # and removed (CTS-9357). That is the macro lead working as intended.
     check_run -allow CTS-9357 {placement timed}
   }
-  post_cts - global_route - detail_route - fill - final - eco {
+  post_cts - global_route - detail_route - fill - final - eco - hold_cells {
     # The FF XOR and XNOR cells carry an extra non-unate arc that their SS
     # twins lack, and the timer passes it by (STA-1122). Their unate arcs
     # time the cells at FF as well. With two corners, checks that name no
