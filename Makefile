@@ -160,6 +160,7 @@ flow-clean:
 	rm -rf $(FLOW_DIR)
 
 include flow/backend.mk
+include flow/hold.mk
 
 # ---------------------------------------------------------------------------
 # CONTINUOUS INTEGRATION
