@@ -100,20 +100,46 @@ dict for {inst clock} $domain {
   if {[dict exists $second_stage $inst]} {
     lappend flops [dict get $second_stage $inst]
   }
-  dict lappend units $clock [concat [centre $inst] [list $flops]]
+  set branch [[[$inst findITerm CLK] getNet] getName]
+  dict lappend units $clock [concat [centre $inst] [list $flops $branch]]
 }
 
 # ORDER IN A STRIP
-# Up the west half of the strip and back down the east half, so that a
-# chain starts and ends at its ports on the south edge.
+# Flops behind one clock gate follow one another, because a link between
+# two gate branches shares only the tree's root, and the derate on the rest
+# of both branches takes most of its hold slack. Branches run up the west
+# half of the strip and back down the east half, so that a chain starts and
+# ends at its ports on the south edge.
 proc snake {strip} {
-  set strip [lsort -real -index 0 $strip]
-  set half [expr {[llength $strip] / 2}]
-  set west [lsort -real -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-  set east [lsort -real -decreasing -index 1 [lrange $strip $half end]]
+  set branches {}
+  foreach unit $strip {
+    dict lappend branches [lindex $unit 3] $unit
+  }
+  set groups {}
+  dict for {branch members} $branches {
+    set x 0.0
+    set y 0.0
+    foreach unit $members {
+      set x [expr {$x + [lindex $unit 0]}]
+      set y [expr {$y + [lindex $unit 1]}]
+    }
+    set count [llength $members]
+    lappend groups [list [expr {$x / $count}] [expr {$y / $count}] $members]
+  }
+  set groups [lsort -real -index 0 $groups]
+  set half [expr {[llength $groups] / 2}]
+  set west [lsort -real -index 1 [lrange $groups 0 [expr {$half - 1}]]]
+  set east [lsort -real -decreasing -index 1 [lrange $groups $half end]]
   set flops {}
-  foreach unit [concat $west $east] {
-    lappend flops {*}[lindex $unit 2]
+  foreach group $west {
+    foreach unit [lsort -real -index 1 [lindex $group 2]] {
+      lappend flops {*}[lindex $unit 2]
+    }
+  }
+  foreach group $east {
+    foreach unit [lsort -real -decreasing -index 1 [lindex $group 2]] {
+      lappend flops {*}[lindex $unit 2]
+    }
   }
   return $flops
 }
