@@ -193,7 +193,7 @@ ci-drop: drop-src build/flow/2_5_power.odb
 	@$(DROP_MAKE) ci-level
 
 include checks/checks.mk
-include eco/trial/drop_loop.mk
+include eco/drop_loop.mk
 include eco/drop.mk
 
 # ---------------------------------------------------------------------------

@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
-# TRIAL SYNTHESIS OF THE DROP'S FUSION LOOP
+# SYNTHESIS OF THE DROP'S FUSION LOOP BESIDE THE BASE'S
 # ---------------------------------------------------------------------------
 DROP_TRIAL_DIR := build/drop_trial
-DROP_TRIAL_PATCH := eco/trial/drop_fusion_loop.patch
+DROP_TRIAL_PATCH := eco/drop/rtl.patch
 DROP_TRIAL_FILES = $(patsubst rtl/%,$(DROP_TRIAL_DIR)/rtl/%,$(RTL_FILES))
 DROP_TRIAL_SDC := constraints/flow.sdc constraints/synthesis.sdc
 DROP_TRIAL_CPUS ?= 0-3
