@@ -161,6 +161,7 @@ flow-clean:
 
 include flow/backend.mk
 include flow/hold.mk
+include flow/picture.mk
 
 # ---------------------------------------------------------------------------
 # CONTINUOUS INTEGRATION
