@@ -11,3 +11,4 @@ r09,44a6f79,GDS,+22.3,0,+11.2,0,0,38436,5204,reset bypass from kit cells; SIGNOF
 r10,5ff86a2,synthesis,+209.8 (loop),,,,,30259,,trial of the final RTL drop's fusion loop; base +209.3
 r11,134171f,GDS,+26.4 (sign-off),0,+10.7 (sign-off),0,0,38436,5204,outline frozen; SIGNOFF PASS; own checks pass
 r12,5fb396d,GDS,+26.4 (sign-off),0,+10.7 (sign-off),0,0,38436,5204,make signoff from a clean checkout; SIGNOFF PASS with record; own checks pass; 11 min 44 s
+r13,161cba1,GDS,+31.8 (sign-off),0,+12.9 (sign-off),0,0,37180,5103,scan flops stitched by clock-gate branch: hold cells 2964 to 1613; SIGNOFF PASS; own checks pass
