@@ -26,7 +26,10 @@ branches left most links at 7 to 11 ps before repair, under the repair's
 12 ps margin. One ``BUFx2`` then added about 25 ps. The stitching now takes
 the flops behind one clock gate in sequence inside each strip, up the west
 half and down the east half as before, so a link crosses branches only where
-one group ends. Chain lengths are unchanged (365, 364 and 375 flops).
+one group ends. Chain lengths are unchanged (365, 364 and 375 flops). The
+class other rose by 112 cells, all on register-to-register data paths, most
+of them added by the repair after global routing in the east margin and the
+central band. We have not traced why that repair found more of them.
 
 The channel of lane 2, banks 0 and 1, held 167 hold cells after the tree,
 against 2 to 57 in the others. 110 of them are lane 3's input hold cells.
