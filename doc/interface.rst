@@ -482,6 +482,10 @@ its value.
 
 - A counter read from the ring is at most 64 ``ring_clk`` periods old. Its value
   lies between the count at that age and the count at the read.
+- A core reset restarts the round robin at the first counter. A read within
+  64 ``ring_clk`` periods after a core reset ends can still return the value
+  mirrored before that reset, and where core resets follow one another closer
+  than that, the value from before the first of them.
 - A clear takes effect in the core within 12 ``ring_clk`` periods. The event
   of the cycle in which it takes effect is counted after the clear, so no event
   is lost.
