@@ -34,6 +34,18 @@ switch [file rootname [file tail $::env(FLOW_STAGE)]] {
       default { check_run -allow $allowed {placement clocked routed route_violations antennas} }
     }
   }
+  views {
+    # The abstract and the netlists read no constraints.
+    check_run {}
+  }
+  timing_model {
+    # The model writer leaves out exceptions with -through or -to (LPN-0006).
+    # Those of this block bound the handshake registers toward the other
+    # clock, and no port is timed on that clock from them. The 16 confidence
+    # inputs that the base leaves unread are listed as unconstrained
+    # endpoints (STA-9764), as in the flow.
+    check_run -allow {LPN-0006 {STA-9764:16 unconstrained endpoint(s), first upd_data[0].}} {clocked}
+  }
   default {
     check_run {timed}
   }
