@@ -162,6 +162,7 @@ flow-clean:
 include flow/backend.mk
 include flow/hold.mk
 include flow/picture.mk
+include flow/handoff.mk
 
 # ---------------------------------------------------------------------------
 # CONTINUOUS INTEGRATION

@@ -61,6 +61,10 @@ for index in list(top.each_child_cell()):
 if unknown:
     sys.exit("gds_merge: no layout for " + " ".join(sorted(unknown)[:20]))
 
+# Without timestamps the same layout always gives the same file, so the
+# hand-off can hold the GDS to the one that sign-off read.
 layout.cleanup()
-layout.write(args.out)
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.out, options)
 print(f"gds_merge: {len(drawn)} kit cells read, black boxes {' '.join(sorted(boxes))}, wrote {args.out}")

@@ -1,0 +1,20 @@
+source flow/settings.tcl
+set_thread_count $::env(HANDOFF_THREADS)
+set out $::env(HANDOFF_OUT)
+
+read_lef $tech_lef
+foreach file [concat $cell_lefs $macro_lefs] {
+  read_lef $file
+}
+read_def $::env(HANDOFF_DEF)
+set top [[ord::get_db_block] getName]
+
+# ABSTRACT
+# The writer blocks each layer in use over the whole die, its own pins
+# included. The obstructions are cut back around the pins afterwards.
+write_abstract_lef -bloat_occupied_layers $out/$top.raw.lef
+
+# NETLISTS
+set physical [concat $tap_master $fill_cells]
+write_verilog -remove_cells $physical $out/$top.v
+write_verilog -include_pwr_gnd -remove_cells $physical $out/$top.pg.v
