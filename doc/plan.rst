@@ -293,8 +293,10 @@ Scan
 ----
 
 Every flop except the reset synchronizers is swapped for a scan flop after the
-floorplan and stitched by location after the first global placement. There
-are 17 chains:
+floorplan and stitched after the first global placement. The chains cut the
+core into strips of equal flop count from west to east, and inside a strip
+the flops behind one clock gate follow one another, so that few scan links
+join two branches of the clock tree (run r13). There are 17 chains:
 
 - chains 0 to 15 on ``clk``, about 5,000 core flops, balanced to within 10%
   of each other (about 310 flops each)
@@ -449,16 +451,38 @@ Final RTL drop
 The drop makes class counts rise by the update's confidence (up to 15 per
 update), halves all three counts together when one would pass 31, and puts
 the runner-up class and its confidence into the reserved field of the record.
-The count field is already sized for it. The drop adds about 4,000 cells, which
-gives (48,000 + 4,000) x 0.11 / 10,390 = 55% in the same outline.
+The count field is already sized for it. The plan allowed about 4,000 cells,
+which gives (48,000 + 4,000) x 0.11 / 10,390 = 55% in the same outline.
 
-The drop adds logic inside existing stages only. Latency stays at 10 with R10
-spare. The outline, pins, macro placement and power grid are those of the
-base. It is built later as ``vfu_drop`` from a patch in ``eco/``, with its
-own sign-off configuration under the same limits. Its fusion loop is
-synthesized early from a scratch patch, and the R5-to-R5 slack is recorded
-before the base floorplan is frozen.
+As built, the drop adds logic inside existing stages only, and the latency
+stays at 10 with R10 spare:
 
+- R4 registers the confidence and whether it is 0.
+- R5 forms, beside the class compare, each entry's count plus the
+  confidence, its half, and its half plus the confidence, with the test for
+  passing 31. The matched entry takes its halving from its own sum, so only
+  the other two entries wait for the joint decision.
+- R6 selects the runner-up beside the top entry, R7 clears an empty
+  runner-up's class and cuts its confidence product, and R8 sums it.
+
+The drop's RTL is a patch in ``eco/`` that make applies to a copy of the
+sources, and its flow reads the base's floorplan DEF for the outline, pins,
+macros, taps and grid. Its sign-off configuration holds ports, pins, pin
+order and outline to the base's final layout, and a check of our own holds
+the macros and the supply wires and vias to it.
+
+==============================  ==============  ==============
+figure                          base            drop
+==============================  ==============  ==============
+cells after synthesis           27,722          30,317
+loop slack at synthesis         +209.3 ps       +211.9 ps
+utilization after placement     51.4%           55.9%
+loop slack after placement      +96.9 ps        +177.5 ps
+loop slack after routing, SS    +127.8 ps       +129.0 ps
+==============================  ==============  ==============
+
+The routed loop figures come from the flow's own extraction of runs r13 and
+r14, the others from the flow's reports of the same runs unless marked.
 
 RTL freeze
 ----------
