@@ -216,3 +216,74 @@ netlist is named. A run is a flow or sign-off run on the layout.
        during reset.
        Run ``+test=core_reset +seed=4`` and the reset X check on the
        final netlist (r11).
+
+Review of the signed-off base and the drop
+------------------------------------------
+
+Once the base was signed off, its layout, records and hand-off were reviewed
+again, with the drop ahead. The same rules applied: a fault is kept only with
+its case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - RV-1
+     - The base's placed R5 loop had +97.6 ps against the plan's 130 ps
+       reserve, and the drop's loop trial cost about 30 ps at full speed.
+     - high
+     - The drop forms each entry's count sums beside the class compare, the
+       matched entry halves from its own sum, the zero-confidence flag comes
+       from R4, and the runner-up with its zeroing lies in R6 to R8.
+     - Runs r14 and r13: loop +211.9 ps at synthesis (base +209.3), +177.5
+       ps after placement, +129.0 ps after routing at SS (base +127.8).
+   * - RV-2
+     - The records of r11 and r12 gave slack figures but not the paths, so
+       the worst setup and hold could not be found from the records.
+     - low
+     - Every sign-off record names its worst setup path in ``func`` at SS
+       and its worst hold path at FF, with report lines.
+     - Records r11, r13 and r14.
+   * - RV-3
+     - The run table's cells column read 38,920 in r08 and 34,461 in r11,
+       one figure with taps and one without.
+     - low
+     - The heading defines the column as the stage's netlist with taps and
+       without fill or macros, and r11 and r12 read 38,436.
+     - The run table.
+   * - RV-4
+     - 2,964 hold cells in the final base layout, 167 of them after the tree
+       in the channel of lane 2, banks 0 and 1, with no class known.
+     - medium
+     - Hold cells are classed by path. Scan links crossed clock-gate
+       branches, so the stitch now follows gate branches inside each strip
+       (2,964 to 1,613 cells, 104 um2 less). The lane 2 channel holds lane 3's
+       input registers, and moving them saved no area, so they stay.
+     - Run r13, ``make hold-report``, and r14 for the drop.
+   * - RV-5
+     - The README's only picture was the routed layout, in which the macro
+       rows, brick tables, lane groups and pin edges are hidden under the
+       wires.
+     - low
+     - An overview picture colours the cells by lane beside the macros and
+       the pin groups.
+     - ``make overview-picture`` on the placed layout.
+   * - RV-6
+     - The hand-off had no integration notes, so clock insertion, resets,
+       scan, supply pins and pin map could be found only across the plan and
+       the scripts.
+     - medium
+     - The integration notes give them for the chip team.
+     - The Tulameen-VFU integration notes.
+   * - RV-7
+     - The committed SDC sources a helper of the sign-off installation and
+       uses flow variables, so it does not load in a plain timer session.
+     - medium
+     - ``make handoff`` writes each mode's SDC after loading and reads it
+       back in a plain session.
+     - ``make handoff`` and ``make handoff-bad``.
