@@ -1,0 +1,504 @@
+Tulameen-VFU integration
+========================
+
+Tulameen-VFU is placed in the chip as one flat hard macro, top module ``vfu``,
+with a die of 144.612 x 96.390 um. It stands between the projection unit on
+its west edge and the mesher on its east edge. The brick manager and the
+register ring connect on the north edge, and the core clock, the core reset
+and the scan ports on the south edge. Two revisions are delivered with the
+same outline, pins, SRAM macros and power grid.
+
+========  ============  =====================================================
+revision  level         state
+========  ============  =====================================================
+1         ``vfu``       base level, signed off
+2         ``vfu_drop``  final RTL drop, built on the floorplan of revision 1
+========  ============  =====================================================
+
+The figures in these notes are those of revision 1, from the signed-off
+layout of run r11, which run r12 rebuilt bit for bit from a clean checkout.
+Revision 2 has a sign-off configuration of its own with the same port
+budgets and IR limit. The behaviour at the ports and the register map are
+given in the Tulameen-VFU interface.
+
+
+Neighbours and budgets
+----------------------
+
+Each of the four lanes takes one update per ``clk`` cycle from the projection
+unit and hands its record to the mesher exactly 10 cycles later, for hits and
+misses alike. Nothing stalls and neither edge has a ready signal, so
+``out_valid`` repeats ``upd_valid`` 10 cycles later. The mesher needs no skid
+buffer, but it must take a record from every valid lane in every cycle. The
+specification allows 14 cycles, and both revisions keep the latency at 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbour
+     - ports
+     - clock
+     - budget outside the block
+     - left inside the block
+   * - projection unit
+     - ``upd_valid``, ``upd_data`` (in)
+     - ``clk``
+     - 330 ps
+     - 579 ps, less clock-path derate
+   * - mesher
+     - ``out_valid``, ``out_data`` (out)
+     - ``clk``
+     - 375 ps
+     - 534 ps
+   * - brick manager
+     - ``fill_*``, ``drain_*`` (in and out)
+     - ``clk``
+     - 420 ps each way
+     - 489 ps
+   * - register ring
+     - ``ring_in_*``, ``ring_out_*``, ``ring_node_id``
+     - ``ring_clk``
+     - 5 ns each way
+     - 4.7 ns
+   * - tester
+     - ``scan_in`` (in), ``scan_out`` (out)
+     - clock of the chain
+     - 330 ps in, 375 ps out
+     -
+   * - reset sources
+     - ``rst_n``, ``ring_rst_n`` (in)
+     - ``clk``, ``ring_clk``
+     - 330 ps, 5 ns
+     - one period of the reset's clock
+
+The budget outside the block is the input or output delay of the block's
+constraints. It holds the neighbour's launch and wire for an input, and the
+wire and the neighbour's setup for an output. The budgets are met at SS,
+0.63 V, 100 C with 5% OCV, against a setup uncertainty of 28 ps on ``clk`` and
+300 ps on ``ring_clk`` and a hold uncertainty of 8 ps. Run r11 gave a worst
+setup slack of +26.4 ps (``func``, SS) and a worst hold slack of +10.7 ps
+(FF).
+
+Note that every delay counts from the mean clock arrival at the block's port
+registers, not from the clock pin. The chip's tree must therefore bring the
+neighbours' port registers to that same arrival (see Clocks). Every minimum
+delay is 0, so a neighbour must hold its data at the pins until the edge has
+reached the block's port registers, and the block does the same for its
+outputs. Each input is assumed to be driven by a ``BUFx4_ASAP7_75t_R``, and
+every port is loaded with 5 fF. In ``shift`` every port has 3 ns each way at
+the 10 ns shift period.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - sinks
+   * - ``clk``
+     - south edge, M5, x = 72.156 um
+     - 0.937 ns (1,067 MHz)
+     - 5,842 registers and 36 SRAM clock pins
+   * - ``ring_clk``
+     - north edge, M5, x = 65.052 um
+     - 10 ns (100 MHz)
+     - 378 registers
+
+The two clocks are asynchronous, and the chip must treat them so. Their only
+crossings are inside the block, in two four-phase handshakes and the two
+reset synchronizers, and no port of one domain is timed against the other.
+In ``shift`` both clocks run at 10 ns.
+
+The tree figures below come from the clock tree check of run r11 on the
+extracted final layout. The insertion delay is the mean arrival at every
+register clock pin, halfway between the early and late arrival. The port
+register window is the spread of the port registers around that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion delay
+     - 273.4
+     - 197.2
+     - 155.0
+   * - ``clk`` register arrivals
+     - 260.0 to 281.2
+     - 190.4 to 202.8
+     - 150.1 to 159.7
+   * - ``clk`` port registers (723), from the mean
+     - -13.4 to +6.2
+     - -6.5 to +5.6
+     - -4.9 to +4.7
+   * - SRAM clock pins ahead of the register mean
+     - 49.7 (41.9 to 53.6)
+     - 35.0 (29.1 to 38.9)
+     - 26.9 (22.5 to 30.5)
+   * - ``ring_clk`` insertion delay
+     - 111.4
+     - 80.0
+     - 62.8
+   * - ``ring_clk`` register arrivals
+     - 110.1 to 113.1
+     - 78.9 to 81.4
+     - 61.8 to 64.3
+   * - ``ring_clk`` port registers (105), from the mean
+     - -0.9 to +1.7
+     - -0.5 to +1.4
+     - -0.8 to +1.5
+
+The port registers stay on free-running branches of the tree, and they are
+held within 5% of the period of the mean (46.85 ps on ``clk``, 500 ps on
+``ring_clk``). Sign-off measured the same window at 13.3 ps at worst (SS). For
+the chip's tree, the clock pin is a sink that reaches the block's registers
+after the insertion delay of the corner.
+
+The 36 SRAM clock pins (read and write clocks of the 16 payload macros, and
+the clocks of the 4 brick tables) are clocked about 50 ps ahead of the
+registers at SS, to cover most of the 50 ps of hold that the macro inputs
+need. This needs nothing from the chip. Note only that the earliest sink of
+the ``clk`` tree is then an SRAM clock pin, not a register.
+
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - synchronized on
+     - minimum low time
+     - first transfer after release
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``ring_clk`` periods (40 ns)
+     - update at the fourth ``clk`` edge, fill beats once configured
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 4 ``ring_clk`` periods (40 ns)
+     - ring frame at the fourth ``ring_clk`` edge
+
+Both resets are asynchronous and active low. Each passes three flops on its
+own clock for both its assertion and its release, so both clocks must run
+while either reset is low. The core reset's minimum includes the time that
+the ring side needs to see the core's handshake halves cleared. Neither
+release has to come first, because each handshake sender waits for its
+partner's signal to be low after its own reset. At power-up we hold both
+resets low for at least 40 ns with both clocks running, and then release them
+in either order.
+
+- **Core reset alone.** The brick tables are emptied and the counters
+  restart from 0. The core is then unconfigured until a configuration copy
+  with ``configured`` set lands, within 12 ``ring_clk`` periods. Meanwhile
+  every lane is enabled, ``fill_ready`` stays low and every update returns a
+  miss record at the fixed latency.
+- **Ring reset alone.** The core keeps its configuration and its traffic. The
+  ring registers return to their reset values with ``configured`` at 0, so
+  the core ignores the copies until software configures the node again.
+
+Neither reset clears the SRAM contents. The exact edges, and what each reset
+clears, are given in the Tulameen-VFU interface, section Resets.
+
+
+Register ring
+-------------
+
+``ring_node_id`` is a strap. It must be tied to the node address of this
+slice (0 to 3), different on each slice of the ring, and held constant. The
+node reads it back in ``ID`` bits 1:0. A frame passes the node in one
+``ring_clk`` cycle and is never held, which adds one cycle per node to the
+ring.
+
+Software configures the block by writing ``CONTROL`` (lane enables), ``BAND``
+and ``CAP``, and then setting ``configured`` (``CONTROL`` bit 31). A write
+takes effect in the core within 12 ``ring_clk`` periods, and a counter read
+is at most 64 periods old. The register map is given in the Tulameen-VFU
+interface, section Register ring, and the copy rules in section
+Configuration.
+
+
+Fill and drain
+--------------
+
+The brick manager installs and evicts bricks in the gaps between depth
+frames. The engine moves a word for a lane only in a cycle in which that lane
+holds no valid update in its first five stages, so a lane under full traffic
+holds a command back until the traffic stops. It takes one command at a time.
+
+- An install is a header followed by 8 voxel words, 9 fill beats in all.
+- An evict is one header on the fill port, and it returns a header and the 8
+  stored words, 9 drain beats in all.
+- Updates to the index of an install in progress are misses until the
+  install completes.
+- A command cut by a core reset must be sent again from its header.
+
+``fill_ready`` is driven from a flop and can fall one edge after the buffer
+behind it fills. It stays low during a core reset and while the core is
+unconfigured. ``drain_ready`` may fall at any edge without loss. The beat
+framing is given in the Tulameen-VFU interface, section Fill and drain.
+
+
+Scan
+----
+
+Every flop except the six of the two reset synchronizers is a scan flop. The
+17 chains are stitched by location after placement, and each stays inside one
+clock domain, so shift needs no lockup latch. The lengths are those of the
+stitch record of run r11.
+
+=========  ============  ==============
+chains     clock         flops in each
+=========  ============  ==============
+0 to 14    ``clk``       365
+15         ``clk``       364
+16         ``ring_clk``  375
+=========  ============  ==============
+
+``scan_en`` and ``scan_mode`` must be held at 0 in functional operation, and
+``scan_out`` has no defined value there. For shift both are held at 1 and
+both clocks run at 10 ns (100 MHz), and a full load of the longest chain
+takes 375 cycles. With ``scan_mode`` at 1 the reset synchronizers pass the reset
+pins straight through, so the tester controls the resets and must hold them
+steady while it shifts. A chain may invert, because the scan flop has only
+an inverted output. In run r11 shift had +427 ps of setup slack at SS and
++10.7 ps of hold slack at FF.
+
+
+Power
+-----
+
+The block's supply pins are its M7 straps. They run north to south over the
+full core height, from y = 1.071 to 95.319 um, and VSS and VDD alternate
+5.4 um apart. The centre of the first strap (VSS) is placed 2.0 um from the
+west core edge, which lies 1.08 um inside the die edge.
+
+=====  ======  ========  ========  ======================================
+net    straps  width     pitch     strap centres (um)
+=====  ======  ========  ========  ======================================
+VSS    14      0.544 um  10.8 um   x = 3.080 + 10.8 k, k = 0 to 13
+VDD    13      0.544 um  10.8 um   x = 8.480 + 10.8 k, k = 0 to 12
+=====  ======  ========  ========  ======================================
+
+The easternmost straps are VDD at x = 138.080 um and VSS at x = 143.480 um.
+Below M7 the grid has M5 and M6 straps at a 5.4 um pitch and M1 and M2
+rails. The SRAM supply pins are M4 bars, met by M5 straps at a 2.16 um pitch
+over each macro. The chip's grid meets the M7 straps from M8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run r11)
+     - value
+   * - static drop on VDD
+     - 1.65% (11.5 mV), at the lane 0 brick table
+   * - static drop on VSS
+     - 1.40% (9.81 mV), at a lane 0 payload macro
+   * - limit
+     - 3% of 0.7 V on each rail (21 mV)
+   * - power at TT on the workload
+     - 153.4 mW (estimate)
+   * - of which in the SRAM macros
+     - 126.9 mW (estimate)
+   * - macro power added to the SRAM views
+     - 1.2 mW per payload macro and 0.3 mW per brick table, 20.4 mW in all
+
+The drop is static, at TT and 0.7 V, with an ideal supply at each of the 27
+M7 straps. The chip's grid must therefore reach every strap, and its own drop
+down to the straps comes on top. Power is taken over the sustained stretch of
+the workload (1,413 to 4,224 ns), in which every lane takes an update in
+every cycle. The SRAM views are typical only, and the macro power is their
+Liberty power with the configured figures added, so the power and the drop
+are estimates.
+
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - pitch
+     - extent (um)
+   * - west
+     - ``upd_valid``, ``upd_data``
+     - 276
+     - M4
+     - 0.336 or 0.384 um
+     - y = 1.260 to 95.148
+   * - east
+     - ``out_valid``, ``out_data``
+     - 388
+     - M4
+     - 0.240 or 0.288 um
+     - y = 1.212 to 95.196
+   * - north
+     - ``fill_*``, ``ring_*``, ``drain_*``
+     - 234
+     - M5
+     - 0.144 um
+     - x = 55.548 to 89.100
+   * - south
+     - ``clk``, ``rst_n``, ``scan_*``
+     - 38
+     - M5
+     - 0.144 um in groups
+     - x = 5.388 to 139.212
+
+Pins sit on the die edge, 0.084 x 0.024 um on M4 and 0.024 x 0.084 um on M5.
+On the west and east edges each lane has a band of 23.5575 um, a quarter of
+the core height, with lane 0 northmost. In each band the valid bit comes
+first from the north, followed by the lane's data bits from bit 0 southward.
+The pins are spread evenly over the band and placed on the nearest M4 track
+(0.048 um), which is why the pitch alternates. The neighbours' facing pins
+must stand at the same heights for the lanes to connect straight across the
+edge.
+
+The north pins are centred on the die, over the gap between the two north
+SRAM groups, where the fill, drain and ring port registers are placed. From
+west to east they are ``fill_valid``, ``fill_ready``, ``fill_data[0]`` to
+``[63]``, ``ring_clk``, ``ring_rst_n``, ``ring_node_id[0]`` and ``[1]``,
+``ring_in_valid``, ``ring_in_data[0]`` to ``[47]``, ``ring_out_valid``,
+``ring_out_data[0]`` to ``[47]``, ``drain_valid``, ``drain_ready`` and
+``drain_data[0]`` to ``[63]``.
+
+On the south edge ``rst_n`` (x = 72.012 um) and ``clk`` (72.156 um) enter at
+the centre, followed after one free pin position by ``scan_en``, ``scan_mode``,
+``scan_in[16]`` and ``scan_out[16]`` from x = 72.444 um. The pins of core
+chain c stand under the strip of the core that the chain covers. The strips
+are 8.903 um wide (the core width over 16). ``scan_in[c]`` is on the M5
+track nearest to x = 1.08 + 8.903 (c + 0.5) - 0.144 um, and ``scan_out[c]``
+is 0.288 um east of it.
+
+The block uses every layer from M1 to M7 over its whole outline. Cells and
+rails are on M1 and M2, signals are routed on M2 to M7 and the supply straps
+are on M5, M6 and M7. Nothing of the block lies above M7, so the chip may use
+M8 and M9 over it for its grid and for routes across. Below M8 the chip keeps
+its cells and wires out of the outline. The core sits 1.08 um inside the die
+edge on every side, and that margin holds only the pins and their wires. The
+M7 straps end 1.071 um from the north and south edges, and the easternmost
+VSS strap ends 0.860 um from the east edge, so a neighbour with M7 at its
+west edge must keep the layer's spacing to it.
+
+
+Revisions at the ports
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - bits of lane L
+     - revision 1 (``vfu``)
+     - revision 2 (``vfu_drop``)
+   * - update confidence ``q``
+     - ``upd_data[68*L+3:68*L]``
+     - not read
+     - weights the class counts
+   * - reserved field of the output record
+     - ``out_data[96*L+15:96*L]``
+     - 0
+     - runner-up class (15:8) and its confidence (7:0)
+   * - revision field of ``ID``
+     - ``ID`` bits 15:8
+     - 0x01
+     - 0x02
+
+Every other port, field, pin and budget is the same in both revisions, and
+so is the latency. The values of the top class and its confidence follow the
+count rules of each revision, given in the Tulameen-VFU interface, section
+Revision 2. In revision 2 an update with ``q`` at 0 leaves every class entry
+unchanged. The projection unit must therefore drive the real confidence into
+both revisions, because a tie-off to 0 would stop class fusion in revision 2.
+Software tells the revisions apart by ``ID``. In revision 1 the 16 confidence
+inputs are unread and the 64 reserved outputs are constant 0, which the
+chip's structural checks can report.
+
+
+Views
+-----
+
+``make handoff`` builds the views of the level named by ``LEVEL`` (``vfu`` by
+default, or ``vfu_drop``) into ``build/handoff/vfu/`` or
+``build/handoff/vfu_drop/``. The views of revision 2 come from its own
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corners or modes
+     - use
+   * - GDS
+     - final layout
+     - chip assembly
+   * - LEF abstract
+     -
+     - chip floorplan and routing
+   * - Liberty
+     - ``func`` at SS, TT and FF, ``shift`` at SS and FF
+     - chip timing
+   * - netlist with supply pins
+     -
+     - LVS and power-aware simulation
+   * - netlist without supply pins
+     -
+     - timing and gate-level simulation
+   * - SPEF
+     - SS, TT and FF
+     - timing of the block from its netlist
+   * - SDC
+     - ``func`` and ``shift``, each standalone
+     - timing of the block from its netlist
+
+The SRAM views are typical only, so every timing figure through a macro is an
+estimate, and the constraints derate the macro arcs by 10% each way in place
+of the 5% used elsewhere. The kit has one set of extraction rules, so the
+parasitics are the same at every corner (46.08 pF of wire capacitance at SS,
+TT and FF in run r11).
+
+
+Timing model accuracy
+---------------------
+
+Each Liberty model was read as the block's cell in a timer session with the
+port constraints of the delivered SDC, and a few port paths were compared
+with the same paths in the block's own timing at that corner (the delivered
+netlist, its SPEF and the delivered SDC without driving cells). Setup and hold
+of an input count against the clock at the block's pin, and an output's time
+is its late or early arrival after the clock edge at the pin. The figures are
+from ``make handoff`` on the base layout of run r13, in ps, as model / block.
+
+=========================  =======  ===============  ===============  ===============
+port                       check    SS               TT               FF
+=========================  =======  ===============  ===============  ===============
+``upd_data[4]``, lane 0    setup    -56.4 / -56.4    -53.2 / -53.3    -47.2 / -47.2
+``upd_data[4]``, lane 0    hold     131.1 / 131.1    106.1 / 106.1    92.5 / 92.5
+``fill_valid``             setup    26.7 / 26.5      2.3 / 2.3        -9.5 / -9.6
+``out_valid[0]``           late     400.2 / 399.9    283.3 / 283.2    217.4 / 217.2
+``out_valid[0]``           early    335.8 / 335.7    240.3 / 240.3    186.2 / 186.2
+``ring_out_data[0]``       late     292.3 / 292.0    198.4 / 198.2    145.9 / 145.8
+``ring_out_data[0]``       early    249.4 / 249.4    170.2 / 170.2    125.9 / 125.8
+=========================  =======  ===============  ===============  ===============
+
+The models of ``shift`` give the same figures at SS and FF, and the scan
+ports agree to the same 0.4 ps. The remaining difference is the model's
+table interpolation.
+
+Note that the model writer leaves the block's 5% derates out of the delay
+arcs while it keeps them in the setup and hold checks. The figures above
+match only because the chip session sets the same 5% early and late
+derates on cells and nets that the block's constraints set. A chip session without them reads every clock-to-output 5% short, which
+was 18 ps on ``out_valid[0]`` at SS. Leaving out the driving cell when the
+models were written changed nothing in them.
