@@ -319,6 +319,7 @@ package vfu_model_pkg;
     bit cut;
     bit taken;
     bit done;
+    bit lost[8];
     longint header_cycle;
     longint last_word_cycle;
   endclass
@@ -348,7 +349,7 @@ package vfu_model_pkg;
     fill_command commands[$];
     fill_command current;
     bit [63:0] expected_drain[$];
-    bit expected_drain_known[$];
+    int expected_drain_known[$];    // 2 whole beat, 1 outside the tag and handle, 0 nothing
 
     // Counter history in clk cycles, with the events of one counter in sampling order.
     // A counted event was counted between its sampling edge and its record, LATENCY
@@ -545,33 +546,33 @@ package vfu_model_pkg;
       if (c.opcode == OP_EVICT) begin
         expected_drain.push_back(make_header(OP_EVICT, 2'(lane), 5'(index), brick_tag[lane][index],
                                              brick_handle[lane][index], brick_valid[lane][index]));
-        expected_drain_known.push_back(tag_known[lane][index]);
+        expected_drain_known.push_back(tag_known[lane][index] ? 2 : 1);
         for (int offset = 0; offset < 8; offset++) begin
           expected_drain.push_back(payload[lane][index][offset]);
-          expected_drain_known.push_back(payload_known[lane][index][offset]);
+          expected_drain_known.push_back(payload_known[lane][index][offset] ? 2 : 0);
         end
         brick_valid[lane][index] = 0;
       end else begin
         brick_valid[lane][index] = 0;
-        if (c.cut || c.received < 8) begin
-          forget_brick(lane, index);
-        end else begin
-          brick_tag[lane][index] = c.coord;
-          brick_handle[lane][index] = c.handle;
-          tag_known[lane][index] = 1;
-          for (int offset = 0; offset < 8; offset++) begin
-            payload[lane][index][offset] = c.words[offset];
-            payload_known[lane][index][offset] = 1;
-          end
-        end
+        forget_brick(lane, index);
       end
     endfunction
 
+    // The words of an install may still be arriving when the header is taken, so the
+    // tag and payload are set when the install completes.
     function void finish(fill_command c);
       if (!c.taken)
         take(c);
-      if (c.opcode == OP_INSTALL && !c.cut && c.received == 8)
+      if (c.opcode == OP_INSTALL && !c.cut && c.received == 8) begin
+        brick_tag[c.lane][c.index] = c.coord;
+        brick_handle[c.lane][c.index] = c.handle;
+        tag_known[c.lane][c.index] = 1;
+        for (int offset = 0; offset < 8; offset++) begin
+          payload[c.lane][c.index][offset] = c.words[offset];
+          payload_known[c.lane][c.index][offset] = !c.lost[offset];
+        end
         brick_valid[c.lane][c.index] = 1;
+      end
       c.done = 1;
     endfunction
 
@@ -658,11 +659,16 @@ package vfu_model_pkg;
       payload[lane][index][offset] = f.word;
     endfunction
 
-    // The write of an update lost in a reset may or may not have landed
+    // The write of an update lost in a reset may or may not have landed, also on an
+    // install that the port finished before the model took it
     function void forget_voxel(int lane, update_t u);
       int index;
       index = int'(brick_index(update_coord(u)));
       payload_known[lane][index][int'(u.offset)] = 0;
+      foreach (commands[i])
+        if (!commands[i].taken && commands[i].opcode == OP_INSTALL && commands[i].lane == lane &&
+            commands[i].index == index)
+          commands[i].lost[int'(u.offset)] = 1;
     endfunction
 
     // COUNTERS
@@ -716,14 +722,24 @@ package vfu_model_pkg;
     function bit counter_value_ok(int counter, longint value, longint read_cycle, longint age_cycles,
                                   output longint low_bound, output longint high_bound);
       longint oldest;
+      longint reach[$];
       int epochs;
       oldest = read_cycle - age_cycles;
 
       // Until every counter has been copied after a core reset, the mirror may still
-      // hold a value from before it.
+      // hold a value from before it. A reset that falls while an earlier one still
+      // allows older values keeps that allowance.
+      foreach (reset_fall[i]) begin
+        longint earliest;
+        earliest = reset_fall[i] - age_cycles;
+        for (int j = 0; j < i; j++)
+          if (reset_rise[j] + age_cycles >= reset_fall[i] && reach[j] < earliest)
+            earliest = reach[j];
+        reach.push_back(earliest);
+      end
       foreach (reset_fall[i])
-        if (reset_rise[i] + age_cycles >= read_cycle && reset_fall[i] - age_cycles < oldest)
-          oldest = reset_fall[i] - age_cycles;
+        if (reset_rise[i] + age_cycles >= read_cycle && reach[i] < oldest)
+          oldest = reach[i];
 
       low_bound = -1;
       high_bound = -1;
