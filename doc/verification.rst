@@ -195,9 +195,10 @@ Mutants
 -------
 
 Sign-off's mutation check catches 28 of 30 mutants over all modules and 18
-of 20 in control logic (run r09). Four mutants survive. Each was traced by
-hand, and none changes anything that the ports can show, so no test can
-catch it:
+of 20 in control logic on the base (runs r09 and r13), and 29 of 30 and 17
+of 20 on the drop (run r14). Four mutants survive on the base. Each was
+traced by hand, and none changes anything that the ports can show, so no
+test can catch it:
 
 - ``!reset`` stuck at 1 in the term of ``saturation_event``. An event raised
   in the cycle of a core reset reaches a counter that the same reset clears.
@@ -212,6 +213,61 @@ catch it:
   read in every cycle in which the engine does not read it. The engine reads
   only in an idle lane, so the cycle before its read of the bank presents the
   same word address, and the bank's output already holds the drained word.
+
+Revision 2
+----------
+
+The drop's model and bench are a patch in ``eco/`` that make applies to the
+copy of the sources under ``build/``, beside the RTL patch. The model takes
+the revision as a parameter (``REVISION``, 1 or 2) and holds the rules of both,
+and the drop's bench runs it at 2. Built at 1 on the base RTL, the patched
+bench passes every base run. Sign-off allows twelve runs, so a run can name
+several tests separated by commas, and the drop runs the base's twelve with
+its new tests joined to the directed one
+(``+test=directed,drop_counts,drop_entries,drop_events``). Random runs draw the
+confidence at random.
+
+Each new case runs as a chain of updates to one voxel at spacings of 1, 2, 3,
+4 and 14 cycles from the same start word, so the rules also chain through the
+bypass. Every record of a chain is checked against hand-computed values of
+weight, halved bit, top class and confidence, and runner-up class and
+confidence, and the drained word against a hand-computed final word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it covers
+   * - ``drop_counts``
+     - a count passing 31 at ``q = 15`` and three count halvings in a row;
+       a count reaching exactly 31; ``q = 0`` on a count of 31; passing 31 by
+       one; a halving that empties an entry and keeps its class; a count
+       halving and a weight halving in the same update, and each alone
+   * - ``drop_entries``
+     - replacement of the weakest entry, with ties; ``q = 0`` with and
+       without a match; ties for top and runner-up, all three counts equal
+       included; a runner-up with zero and with one non-empty entry; a word
+       holding only entry 2; misses of another brick at the same index
+       between halvings, whose reserved field is 0
+   * - ``drop_events``
+     - ``SAT_L`` and ``MISS_L`` cleared before each chain and read exactly
+       after it (5 events on the count chain, 4 on the joint chain where a
+       double halving counts once, 1 event and 2 misses on the miss chain);
+       ``ID`` reads revision 0x02 idle and under traffic
+
+The drop's reading of the specification, beside those above: a matching
+count of 31 with ``q = 0`` changes nothing and is no saturation event.
+
+Three of these four survive on the drop too (``r2_read_bank``, the reset of
+``r4_valid`` and the engine's read enable). The fourth survivor of the drop is
+new:
+
+- ``counter_take`` stuck at 1 in the ``MISS_2`` term of the ring node's
+  mirror. The mirror then copies the held count as soon as the core starts a
+  copy, about two ring edges before the handshake would deliver it. The value
+  is the same count and arrives sooner, so every read still lies within the
+  64-period bound, and the specification gives no minimum copy time that a
+  test could hold.
 
 Running
 -------
@@ -240,3 +296,26 @@ still used the old ``BAND``. No single landing edge gives both with reads at
 record. The clamp sits at R2 in the plan, so the specification was corrected
 to one edge, and the bench follows it. Every run then passes in the testbench
 simulator, in four-state simulation and from random starts.
+
+After sign-off, random runs with other seeds failed on the base (seeds 21,
+22 and 32, and 70, 103, 134 and 147 in a sweep to 160). Every failure came
+from one of three faults of the model:
+
+- A counter read after core resets closer together than one round of the
+  counter copies returned a value from before the first reset. The model
+  allowed a pre-reset value only for the last reset. The specification was
+  silent on repeated resets, and now says that the allowance carries over,
+  which is what the RTL does.
+- A lost update's voxel became known again when the drain check took an
+  install that had finished before the update was sampled.
+- An install taken early by a miss set its tag before its last word had
+  arrived, so later hits looked like misses to the model.
+
+The same search found that the drain check compared known voxel words only
+outside bits 54:10, as if each were a header, so the counts of entries 0 and
+1 in a drained word were never checked. An RTL change that flipped bit 30 of
+every drained word passed all twelve runs. Drained words are now compared
+whole, and such a change fails six of the twelve runs and 47 of 53 in a
+sweep. With the fixes, the twelve runs and random seeds 20 to 160 pass on
+the base in both simulators, and the drop passes the twelve runs and seeds
+21, 22, 32 and 70 in the testbench simulator.
