@@ -11,7 +11,7 @@ alone. The review looked for three kinds of failure:
 Concrete cases were walked through the plan and its budgets recomputed, and
 only faults that could be shown with a failing case were kept. A second round of
 cases found four more faults (R2-1 to R2-4), which the Tulameen-VFU interface
-now settles. The plan and the interface carry every fix below.
+now settles. The plan and the interface carry all fixes below.
 
 A test is a run of the self-checking testbench (bench), on RTL unless a
 netlist is named. A run is a flow or sign-off run on the layout.
@@ -31,12 +31,12 @@ netlist is named. A run is a flow or sign-off run on the layout.
        cycle, ``out_valid`` stays high and fill waits for ever.
      - high
      - Valid, hit, write-enable and bypass-tag flops on free-running clocks.
-       Only data registers are gated, and every match and write enable is
+       Only data registers are gated, and each match and write enable is
        qualified by valid.
      - Bench: one update then 30 idle cycles, on RTL and on the netlist from
        a random start. One record at the fixed latency, one payload write,
        and an install in the gap that completes.
-       Run ``+test=directed``, and sign-off gate simulation of every run
+       Run ``+test=directed``, and sign-off gate simulation of all runs
        on the final netlist from three random starts (r11).
    * - DR-2
      - Band 127, cap 100, samples of -127 at weight 1. The halving at
@@ -76,8 +76,8 @@ netlist is named. A run is a flow or sign-off run on the layout.
        cycles later, and until then fills are taken and updates fused with
        reset-value band and cap, or dropped by a phase-dependent count.
      - high
-     - Core unconfigured until a copy lands, with ``fill_ready`` low, every
-       lane enabled and every update a miss. The bound is given in ring
+     - Core unconfigured until a copy lands, with ``fill_ready`` low, all
+       lanes enabled and each update a miss. The bound is given in ring
        periods.
      - Bench: core reset alone in mid-traffic at ten ring phases, with a
        configuration unlike the reset values. Records and ``fill_ready``
@@ -102,7 +102,7 @@ netlist is named. A run is a flow or sign-off run on the layout.
      - medium
      - A fresh bit per mirror entry, cleared by ring reset and returned with
        the read.
-     - Bench: ring reset alone with nonzero counters, then a read of every
+     - Bench: ring reset alone with nonzero counters, then a read of each
        counter from the first cycle after release.
        Run ``+test=ring_reset +seed=6``.
    * - DR-8
@@ -141,7 +141,7 @@ netlist is named. A run is a flow or sign-off run on the layout.
        need 44.8 um, and lanes 1 and 3 drive their payload macros from 70 to
        120 um away.
      - medium
-     - Each table just inside its own payload group, near the R2 registers.
+     - Each table just inside its payload group, near the R2 registers.
      - Run: the floorplan script with ``check_placement``, and the macro
        legality check in CI.
        Run r11: the floorplan check and sign-off's macros and placement
@@ -177,7 +177,7 @@ netlist is named. A run is a flow or sign-off run on the layout.
        the shift. R4 prepares ``d*(w+1)`` beside ``d*w``, and the distance
        stays at 100.
      - Bench: constant samples of 100 at weight 1 at caps 10 and 64, with
-       the distance checked after every halving.
+       the distance checked after each halving.
        Run ``+test=directed`` (constant samples at caps 10 and 64).
    * - R2-2
      - A core reset during an install. The manager's next voxel word is
@@ -221,8 +221,8 @@ Review of the signed-off base and the drop
 ------------------------------------------
 
 Once the base was signed off, its layout, records and hand-off were reviewed
-again, with the drop ahead. The same rules applied: a fault is kept only with
-its case.
+again, with the drop ahead. The same rule applied, and a fault was kept only
+with a failing case.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +281,7 @@ its case.
      - The integration notes give them for the chip team.
      - The Tulameen-VFU integration notes.
    * - RV-7
-     - The committed SDC sources a helper of the sign-off installation and
+     - The committed SDC sources a Tcl file of the sign-off installation and
        uses flow variables, so it does not load in a plain timer session.
      - medium
      - ``make handoff`` writes each mode's SDC after loading and reads it

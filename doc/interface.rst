@@ -190,7 +190,7 @@ bits       width  field
 =========  =====  ==========================================================
 
 A miss record carries the coordinate and offset, the miss bit set, and zeros
-in every other field.
+in all other fields.
 
 Latency and throughput
 ----------------------
@@ -267,7 +267,7 @@ The record of a hit is formed from the new word ``(S', W', entries)``:
   ``top class`` is its class. With ``T = n0 + n1 + n2``, ``top confidence = 0``
   when ``T = 0`` and otherwise ``(n_top * RC[T] + 2^15) >> 16`` with
   ``RC[T] = floor((255 * 2^16 + floor(T/2)) / T)`` for ``T`` from 1 to 93.
-  A single entry holding every count gives 255.
+  A single entry holding all counts gives 255.
 
 Revision 2
 ----------
@@ -290,7 +290,7 @@ Class entries in revision 2, on every hit and whatever the weight:
 - Without a match and with ``q > 0``, the entry with the smallest count is
   replaced by ``(k, q)``, ties to the lowest-numbered entry. The other entries
   keep their counts, and nothing is halved.
-- An update with ``q = 0`` leaves every entry unchanged.
+- An update with ``q = 0`` leaves all entries unchanged.
 
 The count halving and the weight halving of the fusion steps are decided
 independently, so one update can halve both. The halved bit of the record
@@ -392,7 +392,7 @@ Update against install or evict on one lane:
   its tag before the engine took the header, and a miss from then until the
   install sets the valid flop. Which updates near the header fall on which side
   is free. A hit's write always lands before the command touches the memories,
-  so an evict drains every hit that was recorded, and an install overwrites
+  so an evict drains all hits that were recorded, and an install overwrites
   them.
 - Updates to other indices of the lane are unaffected, apart from the delay
   that they cause to the command.
@@ -469,8 +469,8 @@ case. Software sets ``configured`` after it has written the other registers.
 - A lane's enable is read when an update is sampled. A disabled lane drops new
   updates, and finishes those already taken.
 - ``BAND`` is used in the first cycle after an update's sampling edge and
-  ``CAP`` in its fourth. Updates sampled within the copy's landing window use the old or
-  the new value, and which one is free.
+  ``CAP`` in its fourth. Updates sampled within the copy's landing window use
+  the old or the new value, and which one is free.
 
 Counters
 --------
@@ -527,7 +527,7 @@ table by a core reset because its valid flop is cleared.
   buffers behind it are cleared, so no fill beat is taken into logic in reset.
   After the reset the core is unconfigured until the next configuration copy
   with ``configured`` set lands, within 12 ``ring_clk`` periods. While
-  unconfigured, every lane is enabled, ``fill_ready`` is low and every update
+  unconfigured, all lanes are enabled, ``fill_ready`` is low and each update
   returns a miss record at the fixed latency. An update sampled at the first
   edge after the reset ends is taken. The counters restart from 0 and the ring
   mirror shows the old values until the next copies arrive.

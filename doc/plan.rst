@@ -65,13 +65,13 @@ R10      spare stage for the run to the east edge
 R11      output register at the east edge
 =======  ====================================================================
 
-An update sampled at the edge that loads R1 leaves with ``out_valid`` from
-R11 ten edges later, so the latency is 10 cycles. The specification's limit is
-14, and we keep the four cycles between them free. They are the reserve for
+An update sampled at the edge that loads R1 leaves with ``out_valid`` from R11
+ten edges later, which gives a latency of 10 cycles. The specification's limit
+is 14, and we keep the four cycles between them free. They are the reserve for
 wire stages if the west-to-east run of a lane or the final drop needs them.
-Every record, hit or miss, passes through the same registers, so a stage added
-later still gives one fixed latency. Nothing stalls, and no stage has a hold
-condition.
+Because every record, hit or miss, passes through the same registers, a stage
+added later still gives one fixed latency. Nothing stalls, and no stage has a
+hold condition.
 
 The multiply is kept out of R2 because the clamp and an 8x8 product in one
 cycle need 860 to 890 ps at the slow corner, against about 713 ps of logic
@@ -82,7 +82,7 @@ before the shift. The loop then only selects between two prepared products by
 the parity of ``W + w``.
 
 A miss writes nothing. Its record keeps the coordinate and offset with the
-miss bit set and every other field at 0.
+miss bit set and all other fields at 0.
 
 
 Repeated voxels
@@ -109,14 +109,14 @@ Distance 3 is the last case that needs the bypass. At distance 4 the read
 comes one edge after the write, so the macro already holds A's word. While B
 is in R3 it is compared against the valid hits in R4, R5 and R6 by payload
 address and bank. A match in R5 or R6 replaces the memory word that R4 takes,
-so R6 serves as the only delay register, and a match in R4 sets a flag that
-makes R5 take its own output in the next cycle. The youngest match wins. The
+with R6 as the only delay register. A match in R4 sets a flag that makes R5
+take its own output in the next cycle. The youngest match wins. The
 loop therefore holds only a 2:1 select, the class compare, the weakest-entry
 select, the count and sum update and the cap halving.
 
 The fill and drain engine moves a word for a lane only in a cycle in which the
-lane holds no valid update in R1 to R5, so the bypass never has to cover a
-fill write.
+lane holds no valid update in R1 to R5. The bypass therefore does not have to
+cover a fill write.
 
 
 Memories
@@ -146,15 +146,15 @@ Memories
      - bank ``offset[1:0]``, two voxels of each brick, read by R2 or drain,
        written by R5 or fill
 
-The brick valid bits are 32 flops per lane, not memory bits, so a core reset
-empties every table at one edge. The memory contents are kept through both
-resets.
+The brick valid bits are 32 flops per lane rather than memory bits, and a
+core reset empties all tables at one edge. The memory contents are kept
+through both resets.
 
-The kit ships no usable model of either macro, so we write our own behind the
-wrappers. Both follow the read-during-write rule above. The Liberty views are
-typical only, so every slack through a macro is an estimate, and the
+The kit ships no usable model of either macro, so we write models behind the
+wrappers. Both follow the read-during-write rule above. Because the Liberty
+views are typical only, all slacks through a macro are estimates, and the
 constraints derate the macro arcs by 10% in place of the 5% used elsewhere.
-Macro inputs need about 50 ps of hold at every corner (see Clock gating).
+Macro inputs need about 50 ps of hold at all corners (see Clock gating).
 
 
 Fill and drain
@@ -162,16 +162,15 @@ Fill and drain
 
 The fill and drain ports run on ``clk`` and cross no clock boundary. Their
 port registers sit in the north gap under the pins. ``fill_ready`` is driven
-from a flop, so it falls one edge after the buffer behind it fills. The
-buffer therefore has two entries, and the second takes the beat of that
-edge. The drain side has a four-entry buffer, and the engine
-issues a macro read only when an entry is free for it, counting the reads in
-flight. A fall of ``drain_ready`` then never loses a word that is already
-read. Holding the read instead would need a path from the pin to the macros
-of about 440 ps across 70 um.
+from a flop and falls one edge after the buffer behind it fills. The buffer
+therefore has two entries, and the second takes the beat of that edge. The
+drain side has a four-entry buffer, and the engine starts a macro read only
+when an entry is free for it, counting the reads in flight. A fall of
+``drain_ready`` then loses no word that is already read. Holding the read
+instead would need a path from the pin to the macros of about 440 ps across
+70 um.
 
-The engine takes one command at a time and moves a word for a lane only when
-that lane has no valid update in R1 to R5. The beat framing (bit 0 marks a
+The engine takes one command at a time. The beat framing (bit 0 marks a
 header) and the rules for an update that meets a command are given in the
 Tulameen-VFU interface, section Fill and drain.
 
@@ -197,10 +196,10 @@ its acknowledge. The first copies ``CONTROL``, ``BAND``, ``CAP`` and any
 pending counter clears from the ring to the core. The second returns the
 counters to the ring in a round robin, each with its counter number beside its
 value. Both run continuously. The data of a handshake is loaded into a holding
-register when the request rises and held until the acknowledge returns, so it
-is sampled without a synchronizer. The constraints bound the request,
+register when the request rises and held until the acknowledge returns, and
+it is sampled without a synchronizer. The constraints bound the request,
 acknowledge and holding paths by one core period, with hold cut, because the
-receiver takes the data at least two of its own edges after the request.
+receiver takes the data at least two receiving edges after the request.
 
 The specification's bounds follow from the round trip of a handshake. A
 change is acted on by the receiving logic at the second or third receiving
@@ -220,8 +219,8 @@ synchronizations of at most 3 ring periods each, 6 ring periods in all.
   read. A mirror value is at most 48 + 3 = 51 periods old, against the
   specification's 64. With three lanes the figure is 6 x 6 + 3 = 39.
 
-After its own reset each sender waits until it sees the partner's signal at
-0 before it raises a request. A reset of one side alone then never pairs a new
+After a reset each sender waits until it sees the partner's signal at 0
+before it raises a request. A reset of one side alone then cannot pair a new
 request with an old acknowledge.
 
 
@@ -231,8 +230,8 @@ Clock gating
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``vfu_clock_gate``, with their
 test enable on ``scan_en``. The data registers of each lane past R1 are gated
 by the valid bit of the stage before them. The valid, hit, write-enable and
-bypass-tag flops run on free-running clocks, and every match and write enable
-is qualified by valid. A gated register that holds a stale value is then never
+bypass-tag flops run on free-running clocks, and each match and write enable
+is qualified by valid. A gated register that holds a stale value is then not
 used, and a random start state cannot leave a valid bit stuck.
 
 The port registers (R1, R11 and the fill and drain port registers) also stay
@@ -241,7 +240,7 @@ arrival and holds the registers on port paths to within 5% of the period or
 30 ps of it, and a gate in front of them would move them away from the mean.
 
 The macros are clocked about 50 ps ahead of the registers around them, from a
-branch of the register tree. This covers most of their 50 ps of hold.
+branch of the register tree. This covers most of their hold.
 Without it, the 1,460 macro inputs would need three to five hold buffers
 each (4,400 to 7,300 cells) at the fast corner. The early clock costs setup
 only on the register-to-macro paths (R2 to the read ports, R5 and the engine
@@ -252,18 +251,18 @@ gives 50 ps back on the read paths into R4.
 Resets
 ------
 
-Each reset enters through ``vfu_reset_sync``, three flops on the reset's own
-clock. Both the assertion and the release pass through the chain, so no flop
-sees an untimed reset edge, and every other flop uses a synchronous reset (no
-ASAP7 scan flop has an asynchronous one). The second flop gives the early
-output and the third gives the main output, one edge later. The flops at the
-transfer ports (``fill_ready``, ``drain_valid``, the valid bits of R1 and R11,
-and ``ring_out_valid`` on the ring side) take the early output, and
+Each reset enters through ``vfu_reset_sync``, three flops on the clock of the
+reset's domain. Both the assertion and the release pass through the chain, so
+no flop sees an untimed reset edge, and all other flops use a synchronous
+reset (no ASAP7 scan flop has an asynchronous one). The second flop gives the
+early output and the third gives the main output, one edge later. The flops at
+the transfer ports (``fill_ready``, ``drain_valid``, the valid bits of R1 and
+R11, and ``ring_out_valid`` on the ring side) take the early output, and
 everything else takes the main output. ``fill_ready`` therefore falls one
 ``clk`` edge before the skid buffer and the engine are reset, and no beat is
-taken into logic that is in reset. In ``scan_mode`` both outputs
-follow the reset pin, so that test controls the resets. The synchronizer flops
-are not scanned.
+taken into logic that is in reset. In ``scan_mode`` both outputs follow the
+reset pin, so that test controls the resets. The synchronizer flops are not
+scanned.
 
 What each reset clears, and what a reset of one domain alone does, is given in
 the Tulameen-VFU interface, section Resets. Both minimum lengths are 4
@@ -273,15 +272,15 @@ the Tulameen-VFU interface, section Resets. Both minimum lengths are 4
   ``clk`` edges of the pin falling (3.75 ns). The ring side must see them at
   0 before the core leaves reset, which takes at most 3 ring periods more.
   3.75 + 30 = 33.75 ns fits in 40 ns. The early-to-main edge and the one edge
-  of synchronous reset that clears every pipeline stage fall inside the same
+  of synchronous reset that clears all pipeline stages fall inside the same
   time.
 - ``ring_rst_n``. Four ring periods give at least two ring edges at which the
   first stage captures the reset, so the main output asserts even when one
   capture resolves late. The core sees the ring's halves at 0 for far longer
-  than its own four cycles.
+  than the four core cycles that it needs.
 
-After a core reset the core is unconfigured. It keeps every lane enabled,
-holds ``fill_ready`` low and returns a miss for every update until a copy with
+After a core reset the core is unconfigured. It keeps all lanes enabled,
+holds ``fill_ready`` low and returns a miss for each update until a copy with
 ``configured`` (``CONTROL`` bit 31) set lands. A ring reset alone clears
 ``configured``, so the core ignores the copies and keeps its last
 configuration until software configures the node again. ``BAND`` and ``CAP``
@@ -298,14 +297,16 @@ core into strips of equal flop count from west to east, and inside a strip
 the flops behind one clock gate follow one another, so that few scan links
 join two branches of the clock tree (run r13). There are 17 chains:
 
-- chains 0 to 15 on ``clk``, about 5,000 core flops, balanced to within 10%
-  of each other (about 310 flops each)
-- chain 16 on ``ring_clk``, every scanned ring-domain flop
+- chains 0 to 15 on ``clk``, balanced to within one flop: 5,839 core flops in
+  chains of 364 and 365 on the base, 6,415 in chains of 400 and 401 on the
+  drop
+- chain 16 on ``ring_clk``, all scanned ring-domain flops
 
 A chain stays inside one clock domain, so shift needs no lockup latch.
-``SDFHx1`` has only an inverted output, so a chain may invert, and the shift
-simulation allows for it. No chain ends on the first stage of a synchronizer,
-so that flop never drives a long wire to a port and keeps its settling time.
+Because ``SDFHx1`` has only an inverted output, a chain may invert, and the
+shift simulation allows for it. No chain ends on the first stage of a
+synchronizer, so that flop does not drive a long wire to a port and keeps its
+settling time.
 
 An ICG whose test enable is held at 1 passes no edge in the flow's timer.
 The flow's constraints therefore leave ``scan_en`` and ``scan_mode`` free, and
@@ -379,7 +380,7 @@ The east edge is the densest, with 388 pins on 98 um, one per 0.25 um or
 about five M4 tracks per pin. The north pins are grouped over the gap and
 spread over the macros on either side as far as needed. Their wires, and the
 fill data from the gap to the macros, cross the macros on M5 and M7. Signals
-route on M1 to M7.
+route on M2 to M7, and M1 holds only the cells and rails.
 
 Power grid
 ~~~~~~~~~~
@@ -404,8 +405,8 @@ placement repair and before the clock tree. The clock tree and hold repair add
 several points on top of it.
 
 Sign-off's ``utilisation_pct`` counts the macros too and will read about
-(5,300 + 4,018) / 14,400 = 65%. The project's own script therefore measures
-our figure, and the outline is locked as a die area. The outline is
+(5,300 + 4,018) / 14,400 = 65%. A project script therefore measures our
+figure, and the outline is locked as a die area. The outline is
 recomputed from the first placement so that our figure reads 51%, and it is
 fixed at RTL freeze.
 
@@ -433,13 +434,14 @@ ring ports                  10 - 0.3 - 5                                 4.7 ns
 
 The macro read figure rests on the typical-only views and includes no credit
 for the early macro clock. The fusion loop is held to 600 ps in the base,
-which leaves about 100 ps for the drop. The drop's extra logic is estimated
-at 100 to 130 ps, so the trial synthesis of its loop decides the question
-before the floorplan is frozen. The select between the two prepared products
-for the odd-weight halving is part of the base's 600 ps. Synthesis builds the
-loop with about 250 ps in hand (``constraints/synthesis.sdc``), so R5 needed
-no flops of a chosen flavour. The loop placed at +97.6 ps in the frozen
-build, and the drop's trial loop costs about 30 ps (runs r10 and r11).
+which leaves about 100 ps for the drop. The drop's extra logic is estimated at
+100 to 130 ps, and the trial synthesis of its loop decides the question before
+the floorplan is frozen. The select between the two prepared products for the
+odd-weight halving is part of the base's 600 ps. Synthesis builds the loop
+with about 250 ps in hand (``constraints/synthesis.sdc``), and R5 therefore
+needed no flops of a chosen flavour. The loop placed at +97.6 ps in the frozen
+build of run r11, and the drop's trial loop cost about 30 ps (run r10). The
+drop as built is measured in the section Final RTL drop.
 
 SLVT cells are at most 35% of all cells. RVT and LVT carry most of the logic,
 and the multiply is spread over R2 to R4 so that it needs no SLVT.
@@ -451,7 +453,7 @@ Final RTL drop
 The drop makes class counts rise by the update's confidence (up to 15 per
 update), halves all three counts together when one would pass 31, and puts
 the runner-up class and its confidence into the reserved field of the record.
-The count field is already sized for it. The plan allowed about 4,000 cells,
+The count field is already sized for it. We allowed about 4,000 cells,
 which gives (48,000 + 4,000) x 0.11 / 10,390 = 55% in the same outline.
 
 As built, the drop adds logic inside existing stages only, and the latency
@@ -468,8 +470,8 @@ stays at 10 with R10 spare:
 The drop's RTL is a patch in ``eco/`` that make applies to a copy of the
 sources, and its flow reads the base's floorplan DEF for the outline, pins,
 macros, taps and grid. Its sign-off configuration holds ports, pins, pin
-order and outline to the base's final layout, and a check of our own holds
-the macros and the supply wires and vias to it.
+order and outline to the base's final layout, and a project check holds the
+macros and the supply wires and vias to it.
 
 ==============================  ==============  ==============
 figure                          base            drop
@@ -481,15 +483,16 @@ loop slack after placement      +96.9 ps        +177.5 ps
 loop slack after routing, SS    +127.8 ps       +129.0 ps
 ==============================  ==============  ==============
 
-The routed loop figures come from the flow's own extraction of runs r13 and
-r14, the others from the flow's reports of the same runs unless marked.
+The routed loop figures come from the flow's extraction of runs r13 and r14,
+the others from the flow's reports of the same runs unless marked.
+
 
 RTL freeze
 ----------
 
-The base RTL is frozen at commit ``9563691`` with the outline below (run r11). Later RTL
-changes need a reason from a report, a review or a failing test, and the
-final RTL drop keeps this outline, the pins, the macro placement and the
+The base RTL is frozen at commit ``9563691`` with the outline below (run r11).
+Later RTL changes need a reason from a report, a review or a failing test, and
+the final RTL drop keeps this outline, the pins, the macro placement and the
 power grid.
 
 ====================  ====================================================
@@ -505,5 +508,6 @@ utilization           51.4% by the definition above, 65.9% by sign-off's
 
 The measured cell area is about 9% below the estimate of the Floorplan
 section. The full-size RTL maps to about 28,000 cells rather than 48,000,
-but its cells average 0.17 um2 rather than 0.11. The outline was sized for 51% from the placement of run r06 and fixed
-there, so the core is smaller than the 147 x 98 um that the estimate gave.
+but its cells average 0.17 um2 rather than 0.11. The outline was sized for 51%
+from the placement of run r06 and fixed there, so the core is smaller than the
+147 x 98 um that the estimate gave.

@@ -9,16 +9,16 @@ normalizer arithmetic with the ``R[W]`` and ``RC[T]`` formulas, the fill and
 drain command semantics, the ring registers and the counter history. The bench
 (``tb/vfu_tb.sv`` with its tests in ``tb/vfu_tb_tests.svh``) runs the two
 clocks, drives traffic, fill beats and ring frames, and compares the ports with
-the model on every cycle. It uses no DPI, writes no file and never looks inside
+the model in each cycle. It uses no DPI, writes no file and never looks inside
 ``dut``.
 
 Testbench
 ---------
 
-``clk`` runs at ``+period_ns`` (0.937 ns in every run) and ``ring_clk`` at 10 ns
+``clk`` runs at ``+period_ns`` (0.937 ns in all runs) and ``ring_clk`` at 10 ns
 with an offset drawn from the seed. Inputs change on falling edges and outputs
 are judged on falling edges, so no check depends on the order of events at a
-rising edge. Stimulus comes from the bench's own random generator, seeded by
+rising edge. Stimulus comes from the bench's random generator, seeded by
 ``+seed``. Simulators may still draw in a different order where one call passes
 several random arguments, so a seed gives the same stimulus only within one
 simulator.
@@ -27,9 +27,9 @@ Every update that a lane takes is queued with its sampling edge. A record must
 leave exactly ``LATENCY`` (10) edges later, and the bench also matches each
 record to its update by coordinate and offset to measure the latency that it
 prints. The model evaluates an update when its record leaves, in sampling
-order, so that the outcome of every earlier update of the lane is known.
+order, so that the outcome of all earlier updates of the lane is known.
 
-These checks hold in every cycle once a reset has acted:
+These checks hold in each cycle once a reset has acted:
 
 - ``out_data``, ``drain_data`` and ``ring_out_data`` are zero while their valid
   is low, and no valid or ready output is unknown.
@@ -39,7 +39,7 @@ These checks hold in every cycle once a reset has acted:
   steps of 1/1024). The model flags any fused word that breaks
   ``|S| <= 127*W`` when the word before it kept the rule.
 - Drained headers and words equal the model's, in order.
-- Every ring frame leaves at the edge that takes it, served or unchanged as the
+- Each ring frame leaves at the edge that takes it, served or unchanged as the
   register map says.
 - A counter read must equal the count at some cycle no more than 64
   ``ring_clk`` periods old. The count is bounded from both sides by the
@@ -61,13 +61,13 @@ earliest state that allows it.
 - An update at the index of an install or evict near its header may hit or
   miss. A miss where the model gives a hit takes the first pending command on
   that index, and a hit where the model gives a miss finishes the install that
-  carries the update's tag. Every command ahead of it is then finished too,
+  carries the update's tag. All commands ahead of it are then finished too,
   because one command completes before the next header is taken.
 - A drained beat is compared 12 cycles after it moves, when every update that
   could have hit the evicted brick before its header was taken has left.
 - A configuration copy lands at one edge within 12 ``ring_clk`` periods of the
   write. The bench keeps the range of possible landing edges and, for each
-  update near it, tries every split of enable, ``BAND`` and ``CAP`` that one
+  update near it, tries each split of enable, ``BAND`` and ``CAP`` that one
   landing edge allows. Each record narrows the range, and a record that fits
   no landing edge fails.
 - An output launched where a reset may or may not act yet is free, and so is
@@ -77,7 +77,7 @@ Runs
 ----
 
 Each run is one plusargs entry. ``+period_ns=0.937`` is added last by the
-sign-off flow. Every run prints ``FIGURE latency_cycles``, and the workload run
+sign-off flow. Each run prints ``FIGURE latency_cycles``, and the workload run
 also prints ``FIGURE updates_per_lane_cycle`` and the start and end of its
 stretch (``workload_start_ns``, ``workload_end_ns``) for the power window.
 
@@ -88,72 +88,73 @@ stretch (``workload_start_ns``, ``workload_end_ns``) for the power window.
      - what it covers
      - rule or finding
    * - ``+test=workload``
-     - a brick at every index of every lane, then one update per lane per
-       cycle for 3,000 cycles with hits, repeats and misses; evicts and counter
-       reads afterwards
+     - A brick at each index of each lane, then one update per lane per
+       cycle for 3,000 cycles with hits, repeats and misses. Evicts and
+       counter reads follow.
      - throughput, latency, power activity
    * - ``+test=directed``
-     - one update and 30 idle cycles with an install in the gap; fresh brick
-       with ``w = 0`` at cap 1; constant samples at caps 10 and 64; repeated
-       voxels at distances 1 to 4 against the same updates far apart; misses,
-       other lanes' bricks and a brick off its fold; halving at caps 1, 100,
-       101 and 255; a lowered cap; class match, replacement, ties, empty
-       entries and count saturation; fill words outside ``|S| <= 127*W`` that
-       saturate the distance and wrap the sum
+     - One update and 30 idle cycles with an install in the gap. A fresh
+       brick with ``w = 0`` at cap 1. Constant samples at caps 10 and 64.
+       Repeated voxels at distances 1 to 4 against the same updates far
+       apart. Misses, other lanes' bricks and a brick off its fold. Halving
+       at caps 1, 100, 101 and 255, and a lowered cap. Class match,
+       replacement, ties, empty entries and count saturation. Fill words
+       outside ``|S| <= 127*W`` that saturate the distance and wrap the sum.
      - DR-1, DR-9, Fusion, Repeated voxels, Lookup
    * - ``+test=fusion +seed=1``
-     - equal-sign samples at and beyond the band at caps 100, 101 and 200, with
-       weight 1 and random weights; random fusion with heavy voxel reuse and
-       changing caps
+     - Equal-sign samples at and beyond the band at caps 100, 101 and 200,
+       with weight 1 and random weights. Random fusion with heavy voxel reuse
+       and changing caps.
      - DR-2, Fusion
    * - ``+test=fill +seed=2``
-     - ``drain_ready`` low in each of the nine beats of an evict, and once with
-       updates in the stall; back-pressure on both ports under traffic;
-       updates to the index of an evict and an install while their headers go
-       in; stray words, ignored opcodes, an install cut by a header, a brick
-       off its fold
+     - ``drain_ready`` low in each of the nine beats of an evict, and once
+       with updates in the stall. Back-pressure on both ports under traffic.
+       Updates to the index of an evict and an install while their headers go
+       in. Stray words, ignored opcodes, an install cut by a header and a
+       brick off its fold.
      - DR-8, Fill and drain
    * - ``+test=ring +seed=3``
-     - every address read at reset and after distinct writes, writes to ID and
+     - Every address read at reset and after distinct writes, writes to ID and
        reserved addresses, 0 and out-of-range writes to ``BAND`` and ``CAP``,
        frames for other nodes and served frames, configurations reaching the
-       core, counter clears
+       core, and counter clears.
      - Register ring, Configuration, Counters
    * - ``+test=core_reset +seed=4``
-     - core reset alone in mid-traffic at ten ring phases with lane 2
-       disabled, band 50 and cap 100; installs cut by the reset and sent
-       again; fill beats offered while the reset falls; a long reset
+     - Core reset alone in mid-traffic at ten ring phases with lane 2
+       disabled, band 50 and cap 100. Installs cut by the reset and sent
+       again, fill beats offered while the reset falls, and a long reset.
      - DR-5, Resets
    * - ``+test=counter_reset +seed=5``
      - 96 minimum-length core resets, each placed one cycle later after the
-       last release than the one before, so that every cycle of a counter
+       last release than the one before, so that each cycle of a counter
        transfer up to 96 cycles long is hit at changing ring phases, while
-       every counter is read from the ring
+       all counters are read from the ring.
      - DR-6, Counters
    * - ``+test=ring_reset +seed=6``
-     - ring reset alone in mid-traffic with nonzero counters, every counter
-       read from the first edge after it; the core keeps its configuration;
-       a new configuration afterwards
+     - Ring reset alone in mid-traffic with nonzero counters, and each
+       counter read from the first edge after it. The core keeps its
+       configuration, and a new configuration follows.
      - DR-7, Resets
    * - ``+test=resets +seed=7``
-     - power-up with both resets at 40 ns, then 96 minimum-length resets of
+     - Power-up with both resets at 40 ns, then 96 minimum-length resets of
        the core, the ring and both in turn, each one cycle later after the
-       last release, so that every cycle of a transfer between the clocks is
-       hit
+       last release, so that each cycle of a transfer between the clocks is
+       hit.
      - Resets
    * - ``+test=landing +seed=10``
-     - 16 configuration copies landing while every lane takes an update at
-       every edge, each toggling one lane's enable and changing ``BAND`` and
+     - 16 configuration copies landing while all lanes take an update at
+       each edge, each toggling one lane's enable and changing ``BAND`` and
        ``CAP``, with clamped samples and large weights, so that the landing
-       edge and the read edge of each field are pinned
+       edge and the read edge of each field are pinned.
      - Configuration
    * - ``+test=random +seed=8``, ``+test=random +seed=9``
-     - random traffic, installs and evicts under traffic, configuration
-       changes landing under traffic, counter clears, resets of either side
+     - Random traffic, installs and evicts under traffic, configuration
+       changes landing under traffic, counter clears and resets of either
+       side.
      - all
 
-The gate-level runs start every flop and memory at random values, so the bench
-judges no output before the first reset has acted. We also run every entry in
+The gate-level runs start all flops and memories at random values, so the bench
+judges no output before the first reset has acted. We also run each entry in
 four-state simulation and from random two-state starts of ``vfu``.
 
 Readings of the specification
@@ -173,7 +174,7 @@ reading below.
 - A counter read with fresh at 0 must return data 0, and a read of a
   reserved address must return fresh at 0.
 - The specification gives no time for the engine to finish a command. With the
-  lanes idle for 40 cycles after the last beat is taken, every command must
+  lanes idle for 40 cycles after the last beat is taken, all commands must
   have finished and drained.
 - One counter copy takes at least three ``ring_clk`` edges, so no more than
   three counters turn fresh in the first eight edges after a ring reset.
@@ -189,7 +190,8 @@ reading below.
 
 A header lane at or above ``LANES`` cannot be sent with 4 lanes, because the
 lane field has two bits, and the counters' stop at 0xFFFFFFFF cannot be reached
-in simulation. Neither is tested. Scan is left to its own shift simulation.
+in simulation. Neither is tested. Scan is covered by a separate shift
+simulation.
 
 Mutants
 -------
@@ -202,7 +204,7 @@ test can catch it:
 
 - ``!reset`` stuck at 1 in the term of ``saturation_event``. An event raised
   in the cycle of a core reset reaches a counter that the same reset clears.
-- ``r2_read_bank`` stuck at 1 in lane 3. Every bank is then read every cycle.
+- ``r2_read_bank`` stuck at 1 in lane 3. All banks are then read in each cycle.
   A read changes nothing in the SRAM, the bank that R4 selects is read at the
   right address anyway, and an engine read is read again at the same address
   in the next cycle.
@@ -221,7 +223,7 @@ The drop's model and bench are a patch in ``eco/`` that make applies to the
 copy of the sources under ``build/``, beside the RTL patch. The model takes
 the revision as a parameter (``REVISION``, 1 or 2) and holds the rules of both,
 and the drop's bench runs it at 2. Built at 1 on the base RTL, the patched
-bench passes every base run. Sign-off allows twelve runs, so a run can name
+bench passes all base runs. Sign-off allows twelve runs, so a run can name
 several tests separated by commas, and the drop runs the base's twelve with
 its new tests joined to the directed one
 (``+test=directed,drop_counts,drop_entries,drop_events``). Random runs draw the
@@ -229,7 +231,7 @@ confidence at random.
 
 Each new case runs as a chain of updates to one voxel at spacings of 1, 2, 3,
 4 and 14 cycles from the same start word, so the rules also chain through the
-bypass. Every record of a chain is checked against hand-computed values of
+bypass. Each record of a chain is checked against hand-computed values of
 weight, halved bit, top class and confidence, and runner-up class and
 confidence, and the drained word against a hand-computed final word.
 
@@ -239,28 +241,29 @@ confidence, and the drained word against a hand-computed final word.
    * - test
      - what it covers
    * - ``drop_counts``
-     - a count passing 31 at ``q = 15`` and three count halvings in a row;
-       a count reaching exactly 31; ``q = 0`` on a count of 31; passing 31 by
-       one; a halving that empties an entry and keeps its class; a count
-       halving and a weight halving in the same update, and each alone
+     - A count passing 31 at ``q = 15`` and three count halvings in a row.
+       A count reaching exactly 31, ``q = 0`` on a count of 31, and passing
+       31 by one. A halving that empties an entry and keeps its class. A
+       count halving and a weight halving in the same update, and each
+       alone.
    * - ``drop_entries``
-     - replacement of the weakest entry, with ties; ``q = 0`` with and
-       without a match; ties for top and runner-up, all three counts equal
-       included; a runner-up with zero and with one non-empty entry; a word
-       holding only entry 2; misses of another brick at the same index
-       between halvings, whose reserved field is 0
+     - Replacement of the weakest entry, with ties. ``q = 0`` with and
+       without a match. Ties for top and runner-up, all three counts equal
+       included. A runner-up with zero and with one non-empty entry, and a
+       word holding only entry 2. Misses of another brick at the same index
+       between halvings, whose reserved field is 0.
    * - ``drop_events``
-     - ``SAT_L`` and ``MISS_L`` cleared before each chain and read exactly
-       after it (5 events on the count chain, 4 on the joint chain where a
-       double halving counts once, 1 event and 2 misses on the miss chain);
-       ``ID`` reads revision 0x02 idle and under traffic
+     - ``SAT_L`` and ``MISS_L`` cleared before each chain and read after it
+       with exact counts (5 events on the count chain, 4 on the joint chain
+       where a double halving counts once, 1 event and 2 misses on the miss
+       chain). ``ID`` reads revision 0x02 idle and under traffic.
 
-The drop's reading of the specification, beside those above: a matching
-count of 31 with ``q = 0`` changes nothing and is no saturation event.
+Beside the readings above, the drop's bench takes a matching count of 31
+with ``q = 0`` to change nothing and to be no saturation event.
 
-Three of these four survive on the drop too (``r2_read_bank``, the reset of
-``r4_valid`` and the engine's read enable). The fourth survivor of the drop is
-new:
+Three of the base's four surviving mutants also survive on the drop
+(``r2_read_bank``, the reset of ``r4_valid`` and the engine's read enable).
+The fourth survivor of the drop is new:
 
 - ``counter_take`` stuck at 1 in the ``MISS_2`` term of the ring node's
   mirror. The mirror then copies the held count as soon as the core starts a
@@ -279,7 +282,7 @@ itself. From the project root, for example::
     verilator --binary --timing --top-module vfu_tb -f tb/vfu_tb.f
     obj_dir/Vvfu_tb +test=workload +period_ns=0.937
 
-``+verbose`` prints the ring writes and every step of a configuration landing.
+``+verbose`` prints the ring writes and each step of a configuration landing.
 The simulator commands for four-state and random-start runs stand in
 ``tools/``.
 
@@ -287,18 +290,18 @@ Status
 ------
 
 Against the first complete RTL, the landing run and two random runs failed
-in every simulator, because the bench then read ``BAND`` two edges after
+in all simulators, because the bench then read ``BAND`` two edges after
 sampling. In the landing run's first copy (lane 0 disabled, ``BAND`` 100 to
 20, ``CAP`` 200 to 40) the update sampled at edge 443 on lane 1 used the new
 ``CAP`` and the old ``BAND``, and the update sampled at edge 445 on lane 0
 still used the old ``BAND``. No single landing edge gives both with reads at
 0, 2 and 4 edges, while a ``BAND`` read one edge after sampling fits every
 record. The clamp sits at R2 in the plan, so the specification was corrected
-to one edge, and the bench follows it. Every run then passes in the testbench
+to one edge, and the bench follows it. All runs then pass in the testbench
 simulator, in four-state simulation and from random starts.
 
 After sign-off, random runs with other seeds failed on the base (seeds 21,
-22 and 32, and 70, 103, 134 and 147 in a sweep to 160). Every failure came
+22 and 32, and 70, 103, 134 and 147 in a sweep to 160). Each failure came
 from one of three faults of the model:
 
 - A counter read after core resets closer together than one round of the

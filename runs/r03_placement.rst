@@ -46,5 +46,5 @@ Open after r06:
 - The channels hold 51 to 71% of their area in cells before the clock tree,
   above the plan's 55% (finding DR-10). Routing of r08 is clean, so the
   figure was left as it is.
-- Global route was tried on the placed layout only as an estimate: no
-  overflow, 20.7% of tracks used.
+- Global route was tried on the placed layout only as an estimate. It left
+  no overflow, with 20.7% of tracks used.

@@ -9,7 +9,8 @@ r08    GDS                    +24.1       +10.8     0          38,920    0
 r09    GDS                    +22.3       +11.2     0          38,436    0
 =====  =====================  ==========  ========  =========  ========  ===
 
-Figures in this table are the flow's own, with parasitics from the layout.
+The figures in this table come from the flow's reports, with parasitics from
+the layout.
 
 **r07.** After the tree the worst paths started at ``rst_n``. The flow's
 constraints gave it an input delay against the mean clock arrival, so the
@@ -56,6 +57,6 @@ Clock-pin slew is 34.0 ps at TT against 60, port registers sit within
 the macros' Liberty power plus the specification's macro powers, so power
 and drop are estimates.
 
-Not checked by these runs: the DRC deck ran on 36 of the die's 150 windows,
-as sign-off samples them, and the SRAM views are typical only, so slack
-through the macros is an estimate.
+These runs leave two things unchecked. The DRC deck ran on 36 of the die's
+150 windows, as sign-off samples them, and the SRAM views are typical only, so
+slack through the macros is an estimate.

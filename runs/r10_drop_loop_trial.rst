@@ -10,12 +10,12 @@ confidence from R6 on. ``make drop-loop-trial`` synthesizes the base and the
 patched RTL in one run at the flow's settings and times the loop from R5 and
 the bypass registers (``r4_use_r5``, ``r4_word``) to ``r5_word``.
 
-======  ======  =========  ==========  =====================  ======================
+======  ======  =========  ==========  ======================  ======================
 design  cells   registers  area (um2)  slack at the 709 bound  slack at the clock
-======  ======  =========  ==========  =====================  ======================
-base    27,742  6,220      7,958.4     -18.7 ps                +209.3 ps
-drop    30,259  6,792      8,340.8     -18.2 ps                +209.8 ps
-======  ======  =========  ==========  =====================  ======================
+======  ======  =========  ==========  ======================  ======================
+base    27,742  6,220      7,958.4     -18.7 ps                 +209.3 ps
+drop    30,259  6,792      8,340.8     -18.2 ps                 +209.8 ps
+======  ======  =========  ==========  ======================  ======================
 
 Synthesis builds both loops up to the reserve bound of
 ``constraints/synthesis.sdc`` and spends area rather than slack, so the two
@@ -27,6 +27,10 @@ through the bypass select, the count plus confidence add and the overflow
 test that halves all three counts, to ``r5_word[28]``, in 12 cells.
 
 The base loop lost about 75 ps from synthesis to placement (r06, +135.4 ps
-placed). If the drop loses as much it places at about +135 ps, so it needs
-no new stage. That is an extrapolation: the drop has not been placed, and it
-has not been simulated against a reference model of the drop.
+placed). If the drop loses as much it places at about +135 ps and needs no
+new stage. That is an extrapolation, because at this run the drop had been
+neither placed nor simulated against a reference model of the drop.
+
+The scratch patch was later replaced by the drop's RTL patch
+(``eco/drop/rtl.patch``), and ``make drop-loop-trial`` now synthesizes that
+beside the base. Run r14 records its figures.

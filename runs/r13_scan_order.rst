@@ -44,11 +44,12 @@ macros (53 ps at SS, inside 50 +- 20 ps) and the scan skew inside the
 channel (median 0.4 ps), and neither is a cause.
 
 Port to R1 is three buffers on every input bit of every lane. The input
-delay counts from the port registers' own clock and its minimum is 0, so the
+delay counts from the port registers' clock and its minimum is 0, so the
 early launch against the late capture leaves about 21 ps to cover. The
 minimum follows from the specification's port budgets and stays.
 
-Sign-off on the new layout passed, and the own checks pass. Worst paths:
+Sign-off on the new layout passed, and the project's checks pass. Worst
+paths:
 
 ::
 

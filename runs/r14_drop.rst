@@ -7,9 +7,12 @@ floorplan DEF for the outline, rows, tracks, pins, macros, taps and supply
 grid, then ran synthesis, scan, placement, clock tree, routing, fill, GDS and
 the ECO stage with the base's scripts. The base's layout was that of r13.
 
-The R5 loop was read after placement, before routing, as the plan asks. It
+``make drop-loop-trial`` synthesized the patch beside the base first. The
+loop read +211.9 ps against the base's +209.3 ps, with 30,317 cells against
+27,742. The R5 loop was then read after placement, before routing, as the
+plan asks. It
 came out at +177.5 ps, with the weakest-entry compare of lane 3 on the worst
-path. After routing the flow's own extraction gave +129.0 ps at SS against
+path. After routing the flow's extraction gave +129.0 ps at SS against
 +127.8 ps for the base, so the drop's count sums beside the class compare cost
 nothing in the loop.
 
