@@ -108,7 +108,7 @@ $(eval $(call digest_rule,3_2_stitch_odb,flow/scan_stitch.tcl $(FLOW_COMMON)))
 $(FLOW_DIR)/3_2_stitch.odb: $(FLOW_DIR)/3_1_place.odb $(DIGEST_DIR)/3_2_stitch_odb.sha256
 	$(call run_stage,3_2_stitch,scan_stitch)
 
-# CI stops here: unconstrained endpoints, illegal macros and open supplies
+# CI stops here. Unconstrained endpoints, illegal macros and open supplies
 # fail the check, and a constraint that matches nothing fails every stage.
 $(eval $(call digest_rule,3_2_stitch_checked,flow/place_check.tcl $(FLOW_COMMON)))
 $(FLOW_DIR)/3_2_stitch.checked: $(FLOW_DIR)/3_2_stitch.odb $(DIGEST_DIR)/3_2_stitch_checked.sha256

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-# A copy of the placed layout with one fault of each kind.
+# PLACED LAYOUT
 read_lef $tech_lef
 foreach file [concat $cell_lefs $macro_lefs] {
   read_lef $file

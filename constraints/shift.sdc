@@ -15,6 +15,8 @@ set_load 5 [all_outputs]
 set_load 5 [all_inputs]
 
 # PORT BUDGETS
+# at_mean_arrival comes from the sign-off installation, and sign-off requires
+# this path.
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival clk]
 set ring_side [at_mean_arrival ring_clk]

@@ -59,8 +59,8 @@ proc region_of {x y} {
 }
 
 # HOLD CELLS
-# The repair names every buffer that it adds hold followed by a number.
-# Each is sorted by the worst FF hold path through its output.
+# Hold repair names each buffer that it adds "hold" and a number. Each is
+# sorted by the worst FF hold path through its output.
 proc path_kind {path} {
   global block
   set start [get_property $path startpoint]

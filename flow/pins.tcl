@@ -78,7 +78,7 @@ for {set chain 0} {$chain < $core_chain_count} {incr chain} {
   place_row [list "scan_in\[$chain\]" "scan_out\[$chain\]"] $pin_layer_vertical 0 $x [expr {2 * $pin_pitch}]
 }
 
-# Every port must have a place.
+# UNPLACED PORTS
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

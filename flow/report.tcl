@@ -65,7 +65,7 @@ dict for {lane banks} [dict get [find_macros] payload] {
 close $channels
 
 # CONGESTION
-# A trial global route on the placed cells; the layout is not saved.
+# A trial global route of the placed cells, which is not saved.
 set_routing_layers -signal $routing_layers
 global_route -verbose -allow_congestion -congestion_report_file $reports/placed_congestion.rpt
 

@@ -27,7 +27,7 @@ proc corner_libs {corner} {
 }
 
 # FLOORPLAN
-# The outline is frozen with the base RTL. It gave 51.8% utilization by the
+# The outline is frozen with the base RTL. It gave 51.4% utilization by the
 # plan's definition after placement repair, and the final RTL drop keeps it.
 set core_width 142.452            ;# um, die 144.612 x 96.390
 set core_height 94.230

@@ -110,10 +110,10 @@ proc check_annotation {} {
 }
 
 # PORT TIMES
-# Each figure leaves out the port's own delay and the reference that it
-# counts from, so a block and its model compare whatever the budgets are:
-# setup and hold of an input against the clock at its port, and the clock
-# to output time of an output. Clocks rise at 0.
+# Each figure leaves out the port's delay and the reference that it counts
+# from, so a block and its model compare whatever the budgets are. An input
+# gives setup and hold against the clock at its port, and an output its
+# clock-to-output time. Clocks rise at 0.
 proc port_times {ports file} {
   set output [open $file w]
   foreach name $ports {
