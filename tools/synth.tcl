@@ -37,8 +37,18 @@ set_design_rules -same_polarity
 read_rtl -top vfu -parameter LANES=$lanes $sources
 
 # CONSTRAINTS
+# An SDC may source the sign-off helper, whose folder the reader must be
+# allowed to read. It is taken from the source line of the SDC or of the
+# SDC files beside it that it sources.
 foreach file $sdc_files {
-  read_sdc -read_dir /opt/signoff $file
+  set helper_dir [file dirname $file]
+  foreach candidate [glob -directory [file dirname $file] *.sdc] {
+    set handle [open $candidate]
+    set text [read $handle]
+    close $handle
+    regexp {(?n)^source\s+(/\S+)/[^/\s]+\.tcl} $text -> helper_dir
+  }
+  read_sdc -read_dir $helper_dir $file
 }
 
 # VT MIX

@@ -1,6 +1,9 @@
 # SYNTHESIS
 SYNTH := gatesyn
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
+# A constraint line that synthesis cannot run is only a warning there, so
+# the log is searched for one and the stage fails on it.
+SYNTH_LOG_CHECK = ! grep -H "SDC-002"
 
 # LAYOUT
 # Each stage script runs under tools/pnr_stage.tcl. --no-guess stops a stage
