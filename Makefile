@@ -66,6 +66,7 @@ $(FLOW_DIR)/1_synth.v: $(DIGEST_DIR)/1_synth_v.sha256
 	@mkdir -p $(FLOW_DIR)
 	@echo "stage 1_synth"
 	@$(SYNTH_RUN) $(FLOW_DIR) $(LANES) "constraints/flow.sdc constraints/synthesis.sdc" $(RTL_FILES) > $(FLOW_DIR)/1_synth.log 2>&1 || { tail -30 $(FLOW_DIR)/1_synth.log; exit 1; }
+	@$(SYNTH_LOG_CHECK) $(FLOW_DIR)/1_synth.log || { rm $@; exit 1; }
 
 ifeq ($(LEVEL),vfu)
 $(eval $(call digest_rule,2_1_floorplan_odb,flow/floorplan.tcl $(FLOW_COMMON)))
