@@ -12,14 +12,15 @@ same outline, pins, SRAM macros and power grid.
 revision  level         state
 ========  ============  =====================================================
 1         ``vfu``       base level, signed off
-2         ``vfu_drop``  final RTL drop, built on the floorplan of revision 1
+2         ``vfu_drop``  final RTL drop on the floorplan of revision 1, signed off
 ========  ============  =====================================================
 
-The figures in these notes are those of revision 1, from the signed-off
-layout of run r11, which run r12 rebuilt bit for bit from a clean checkout.
-Revision 2 has a sign-off configuration of its own with the same port
-budgets and IR limit. The behaviour at the ports and the register map are
-given in the Tulameen-VFU interface.
+The figures in these notes come from run r15, the release run of 1.0, which
+rebuilt and signed off both revisions from a clean checkout. They are those
+of revision 1 unless a table gives both. Revision 2 has a sign-off
+configuration of its own with the same port budgets and IR limit. The
+behaviour at the ports and the register map are given in the Tulameen-VFU
+interface.
 
 
 Neighbours and budgets
@@ -27,9 +28,9 @@ Neighbours and budgets
 
 Each of the four lanes takes one update per ``clk`` cycle from the projection
 unit and hands its record to the mesher exactly 10 cycles later, for hits and
-misses alike. Nothing stalls and neither edge has a ready signal, so
-``out_valid`` repeats ``upd_valid`` 10 cycles later. The mesher needs no skid
-buffer, but it must take a record from every valid lane in every cycle. The
+misses alike. Nothing stalls and neither edge has a ready signal. The mesher
+needs no skid buffer, but it must take a record from each valid lane in each
+cycle. The
 specification allows 14 cycles, and both revisions keep the latency at 10.
 
 .. list-table::
@@ -75,9 +76,9 @@ The budget outside the block is the input or output delay of the block's
 constraints. It holds the neighbour's launch and wire for an input, and the
 wire and the neighbour's setup for an output. The budgets are met at SS,
 0.63 V, 100 C with 5% OCV, against a setup uncertainty of 28 ps on ``clk`` and
-300 ps on ``ring_clk`` and a hold uncertainty of 8 ps. Run r11 gave a worst
-setup slack of +26.4 ps (``func``, SS) and a worst hold slack of +10.7 ps
-(FF).
+300 ps on ``ring_clk`` and a hold uncertainty of 8 ps. Run r15 gave a worst
+setup slack of +31.8 ps (``func``, SS) and a worst hold slack of +12.9 ps
+(FF) on revision 1, and +30.3 ps and +12.8 ps on revision 2.
 
 Note that every delay counts from the mean clock arrival at the block's port
 registers, not from the clock pin. The chip's tree must therefore bring the
@@ -113,8 +114,8 @@ crossings are inside the block, in two four-phase handshakes and the two
 reset synchronizers, and no port of one domain is timed against the other.
 In ``shift`` both clocks run at 10 ns.
 
-The tree figures below come from the clock tree check of run r11 on the
-extracted final layout. The insertion delay is the mean arrival at every
+The tree figures below come from the clock tree check of run r15 on the
+extracted final layout of revision 1. The insertion delay is the mean arrival at every
 register clock pin, halfway between the early and late arrival. The port
 register window is the spread of the port registers around that mean.
 
@@ -126,37 +127,38 @@ register window is the spread of the port registers around that mean.
      - TT
      - FF
    * - ``clk`` insertion delay
-     - 273.4
-     - 197.2
-     - 155.0
+     - 254.0
+     - 182.6
+     - 142.8
    * - ``clk`` register arrivals
-     - 260.0 to 281.2
-     - 190.4 to 202.8
-     - 150.1 to 159.7
+     - 242.7 to 259.7
+     - 174.5 to 186.9
+     - 136.3 to 146.8
    * - ``clk`` port registers (723), from the mean
-     - -13.4 to +6.2
-     - -6.5 to +5.6
-     - -4.9 to +4.7
+     - -11.3 to +1.9
+     - -8.1 to +2.5
+     - -6.5 to +2.8
    * - SRAM clock pins ahead of the register mean
-     - 49.7 (41.9 to 53.6)
-     - 35.0 (29.1 to 38.9)
-     - 26.9 (22.5 to 30.5)
+     - 49.6 (42.4 to 52.8)
+     - 34.3 (29.2 to 36.6)
+     - 25.8 (21.8 to 27.7)
    * - ``ring_clk`` insertion delay
-     - 111.4
-     - 80.0
-     - 62.8
+     - 110.0
+     - 78.4
+     - 61.3
    * - ``ring_clk`` register arrivals
-     - 110.1 to 113.1
-     - 78.9 to 81.4
-     - 61.8 to 64.3
+     - 108.8 to 111.8
+     - 77.5 to 79.8
+     - 60.4 to 62.5
    * - ``ring_clk`` port registers (105), from the mean
-     - -0.9 to +1.7
-     - -0.5 to +1.4
-     - -0.8 to +1.5
+     - -0.9 to +1.2
+     - -0.6 to +1.1
+     - -0.5 to +1.0
 
 The port registers stay on free-running branches of the tree, and they are
 held within 5% of the period of the mean (46.85 ps on ``clk``, 500 ps on
-``ring_clk``). Sign-off measured the same window at 13.3 ps at worst (SS). For
+``ring_clk``). Sign-off measured the same window at 9.8 ps at worst (SS), and
+at 5.8 ps on revision 2. For
 the chip's tree, the clock pin is a sink that reaches the block's registers
 after the insertion delay of the corner.
 
@@ -250,9 +252,9 @@ Scan
 ----
 
 Every flop except the six of the two reset synchronizers is a scan flop. The
-17 chains are stitched by location after placement, and each stays inside one
-clock domain, so shift needs no lockup latch. The lengths are those of the
-stitch record of run r11.
+17 chains are stitched after placement, by location and by clock-gate
+branch, and each stays inside one clock domain, so shift needs no lockup
+latch. The lengths are those of the stitch record of run r15.
 
 =========  ============  ==============
 chains     clock         flops in each
@@ -268,8 +270,8 @@ both clocks run at 10 ns (100 MHz), and a full load of the longest chain
 takes 375 cycles. With ``scan_mode`` at 1 the reset synchronizers pass the reset
 pins straight through, so the tester controls the resets and must hold them
 steady while it shifts. A chain may invert, because the scan flop has only
-an inverted output. In run r11 shift had +427 ps of setup slack at SS and
-+10.7 ps of hold slack at FF.
+an inverted output. In run r15 shift had +489 ps of setup slack at SS and
++12.9 ps of hold slack at FF on revision 1.
 
 
 Power
@@ -295,7 +297,7 @@ over each macro. The chip's grid meets the M7 straps from M8.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r11)
+   * - figure (run r15, revision 1)
      - value
    * - static drop on VDD
      - 1.65% (11.5 mV), at the lane 0 brick table
@@ -304,7 +306,7 @@ over each macro. The chip's grid meets the M7 straps from M8.
    * - limit
      - 3% of 0.7 V on each rail (21 mV)
    * - power at TT on the workload
-     - 153.4 mW (estimate)
+     - 153.0 mW (estimate), 155.9 mW on revision 2
    * - of which in the SRAM macros
      - 126.9 mW (estimate)
    * - macro power added to the SRAM views
@@ -465,8 +467,8 @@ layout.
 The SRAM views are typical only, so every timing figure through a macro is an
 estimate, and the constraints derate the macro arcs by 10% each way in place
 of the 5% used elsewhere. The kit has one set of extraction rules, so the
-parasitics are the same at every corner (46.08 pF of wire capacitance at SS,
-TT and FF in run r11).
+parasitics are the same at every corner (47.36 pF of wire capacitance at SS,
+TT and FF on revision 1 in run r15).
 
 
 Timing model accuracy
@@ -478,7 +480,7 @@ with the same paths in the block's own timing at that corner (the delivered
 netlist, its SPEF and the delivered SDC without driving cells). Setup and hold
 of an input count against the clock at the block's pin, and an output's time
 is its late or early arrival after the clock edge at the pin. The figures are
-from ``make handoff`` on the base layout of run r13, in ps, as model / block.
+from ``make handoff`` on revision 1 in run r15, in ps, as model / block.
 
 =========================  =======  ===============  ===============  ===============
 port                       check    SS               TT               FF

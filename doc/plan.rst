@@ -476,7 +476,7 @@ macros and the supply wires and vias to it.
 ==============================  ==============  ==============
 figure                          base            drop
 ==============================  ==============  ==============
-cells after synthesis           27,722          30,317
+cells after synthesis           27,742          30,317
 loop slack at synthesis         +209.3 ps       +211.9 ps
 utilization after placement     51.4%           55.9%
 loop slack after placement      +96.9 ps        +177.5 ps

@@ -9,10 +9,9 @@ the ECO stage with the base's scripts. The base's layout was that of r13.
 
 ``make drop-loop-trial`` synthesized the patch beside the base first. The
 loop read +211.9 ps against the base's +209.3 ps, with 30,317 cells against
-27,742. The R5 loop was then read after placement, before routing, as the
-plan asks. It
-came out at +177.5 ps, with the weakest-entry compare of lane 3 on the worst
-path. After routing the flow's extraction gave +129.0 ps at SS against
+27,742 in the synthesis report. The R5 loop was then read after placement,
+before routing, as the plan asks. It came out at +177.5 ps, with the
+weakest-entry compare of lane 3 on the worst path. After routing the flow's extraction gave +129.0 ps at SS against
 +127.8 ps for the base, so the drop's count sums beside the class compare cost
 nothing in the loop.
 
@@ -69,7 +68,7 @@ paths they serve.
 ==================================  ============  ============
 figure                              r13 base      r14 drop
 ==================================  ============  ============
-cells after synthesis               27,722        30,317
+cells after synthesis               27,742        30,317
 utilization after placement         51.4%         55.9%
 cells with taps, no fill            37,180        40,290
 cell area, same cells               5,103 um2     5,574 um2

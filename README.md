@@ -17,14 +17,16 @@ the class counts by the update's confidence and reports the runner-up class.
 The placed base, 144.6 x 96.4 um: payload SRAMs in two rows along the north
 and south edges, brick tables in the central band, cells coloured by lane,
 updates entering on the west edge and records leaving on the east edge
-(`make overview-picture`). The routed layouts are in `doc/images/`.
+(`make overview-picture`). The routed layouts of both revisions are
+`doc/images/final.png` and `doc/images/final_drop.png`.
 
 ## Status
 
-Both revisions are signed off. `signoff run` gave SIGNOFF PASS on `vfu`
-(run r13) and on `vfu_drop` (run r14, then recorded), and every project
-check passes on both. The figures below come from those runs, on the sources
-of commit `3e93a7c` for the RTL and of `161cba1` for the flow.
+Both revisions are signed off. Release 1.0 (run r15) rebuilt both from a
+clean checkout of commit `9000c49`, and `signoff run` gave SIGNOFF PASS on
+`vfu` and on `vfu_drop`, with every project check passing on both and
+failing on its bad input. The figures below are those of run r15, on the
+sources of that commit.
 
 | target | specification | `vfu` | `vfu_drop` |
 |---|---|---|---|
@@ -45,10 +47,10 @@ of commit `3e93a7c` for the RTL and of `161cba1` for the flow.
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 |
 | power at TT on the workload (estimate) | recorded | 153.0 mW, 126.9 mW of it in the SRAMs | 155.9 mW |
 
-Placed cell counts leave out taps and fill. Figures that pass through the
-SRAMs rest on typical-only views and are estimates, as are power and IR
-drop. Run records r13 and r14 give the worst paths and the hold cells by
-kind.
+Placed cell counts leave out taps and fill, and the synthesized counts are
+sign-off's. Figures that pass through the SRAMs rest on typical-only views
+and are estimates, as are power and IR drop. Run records r13 and r14 give
+the worst paths and the hold cells by kind.
 
 Closed since the base's first sign-off:
 
@@ -68,12 +70,27 @@ Open:
 - The specification's cell figure is locked for sign-off as 96,000 for the
   base and 104,000 for the drop, twice the statement of work's figures, so
   sign-off's size check allows more cells than the requirement implies.
-- Six of the eight SRAM channels are above the plan's 55% after hold repair.
-  Routing is clean.
+- SRAM channels stand above the plan's 55% after the post-tree repair, six
+  of eight on the base (up to 72.8%) and all eight on the drop (64.7 to
+  71.7%). Routing is clean on both.
+- Sign-off counts 20 fewer synthesized cells than the synthesis report on
+  each level, and we have not traced which.
 - Four mutants survive on each level. Each changes nothing that the ports
   can show (the verification notes, section Mutants).
 - The hold cells on register-to-register paths that the repair after global
   routing adds (506 on the base, 866 on the drop) are not traced.
+
+## Release 1.0
+
+Release 1.0 is commit `9000c49` of the sources with the records of its run.
+In run r15 `make signoff` took 25 min 49 s for both levels and
+`make handoff` 11 min 41 s, and every figure equalled the table above. The
+hand-off holds, for each revision, the merged GDS, a LEF abstract, Liberty
+models of `func` at SS, TT and FF and of `shift` at SS and FF, the final
+netlist with and without supply pins, SPEF for each corner and a standalone
+SDC for each mode, all read back by the open tools. The integration notes
+describe how the block sits in the chip, and the interface specification
+holds the ring register map.
 
 ## Using it
 
