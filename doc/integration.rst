@@ -115,9 +115,9 @@ reset synchronizers, and no port of one domain is timed against the other.
 In ``shift`` both clocks run at 10 ns.
 
 The tree figures below come from the clock tree check of run r15 on the
-extracted final layout of revision 1. The insertion delay is the mean arrival at every
-register clock pin, halfway between the early and late arrival. The port
-register window is the spread of the port registers around that mean.
+extracted final layout of revision 1. The insertion delay is the mean arrival
+at the register clock pins, halfway between the early and late arrival. The
+port register window is the spread of the port registers around that mean.
 
 .. list-table::
    :header-rows: 1
@@ -498,9 +498,9 @@ The models of ``shift`` give the same figures at SS and FF, and the scan
 ports agree to the same 0.4 ps. The remaining difference is the model's
 table interpolation.
 
-Note that the model writer leaves the block's 5% derates out of the delay
-arcs while it keeps them in the setup and hold checks. The figures above
-match only because the chip session sets the same 5% early and late
-derates on cells and nets that the block's constraints set. A chip session without them reads every clock-to-output 5% short, which
-was 18 ps on ``out_valid[0]`` at SS. Leaving out the driving cell when the
-models were written changed nothing in them.
+The model writer leaves the block's 5% derates out of the delay arcs while it
+keeps them in the setup and hold checks. The figures above match only because
+the chip session sets the same 5% early and late derates on cells and nets
+that the block's constraints set. A chip session without them reads each
+clock-to-output 5% short, which was 18 ps on ``out_valid[0]`` at SS. Leaving
+out the driving cell when the models were written changed nothing in them.
