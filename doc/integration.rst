@@ -495,7 +495,8 @@ port                       check    SS               TT               FF
 =========================  =======  ===============  ===============  ===============
 
 The models of ``shift`` give the same figures at SS and FF, and the scan
-ports agree to the same 0.4 ps. The remaining difference is the model's
+ports agree to the same 0.4 ps. The models of revision 2 agree with its block
+to within 0.4 ps on the same ports. The remaining difference is the model's
 table interpolation.
 
 The model writer leaves the block's 5% derates out of the delay arcs while it
