@@ -272,12 +272,14 @@ The record of a hit is formed from the new word ``(S', W', entries)``:
 Revision 2
 ----------
 
-The block exists in two revisions with the same ports, timing and layout
+The block exists in three revisions with the same ports, timing and layout
 outline. Revision 1 is the base level ``vfu``. Revision 2 is the final RTL
 drop, level ``vfu_drop``, which weights the class counts by the update's
-confidence and reports the runner-up class. Everything in this document holds
-for both, apart from the rules in this section. The revision field of ``ID``
-reads 0x01 and 0x02.
+confidence and reports the runner-up class. Revision 3, level ``vfu_eco``, is
+revision 2 with the counter freeze of the section Counter freeze, made as an
+ECO on revision 2's layout. Everything in this document holds for every
+revision, apart from the rules in this section and in that one. The revision
+field of ``ID`` reads 0x01, 0x02 and 0x03.
 
 Class entries in revision 2, on every hit and whatever the weight:
 
@@ -433,6 +435,7 @@ address  name         access  reset           fields
 0x00     ``ID``       RO      n/a             31:16 0x5646, 15:8 revision,
                                               7:4 ``LANES``, 1:0 ``ring_node_id``
 0x01     ``CONTROL``  RW      ``LANES`` ones  ``LANES-1:0`` lane enable,
+                                              30 freeze (revision 3),
                                               31 configured
 0x02     ``BAND``     RW      127             6:0 truncation band
 0x03     ``CAP``      RW      255             7:0 weight cap
@@ -491,6 +494,61 @@ its value.
   is lost.
 - The mirror of a cleared counter shows the old value until the next copy of
   that counter arrives.
+
+Counter freeze
+--------------
+
+Revision 3 adds a freeze, so that software can read all eight counters as one
+instant although it reads them one frame at a time. ``CONTROL`` bit 30 is
+``freeze`` (RW, reset 0). In revisions 1 and 2 the bit reads 0 and ignores
+writes. The bit is copied to the core with the rest of the configuration and
+under the same rules: it is taken only while ``configured`` is 1, it takes
+effect within 12 ``ring_clk`` periods of the ring edge that served the write,
+and it takes effect at the same ``clk`` edge as every other field of its copy.
+
+Counting is defined by the edges of ``clk``. The miss or saturation event of
+an update is applied to its counter at the fifth edge after the update's
+sampling edge. Let ``F`` be the edge at which a copy with ``freeze`` at 1 takes
+effect while the core's copy is 0, and ``U`` the edge at which a later copy
+with ``freeze`` at 0 takes effect.
+
+- An event applied at ``F`` or earlier is counted. An event applied after ``F``
+  and up to ``U`` is dropped and never counted later.
+- Counting resumes with events applied after ``U``. The eight counters stop at
+  the same edge and resume at the same edge, so events of all lanes applied at
+  one edge are either all counted or all dropped.
+- The round robin of counter copies goes on during a freeze. A read served 76
+  ``ring_clk`` periods or more after the ring edge that served the write of
+  ``freeze`` returns the value that the counter held at ``F``, for all eight
+  counters, until the freeze is lifted or the counter is cleared. The bound is
+  the 12 periods of the configuration copy and the 64 of the counter age.
+  Earlier reads return a value between the count at the read's age and the
+  frozen value.
+- A clear is taken during a freeze, as at any time. The counter becomes 0 at
+  the edge at which the clear takes effect and stays 0 until the freeze is
+  lifted, because the event of that edge is dropped too. Its mirror reads 0
+  from the next copy of that counter on.
+- A counter at 0xFFFFFFFF keeps that value through a freeze and after it. The
+  freeze neither wraps nor clears it.
+- A write that sets ``freeze`` while the core already runs frozen, or clears it
+  while the core runs free, changes nothing in the core.
+
+Resets with the freeze set:
+
+- **Ring reset alone.** ``CONTROL`` returns to its reset value, with
+  ``freeze`` and ``configured`` at 0. The core ignores the copies while
+  ``configured`` is 0, so it keeps its copy of ``freeze`` at 1 and its counters
+  stay frozen. Counter reads return fresh at 0 until the next copy of each
+  counter arrives, and then the frozen value. Counting resumes only once
+  software writes ``CONTROL`` with ``configured`` at 1 and ``freeze`` at 0 and
+  that copy takes effect.
+- **Core reset alone.** The core's copy of ``freeze`` is cleared with the rest
+  of its configuration, and the counters restart from 0 and count. ``CONTROL``
+  still holds ``freeze`` at 1, so the next copy, within 12 ``ring_clk``
+  periods after the reset ends, freezes the counters again at the edge at
+  which it takes effect. Events of updates sampled between the end of the
+  reset and that edge are counted.
+- **Both.** The freeze is off, as after power-up.
 
 Resets
 ------
