@@ -16,8 +16,11 @@ LEVEL_BUILD := build
 else ifeq ($(LEVEL),vfu_drop)
 DESIGN_JSON := build/drop/design.json
 LEVEL_BUILD := build/drop
+else ifeq ($(LEVEL),vfu_eco)
+DESIGN_JSON := build/eco/design.json
+LEVEL_BUILD := build/eco
 else
-$(error LEVEL is vfu or vfu_drop)
+$(error LEVEL is vfu, vfu_drop or vfu_eco)
 endif
 export FLOW_LEVEL := $(LEVEL)
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -198,6 +201,8 @@ ci-drop: drop-src build/flow/2_5_power.odb
 include checks/checks.mk
 include eco/drop_loop.mk
 include eco/drop.mk
+include eco/freeze.mk
+include eco/freeze_flow.mk
 
 # ---------------------------------------------------------------------------
 # SIGN-OFF
@@ -216,7 +221,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
 	echo "PASS make signoff: both levels"
 
-signoff-level: backend
+signoff-level: backend $(LEVEL_PREPARE)
 	@$(MAKE) --no-print-directory eco
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/$(LEVEL)
 	@$(MAKE) --no-print-directory own-checks

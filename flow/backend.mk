@@ -45,9 +45,12 @@ $(FLOW_DIR)/5_3_fill.odb: $(FLOW_DIR)/5_2_route.odb $(DIGEST_DIR)/5_3_fill_odb.s
 	$(call run_stage,5_3_fill,fill)
 
 # The final stage writes the database, DEF, netlist and SPEF together.
+# Revision 3 makes them by its ECO stage instead (eco/freeze_flow.mk).
+ifneq ($(LEVEL),vfu_eco)
 $(eval $(call digest_rule,6_final_odb,flow/final.tcl $(BACKEND_COMMON)))
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_fill.odb $(DIGEST_DIR)/6_final_odb.sha256
 	$(call run_stage,6_final,final)
+endif
 
 $(eval $(call digest_rule,6_final_gds,flow/gds_merge.py))
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(DIGEST_DIR)/6_final_gds.sha256

@@ -100,6 +100,13 @@ set macro_clock_pin_count 36      ;# rclk and wclk of 16 payload macros, clk of 
 set setup_margin 10               ;# ps at SS, for extraction after routing
 set hold_margin 12                ;# ps at FF, for the extraction sign-off makes
 
+# FUNCTIONAL ECO
+# Repair after the change acts only below these slacks, which every
+# untouched path of the drop exceeds at sign-off (setup +30 ps, hold
+# +12.8 ps).
+set eco_setup_margin 10           ;# ps at SS
+set eco_hold_margin 8             ;# ps at FF
+
 # ROUTING
 set route_time_limit 2400         ;# s of detailed routing before it stops
 # The filler picks the flavour of the cells beside each gap, so it needs

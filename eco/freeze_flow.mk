@@ -1,0 +1,51 @@
+# ---------------------------------------------------------------------------
+# COUNTER FREEZE ECO: LAYOUT
+# ---------------------------------------------------------------------------
+# Revision 3 is laid out by one scripted stage on the drop's routed
+# database, read with the parasitics of the drop's sign-off. It needs the
+# drop's layout and sign-off first, as make signoff runs them. The patch
+# holds the changed registers' fan-in cones from the synthesis of the
+# changed RTL.
+ifeq ($(LEVEL),vfu_eco)
+ECO_START := build/drop/flow
+ECO_START_SIGNOFF := build/signoff/vfu_drop
+export ECO_START_DB := $(ECO_START)/6_final.odb
+export ECO_START_SPEF_DIR := $(ECO_START_SIGNOFF)/parasitics
+export ECO_START_SCAN := $(ECO_START)/scan_chains.txt
+export ECO_PATCH := $(FLOW_DIR)/eco_patch.txt
+ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+  $(firstword $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))))
+
+.PHONY: eco-patch
+
+eco-patch: $(ECO_PATCH)
+
+$(eval $(call digest_rule,eco_patch_txt,flow/eco_patch.py))
+$(ECO_PATCH): $(FLOW_DIR)/1_synth.v $(ECO_START)/1_synth.v $(ECO_START)/6_final.odb $(DIGEST_DIR)/eco_patch_txt.sha256
+	@echo "stage eco_patch"
+	@python3 -B flow/eco_patch.py --liberty $(ECO_LIBERTY) --old $(ECO_START)/1_synth.v --new $(FLOW_DIR)/1_synth.v \
+	  --layout $(ECO_START)/6_final.v --out $@ --summary $(FLOW_DIR)/eco_patch_summary.txt
+
+$(ECO_START_SPEF_DIR)/SS.spef:
+	@echo "the ECO reads the parasitics of the drop's sign-off: run make signoff, or the drop's signoff-level"; exit 1
+
+# FROZEN-LAYOUT CONFIGURATION
+# The except list and the ECO's targets for sign-off are written from the
+# patch summary and the stage's lists. The committed copy must match.
+ECO_FROZEN := signoff/vfu_eco_frozen.toml
+LEVEL_PREPARE := eco-frozen-config
+
+.PHONY: eco-frozen-config
+
+eco-frozen-config: $(FLOW_DIR)/6_final.odb flow/eco_frozen.py
+	@python3 -B flow/eco_frozen.py --summary $(FLOW_DIR)/eco_patch_summary.txt --removed $(FLOW_DIR)/eco_removed.txt \
+	  --resized $(FLOW_DIR)/eco_resized.txt --added $(FLOW_DIR)/eco_added.txt --start $(ECO_START)/6_final.def \
+	  --out $(FLOW_DIR)/vfu_eco_frozen.toml
+	@cmp -s $(FLOW_DIR)/vfu_eco_frozen.toml $(ECO_FROZEN) || { diff $(ECO_FROZEN) $(FLOW_DIR)/vfu_eco_frozen.toml | head -20; \
+	  echo "FAIL $(ECO_FROZEN) differs from the one written for this layout ($(FLOW_DIR)/vfu_eco_frozen.toml)"; exit 1; }
+	@echo "PASS $(ECO_FROZEN) matches the layout"
+
+$(eval $(call digest_rule,6_final_odb,flow/eco_freeze.tcl $(BACKEND_COMMON)))
+$(FLOW_DIR)/6_final.odb: $(ECO_PATCH) $(ECO_START)/6_final.odb $(ECO_START_SPEF_DIR)/SS.spef $(DIGEST_DIR)/6_final_odb.sha256
+	$(call run_stage,6_final,eco_freeze)
+endif
