@@ -9,3 +9,23 @@ $(FLOW_DIR)/reports/overview.png: $(FLOW_DIR)/3_4_detail.odb $(DIGEST_DIR)/repor
 	@mkdir -p $(@D)
 	@$(PYTHON_EXE) flow/overview_picture.py --def $(FLOW_DIR)/3_4_detail.def --lef $(GDS_LEFS) --out $@ \
 	  > $(FLOW_DIR)/overview_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/overview_picture.log; exit 1; }
+
+# ECO PICTURE
+# Listed instances and nets in strong colours over a faint routed layout.
+# ECO_PICTURE_CELLS and ECO_PICTURE_NETS name files of one name a line, as
+# the DEF spells them.
+.PHONY: eco-picture
+
+ECO_PICTURE_DEF ?= $(FLOW_DIR)/6_final.def
+ECO_PICTURE_CELLS ?=
+ECO_PICTURE_NETS ?=
+ECO_PICTURE_OUT ?= $(FLOW_DIR)/reports/eco.png
+
+eco-picture:
+	@mkdir -p $(dir $(ECO_PICTURE_OUT))
+	@rm -f $(ECO_PICTURE_OUT)
+	@ECO_PICTURE_DEF='$(ECO_PICTURE_DEF)' ECO_PICTURE_CELLS='$(ECO_PICTURE_CELLS)' \
+	  ECO_PICTURE_NETS='$(ECO_PICTURE_NETS)' ECO_PICTURE_OUT='$(ECO_PICTURE_OUT)' \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco_picture.tcl > $(ECO_PICTURE_OUT:.png=.log) 2>&1 \
+	  || { grep -E "^FAIL|Error" $(ECO_PICTURE_OUT:.png=.log); exit 1; }
+	@echo "wrote $(ECO_PICTURE_OUT)"
