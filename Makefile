@@ -19,6 +19,10 @@ LEVEL_BUILD := build/drop
 else ifeq ($(LEVEL),vfu_eco)
 DESIGN_JSON := build/eco/design.json
 LEVEL_BUILD := build/eco
+# Revision 3 has no placement of its own: checks of a placed layout take
+# its final one, and those of a layout without a tree the drop's.
+PLACED_STAGE := 6_final
+TREELESS_STAGE := build/drop/flow/3_4_detail
 else
 $(error LEVEL is vfu, vfu_drop or vfu_eco)
 endif
@@ -124,10 +128,12 @@ equiv-ci: $(FLOW_DIR)/equiv/report.json
 $(eval $(call digest_rule,3_2_stitch_functional_v,flow/write_netlist.tcl))
 $(FLOW_DIR)/3_2_stitch_functional.v: $(FLOW_DIR)/3_2_stitch.checked $(DIGEST_DIR)/3_2_stitch_functional_v.sha256
 	$(call run_stage,3_2_netlist,write_netlist)
+ifneq ($(LEVEL),vfu_eco)
 $(eval $(call digest_rule,equiv_report_json,tools/equiv.sh))
 $(FLOW_DIR)/equiv/report.json: $(FLOW_DIR)/3_2_stitch_functional.v $(DIGEST_DIR)/equiv_report_json.sha256
 	@echo "stage equivalence"
 	@$(EQUIV_RUN) $(FLOW_DIR) $< $(LANES) $(RTL_FILES) > $(FLOW_DIR)/equiv.log 2>&1 || { tail -30 $(FLOW_DIR)/equiv.log; exit 1; }
+endif
 
 $(eval $(call digest_rule,3_3_repair_odb,flow/repair.tcl $(FLOW_COMMON)))
 $(FLOW_DIR)/3_3_repair.odb: $(FLOW_DIR)/3_2_stitch.checked $(DIGEST_DIR)/3_3_repair_odb.sha256
@@ -147,14 +153,18 @@ $(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/3_4_detail.odb $(DIGEST_DIR)/reports
 	@QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
 # The check holds the placed layout and the flow settings to the floorplan
-# and scan targets. The bad-input test must see it fail.
-floorplan-check: $(FLOW_DIR)/3_4_detail.odb checks/floorplan_check.tcl
-	@FLOORPLAN_DEF=$(FLOW_DIR)/3_4_detail.def openroad -no_init -exit checks/floorplan_check.tcl \
+# and scan targets. The bad-input test must see it fail. Revision 3 has no
+# placement of its own, so its final layout is held.
+PLACED_STAGE ?= 3_4_detail
+
+floorplan-check: $(FLOW_DIR)/$(PLACED_STAGE).odb checks/floorplan_check.tcl
+	@FLOORPLAN_DEF=$(FLOW_DIR)/$(PLACED_STAGE).def openroad -no_init -exit checks/floorplan_check.tcl \
 	  > $(FLOW_DIR)/floorplan_check.log 2>&1 || { grep -E "FAIL|Error" $(FLOW_DIR)/floorplan_check.log; exit 1; }
 	@grep -E "^(PASS|FAIL)" $(FLOW_DIR)/floorplan_check.log
 
-floorplan-check-bad: $(FLOW_DIR)/3_4_detail.odb checks/floorplan_check.tcl checks/floorplan_bad.tcl
-	@openroad -no_init -exit checks/floorplan_bad.tcl > $(FLOW_DIR)/floorplan_bad.log 2>&1 || { tail -20 $(FLOW_DIR)/floorplan_bad.log; exit 1; }
+floorplan-check-bad: $(FLOW_DIR)/$(PLACED_STAGE).odb checks/floorplan_check.tcl checks/floorplan_bad.tcl
+	@FLOORPLAN_DEF=$(FLOW_DIR)/$(PLACED_STAGE).def openroad -no_init -exit checks/floorplan_bad.tcl \
+	  > $(FLOW_DIR)/floorplan_bad.log 2>&1 || { tail -20 $(FLOW_DIR)/floorplan_bad.log; exit 1; }
 	@if FLOORPLAN_DEF=$(FLOW_DIR)/floorplan_bad.def openroad -no_init -exit checks/floorplan_check.tcl \
 	  > $(FLOW_DIR)/floorplan_check_bad.log 2>&1; then echo "the floorplan check passed a bad layout"; exit 1; fi
 	@grep -E "^FAIL" $(FLOW_DIR)/floorplan_check_bad.log
@@ -176,14 +186,16 @@ CI_CORES ?= 12
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 # The drop runs the same targets in a second make, once its sources are
-# patched and the base's floorplan DEF exists.
+# patched and the base's floorplan DEF exists. Revision 3 runs those that
+# need no routed drop (eco/freeze_flow.mk).
 DROP_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_drop
+ECO_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_eco
 
-.PHONY: ci ci-level ci-bench ci-flow ci-early ci-drop
+.PHONY: ci ci-level ci-bench ci-flow ci-early ci-drop ci-eco
 
 # The README's test command
-ci: ci-level ci-drop
-	@echo "ci: every check passed on both levels"
+ci: ci-level ci-drop ci-eco
+	@echo "ci: every check passed on all three levels"
 
 ci-level: ci-bench ci-flow equiv-ci ci-early floorplan-check floorplan-check-bad
 
@@ -197,6 +209,9 @@ ci-early: $(FLOW_DIR)/3_2_stitch.checked
 
 ci-drop: drop-src build/flow/2_5_power.odb
 	@$(DROP_MAKE) ci-level
+
+ci-eco: eco-src
+	@$(ECO_MAKE) ci-eco-level
 
 include checks/checks.mk
 include eco/drop_loop.mk

@@ -90,8 +90,9 @@ slvt-check-bad: $(FLOW_DIR)/6_final.odb checks/slvt_share.py tests/cases/slvt_ba
 	$(call expect_fail,$(CHECKS_DIR)/slvt_share_limit.log,\
 	  $(CHECK_PYTHON) checks/slvt_share.py --def $(FINAL_DEF) --limit 1,the final layout against a 1% limit)
 
-# DROP AGAINST THE BASE
-# The drop's macros and supply grid must be the base's final layout.
+# DROP AND ECO AGAINST THE BASE
+# The macros and supply grid of the drop and of its ECO must be the base's
+# final layout.
 BASE_FINAL_DEF := build/flow/6_final.def
 
 frozen-floorplan-check: $(FLOW_DIR)/6_final.odb checks/frozen_floorplan.py
@@ -105,7 +106,7 @@ frozen-floorplan-check-bad: $(FLOW_DIR)/6_final.odb checks/frozen_floorplan.py c
 	  $(CHECK_PYTHON) checks/frozen_floorplan.py --base $(BASE_FINAL_DEF) --def $(CHECKS_DIR)/frozen_bad.def,\
 	  a layout with one macro moved and one strap missing)
 
-ifeq ($(LEVEL),vfu_drop)
+ifneq ($(LEVEL),vfu)
 OWN_CHECKS += frozen-floorplan-check
 OWN_CHECKS_BAD += frozen-floorplan-check-bad
 endif

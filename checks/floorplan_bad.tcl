@@ -5,7 +5,7 @@ read_lef $tech_lef
 foreach file [concat $cell_lefs $macro_lefs] {
   read_lef $file
 }
-read_def $::env(FLOW_BUILD)/3_4_detail.def
+read_def $::env(FLOORPLAN_DEF)
 set block [ord::get_db_block]
 
 # a payload macro flipped the wrong way

@@ -7,6 +7,26 @@
 # holds the changed registers' fan-in cones from the synthesis of the
 # changed RTL.
 ifeq ($(LEVEL),vfu_eco)
+# CONTINUOUS INTEGRATION
+# CI has no routed drop, so it judges revision 3's function, a synthesis of
+# the patched RTL with its equivalence to that RTL, and the constraints on
+# that netlist.
+.PHONY: ci-eco-level equiv-synth ci-early-synth
+
+ci-eco-level: ci-bench equiv-synth ci-early-synth
+
+equiv-synth: $(FLOW_DIR)/equiv/report.json
+$(FLOW_DIR)/1_synth_functional.v: $(FLOW_DIR)/1_synth.v flow/functional_netlist.py
+	@python3 -B flow/functional_netlist.py --netlist $< --drop scan_out --out $@
+$(eval $(call digest_rule,equiv_report_json,tools/equiv.sh))
+$(FLOW_DIR)/equiv/report.json: $(FLOW_DIR)/1_synth_functional.v $(DIGEST_DIR)/equiv_report_json.sha256
+	@echo "stage equivalence"
+	@$(EQUIV_RUN) $(FLOW_DIR) $< $(LANES) $(RTL_FILES) > $(FLOW_DIR)/equiv.log 2>&1 || { tail -30 $(FLOW_DIR)/equiv.log; exit 1; }
+
+ci-early-synth: $(FLOW_DIR)/1_synth.v
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $< --out $(SIGNOFF_DIR)/ci_early_$(LEVEL)
+
+# LAYOUT
 ECO_START := build/drop/flow
 ECO_START_SIGNOFF := build/signoff/vfu_drop
 export ECO_START_DB := $(ECO_START)/6_final.odb

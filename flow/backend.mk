@@ -74,6 +74,8 @@ eco:
 # Insertion delay and skew by clock, gated branch, port registers and
 # macros, on the extracted final layout at each corner. The bad-input test
 # runs it on the placed layout, which has no tree, and must see it fail.
+# Revision 3 takes the drop's, since it has no placement of its own.
+TREELESS_STAGE ?= $(FLOW_DIR)/3_4_detail
 clock-tree-check: $(FLOW_DIR)/6_final.odb checks/clock_tree.tcl
 	@rm -f $(FLOW_DIR)/reports/clock_tree.txt
 	@for corner in $(CLOCK_CORNERS); do \
@@ -85,8 +87,8 @@ clock-tree-check: $(FLOW_DIR)/6_final.odb checks/clock_tree.tcl
 	  cat $(FLOW_DIR)/reports/clock_tree_$$corner.txt >> $(FLOW_DIR)/reports/clock_tree.txt; \
 	done
 
-clock-tree-check-bad: $(FLOW_DIR)/3_4_detail.odb checks/clock_tree.tcl
-	@if CLOCK_TREE_CORNER=SS CLOCK_TREE_DEF=$(FLOW_DIR)/3_4_detail.def CLOCK_TREE_REPORT=$(FLOW_DIR)/clock_tree_bad.txt \
+clock-tree-check-bad: $(TREELESS_STAGE).odb checks/clock_tree.tcl
+	@if CLOCK_TREE_CORNER=SS CLOCK_TREE_DEF=$(TREELESS_STAGE).def CLOCK_TREE_REPORT=$(FLOW_DIR)/clock_tree_bad.txt \
 	  openroad -no_init -exit checks/clock_tree.tcl > $(FLOW_DIR)/clock_tree_bad.log 2>&1; then \
 	  echo "the clock tree check passed a layout without a tree"; exit 1; fi
 	@grep -E "^FAIL" $(FLOW_DIR)/clock_tree_bad.log

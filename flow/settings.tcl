@@ -33,8 +33,9 @@ set core_width 142.452            ;# um, die 144.612 x 96.390
 set core_height 94.230
 set aspect_ratio 1.5              ;# width over height
 set target_utilization 0.51       ;# placed cells over core area outside macros
-# The final RTL drop adds about 4,000 cells in the same outline.
-if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_drop"} {
+# The final RTL drop adds about 4,000 cells in the same outline, and its
+# ECO keeps the drop's placement.
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) in {vfu_drop vfu_eco}} {
   set target_utilization 0.55
 }
 set placement_growth 1.06         ;# taps and placement repair over the swapped netlist
