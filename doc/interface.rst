@@ -546,8 +546,9 @@ Resets with the freeze set:
   of its configuration, and the counters restart from 0 and count. ``CONTROL``
   still holds ``freeze`` at 1, so the next copy, within 12 ``ring_clk``
   periods after the reset ends, freezes the counters again at the edge at
-  which it takes effect. Events of updates sampled between the end of the
-  reset and that edge are counted.
+  which it takes effect. An event applied at or before that edge is counted,
+  by the counting rule above, so the counters can stay at 0 when the copy
+  lands before the first update after the reset reaches its counter.
 - **Both.** The freeze is off, as after power-up.
 
 Resets
