@@ -272,6 +272,157 @@ The fourth survivor of the drop is new:
   64-period bound, and the specification gives no minimum copy time that a
   test could hold.
 
+Revision 3
+----------
+
+The counter freeze is a second bench patch in ``eco/``, applied after the
+drop's patches and the freeze RTL patch. The model runs at ``REVISION`` 3,
+which is the eco bench's default. It keeps ``freeze`` in ``CONTROL`` (bit 30,
+which reads 0 and ignores writes at revisions 1 and 2) and copies it to the
+core with the rest of the configuration, so it lands in the same window as
+enable, ``BAND`` and ``CAP``. The bench reads the core's copy of ``freeze`` at
+the fifth edge after sampling (``FREEZE_READ``), where an update's event
+reaches its counter. An event whose counter edge lies after a freeze's landing
+window is left out of the counter history. One inside the window may or may
+not have been counted, like an event lost in a reset. The read bounds of the
+counters then need no change. A clear during a freeze opens a new epoch as
+before, and a core reset clears the core's copy with the rest of its
+configuration.
+
+The new tests join existing runs, because sign-off allows twelve. The resets
+run also sets the freeze in every other group of six trials, and the random
+runs set it in 40% of their configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - run
+     - what it covers
+   * - ``freeze``
+     - ``+test=landing,freeze +seed=10``
+     - ``ID`` reads revision 0x03 and ``CONTROL`` reads back ``freeze``. A
+       freeze with no events near its landing, with exact counts before,
+       during and after it (12, 12 and 19 per counter). A freeze written with
+       ``configured`` at 0, which the core ignores. A freeze in mid-traffic,
+       read as one snapshot of all eight counters 76 ring periods after the
+       write and again 40 periods later, and written a second time while
+       frozen. Clears of two counters and then of all eight during the
+       freeze. Unfreeze in mid-traffic and freeze again, and unfreeze with 3
+       events per counter after it.
+   * - ``freeze_ring_reset``
+     - ``+test=ring_reset,freeze_ring_reset +seed=6``
+     - Two ring resets with the freeze set in mid-traffic, with counter reads
+       queued through each, so that a frame arrives at the first edge after
+       it. Every read is fresh 0 until its counter's next copy and the frozen
+       value from then on, and ``CONTROL`` reads its reset value. Writes with
+       ``configured`` at 0 leave the counters frozen, and the next configured
+       copy resumes them.
+   * - ``freeze_core_reset``
+     - ``+test=core_reset,freeze_core_reset +seed=4``
+     - Three core resets with the freeze set in mid-traffic, with an update on
+       every lane at every edge. The counters restart from 0 and freeze again
+       with the next copy, with all four miss counters equal and the
+       saturation counters at 0. A core reset, and both resets together, with
+       ``configured`` at 0 in the ring, after which the core counts from 0.
+
+The mid-traffic cases send paired traffic. Lanes 0 and 1 miss while lanes 2
+and 3 saturate (cap 1 and weight 2 halve every hit), and the other way round
+in the next cycle. The counters then form two groups of four that take their
+events at the same edges (``MISS_0``, ``MISS_1``, ``SAT_2``, ``SAT_3`` and the
+other four). Where a freeze or a resume lands inside its window, every counter
+of a group must still move by the same amount, the two groups by one event or
+less apart, and reads after the 76-period bound must repeat exactly.
+
+A counter at 0xFFFFFFFF cannot be reached from the ports in a run, so the
+unit test ``tests/cases/freeze_counter_tb.sv`` drives ``vfu_core_regs`` alone.
+It works through the configuration and counter handshakes at the module's
+ports with events on every lane, predicts each counter at each edge (the event
+at a freeze's landing edge counted, later ones dropped, a clear to 0 while
+frozen) and checks each counter copy that the module sends. Counters set to
+0xFFFFFFFD, 0xFFFFFFFE and 0xFFFFFFFF by deposit hold through a freeze, take
+their last events after it and stop at 0xFFFFFFFF. ``make eco-unit-test``
+runs it in the simulator on ``build/eco/src`` and fails on a wrong result.
+With ``FREEZE_UNIT_RTL`` pointing at a copy of the RTL without ``!freeze_q``
+in the miss counters' increment, it fails at the first frozen edge with an
+event (1,746 errors).
+
+We also ran the twelve runs on six copies of the RTL, each with one fault in
+the new logic. Each fault fails at least one run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - runs failed
+   * - miss counters count while frozen
+     - 6, all that set the freeze
+   * - the event at a clear's edge counted while frozen
+     - 1, ``landing,freeze`` (the clear of all eight)
+   * - ``ID`` revision 0x02
+     - 10
+   * - ``freeze`` taken from a copy with ``configured`` at 0
+     - 4
+   * - ``freeze`` not read back in ``CONTROL``
+     - 5
+   * - a core reset keeps the copy of ``freeze``
+     - 1, ``core_reset,freeze_core_reset``
+
+Sign-off's function checks on ``vfu_eco`` (out folder
+``build/freeze_bench/signoff_function``) pass. The twelve runs take 264 us of
+simulated time and 1.9 s in the testbench simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - bar
+   * - lines
+     - 536 of 537 (99.8%)
+     - 90%
+   * - branches
+     - 207 of 208 (99.5%)
+     - 90%
+   * - mutants, all modules
+     - 29 of 30, one proved equivalent
+     - 26 of 30
+   * - mutants, control logic
+     - 17 of 20
+     - 14 of 20
+
+The line and branch not reached are ``vfu_fill_drain.sv`` line 184. Two
+mutants of the draw fall in the new logic (``freeze_q`` stuck at 1, and its
+reset value stuck at 1), and both are caught. The four survivors are the
+drop's: ``r2_read_bank`` in lane 3, the reset of ``r4_valid``, the engine's
+read enable in bank 3 of lane 3 and ``counter_take`` in the ``MISS_2`` mirror
+term, for the reasons given above.
+
+A second draw (``--seed 2``, out folder
+``build/freeze_bench/signoff_mutants_seed2``) catches 28 of 30 and 20 of 20.
+Its one mutant in the new logic, ``!freeze_q`` inverted in the saturation
+counters, is caught in the workload run. Its two survivors lie outside the
+freeze. ``scan_mode`` stuck at 0 in the ring reset synchronizer cannot show,
+because every run holds ``scan_mode`` at 0. The other, the write clock
+inverted at the pin of bank 0 of lane 3, is not traced yet.
+
+Beside the readings above, the freeze bench takes these:
+
+- The core's copy of ``freeze`` is read at the counter edge like enable at the
+  sampling edge, so the copy that lands at edge ``F`` is seen first by the
+  event at ``F + 1``.
+- After a core reset with the freeze set, the specification says that events
+  of updates sampled between the end of the reset and the landing edge are
+  counted, while its counting rule drops every event applied after ``F``. The
+  bench follows the counting rule. The copy landed before the first event
+  after the reset reached its counter in all three trials of
+  ``freeze_core_reset``, so no event was counted after those resets, and the
+  bench checks only that the counters restart from 0, agree across lanes and
+  stay frozen.
+- A second write of ``freeze`` before the first has landed is not modelled
+  (the bench keeps the last value), so the tests space such writes by more
+  than 12 ring periods.
+
 Running
 -------
 
