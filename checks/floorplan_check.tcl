@@ -39,6 +39,8 @@ set ratio [expr {double([$die dx]) / [$die dy]}]
 if {abs($ratio - $aspect_ratio) > 0.02} {
   lappend faults "aspect ratio [format %.3f $ratio]"
 }
+# The plan's utilization counts the cells placed before the clock tree, so
+# on a final layout the tree's buffers and the hold cells are left out.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -46,7 +48,7 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]] && ![regexp {^(clkbuf|hold)} [$inst getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
