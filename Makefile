@@ -225,20 +225,25 @@ include eco/freeze_flow.mk
 .PHONY: signoff signoff-level signoff-record drop-backend
 
 # The whole flow to GDS, the ECO stage, the sign-off command and the
-# project's own checks, each also seen to fail its bad input, for the base
-# and then the drop. From a clean checkout it rebuilds every result. A
-# failure of the base does not stop the drop, so that both are judged.
+# project's own checks, each also seen to fail its bad input, for the base,
+# the drop and revision 3, whose ECO reads the drop's routed database and
+# sign-off parasitics. From a clean checkout it rebuilds every result. A
+# failure of one level does not stop the next one that can run, so that all
+# are judged. A release sets SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-level || failed="$$failed vfu"; \
-	$(MAKE) --no-print-directory drop-src build/flow/2_5_power.odb && \
-	  $(DROP_MAKE) signoff-level || failed="$$failed vfu_drop"; \
+	if $(MAKE) --no-print-directory drop-src build/flow/2_5_power.odb && $(DROP_MAKE) signoff-level; then \
+	  $(MAKE) --no-print-directory eco-src && $(ECO_MAKE) signoff-level || failed="$$failed vfu_eco"; \
+	else failed="$$failed vfu_drop vfu_eco"; fi; \
 	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
-	echo "PASS make signoff: both levels"
+	echo "PASS make signoff: all three levels"
 
 signoff-level: backend $(LEVEL_PREPARE)
 	@$(MAKE) --no-print-directory eco
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/$(LEVEL)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(LEVEL)
 	@$(MAKE) --no-print-directory own-checks
 	@$(MAKE) --no-print-directory own-checks-bad
 
