@@ -39,3 +39,23 @@ eco-unit-test: $(ECO_DESIGN)
 	@mkdir -p $(dir $(FREEZE_UNIT_LOG))
 	$(call expect_pass,$(FREEZE_UNIT_LOG),$(call SIM_RUN,freeze_counter_tb,,$(FREEZE_UNIT_RTL)/vfu_sync.sv \
 	  $(FREEZE_UNIT_RTL)/vfu_core_regs.sv $(ECO_SRC)/tests/cases/freeze_counter_tb.sv))
+
+# The bad input is the core registers with the freeze taken off the miss
+# counters' enable, so that they count while frozen.
+FREEZE_BAD_RTL := $(ECO_DIR)/unit/bad_rtl
+
+.PHONY: eco-unit-test-bad
+
+eco-unit-test-bad: $(ECO_DESIGN)
+	@rm -rf $(FREEZE_BAD_RTL) && mkdir -p $(FREEZE_BAD_RTL)
+	@cp $(ECO_SRC)/rtl/vfu_sync.sv $(FREEZE_BAD_RTL)/
+	@sed 's/end else if (miss_event\[lane\] \&\& !freeze_q \&\&/end else if (miss_event[lane] \&\&/' \
+	  $(ECO_SRC)/rtl/vfu_core_regs.sv > $(FREEZE_BAD_RTL)/vfu_core_regs.sv
+	@! cmp -s $(ECO_SRC)/rtl/vfu_core_regs.sv $(FREEZE_BAD_RTL)/vfu_core_regs.sv || { echo "FAIL the bad copy equals the RTL"; exit 1; }
+	$(call expect_fail,$(ECO_DIR)/unit/freeze_counter_bad.log,$(call SIM_RUN,freeze_counter_tb,,$(FREEZE_BAD_RTL)/vfu_sync.sv \
+	  $(FREEZE_BAD_RTL)/vfu_core_regs.sv $(ECO_SRC)/tests/cases/freeze_counter_tb.sv),core registers that count while frozen)
+
+ifeq ($(LEVEL),vfu_eco)
+OWN_CHECKS += eco-unit-test
+OWN_CHECKS_BAD += eco-unit-test-bad
+endif
