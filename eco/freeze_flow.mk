@@ -69,3 +69,17 @@ $(eval $(call digest_rule,6_final_odb,flow/eco_freeze.tcl $(BACKEND_COMMON)))
 $(FLOW_DIR)/6_final.odb: $(ECO_PATCH) $(ECO_START)/6_final.odb $(ECO_START_SPEF_DIR)/SS.spef $(DIGEST_DIR)/6_final_odb.sha256
 	$(call run_stage,6_final,eco_freeze)
 endif
+
+# PICTURE OF THE CHANGE
+# The cells that the ECO added and the nets that it routed again, over the
+# drop's layout as the ECO left it.
+ifeq ($(LEVEL),vfu_eco)
+.PHONY: eco-change-picture
+
+eco-change-picture: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(FLOW_DIR)/reports
+	@cut -d' ' -f1 $(FLOW_DIR)/eco_added.txt > $(FLOW_DIR)/reports/eco_picture_cells.txt
+	@cp $(FLOW_DIR)/eco_nets.txt $(FLOW_DIR)/reports/eco_picture_nets.txt
+	@$(MAKE) --no-print-directory eco-picture ECO_PICTURE_CELLS=$(FLOW_DIR)/reports/eco_picture_cells.txt \
+	  ECO_PICTURE_NETS=$(FLOW_DIR)/reports/eco_picture_nets.txt ECO_PICTURE_OUT=$(FLOW_DIR)/reports/eco_change.png
+endif

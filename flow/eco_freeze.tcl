@@ -49,8 +49,17 @@ set reports $build_dir/reports
 file mkdir $reports
 set setup_before [worst_slack -max -corner SS]
 set hold_before [worst_slack -min -corner FF]
-report_checks -path_delay max -scenes SS -group_path_count 5 -digits 1 > $reports/eco_before_setup.txt
-report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 > $reports/eco_before_hold.txt
+# The worst paths of the layout, and those into the registers that the
+# change touches, at the corner of each check.
+set eco_registers {u_core_regs.*count_q* u_core_regs.freeze_q* u_ring_node.freeze_q* u_ring_node.config_hold_q* u_ring_node.ring_out_data_q*}
+proc eco_reports {when} {
+  global reports eco_registers
+  report_checks -path_delay max -scenes SS -sort_by_slack -group_path_count 3 -digits 1 > $reports/eco_${when}_setup.txt
+  report_checks -path_delay min -scenes FF -sort_by_slack -group_path_count 3 -digits 1 > $reports/eco_${when}_hold.txt
+  report_checks -path_delay max -scenes SS -to [get_cells $eco_registers] -digits 1 > $reports/eco_${when}_setup_touched.txt
+  report_checks -path_delay min -scenes FF -to [get_cells $eco_registers] -digits 1 > $reports/eco_${when}_hold_touched.txt
+}
+eco_reports before
 puts [format "eco: before the change, setup %.1f ps at SS, hold %.1f ps at FF" $setup_before $hold_before]
 
 # Fillers come out so that new cells find room, and the router follows
@@ -536,6 +545,5 @@ extract_corners $build_dir/6_final.spef
 
 set setup_after [worst_slack -max -corner SS]
 set hold_after [worst_slack -min -corner FF]
-report_checks -path_delay max -scenes SS -group_path_count 5 -digits 1 > $reports/eco_after_setup.txt
-report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 > $reports/eco_after_hold.txt
+eco_reports after
 puts [format "eco: after the change, setup %.1f ps at SS, hold %.1f ps at FF" $setup_after $hold_after]
