@@ -216,3 +216,4 @@ handoff_rules = $(eval $(call handoff_level,$(1),$(2)))$(call handoff_cores,$(1)
 
 $(call handoff_rules,vfu,build/flow)
 $(call handoff_rules,vfu_drop,build/drop/flow)
+$(call handoff_rules,vfu_eco,build/eco/flow)
