@@ -287,3 +287,43 @@ with a failing case.
      - ``make handoff`` writes each mode's SDC after loading and reads it
        back in a plain session.
      - ``make handoff`` and ``make handoff-bad``.
+
+Review of release 1.0
+---------------------
+
+Release 1.0 and its records were reviewed before revision 3, under the same
+rule. The counter freeze of revision 3 adds a configuration bit and a term in
+the counters' enables, and no stage, memory or clock, so it did not need a
+review of the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - RV-8
+     - Run r15 ran ``signoff run`` without ``--release``, so the release bars
+       were not applied.
+     - medium
+     - ``make signoff`` takes ``SIGNOFF_FLAGS``, and a release run sets it to
+       ``--release`` on every level.
+     - Run r17, release 1.1.
+   * - RV-9
+     - The routed pictures drew every layer at once and read as solid colour.
+     - low
+     - The routed picture now draws cells as outlines, the macros, and the
+       signal wires of M6 and M7 only, one per level.
+     - ``doc/images/final.png``, ``final_drop.png`` and ``final_eco.png``.
+   * - RV-10
+     - The worst func SS path of both revisions was said to be the lane 2
+       distance product, R6 to R7, at +30 to +32 ps.
+     - low
+     - Right for the drop and revision 3. On the base the worst path is the
+       lane 1 top-class confidence product (+31.8 ps), with a distance
+       product 0.6 ps behind it. The logic levels and what a faster speed
+       grade would need are analysed in run record r16. No change was made.
+     - Run r16, from the sign-off timing reports of r15 and of revision 3.

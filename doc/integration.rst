@@ -13,6 +13,8 @@ revision  level         state
 ========  ============  =====================================================
 1         ``vfu``       base level, signed off
 2         ``vfu_drop``  final RTL drop on the floorplan of revision 1, signed off
+3         ``vfu_eco``   counter freeze as an ECO on the layout of revision 2,
+                        signed off; the revision that goes to tapeout
 ========  ============  =====================================================
 
 The figures in these notes come from run r15, the release run of 1.0, which
@@ -404,20 +406,29 @@ Revisions at the ports
      - bits of lane L
      - revision 1 (``vfu``)
      - revision 2 (``vfu_drop``)
+     - revision 3 (``vfu_eco``)
    * - update confidence ``q``
      - ``upd_data[68*L+3:68*L]``
      - not read
      - weights the class counts
+     - as revision 2
    * - reserved field of the output record
      - ``out_data[96*L+15:96*L]``
      - 0
      - runner-up class (15:8) and its confidence (7:0)
+     - as revision 2
    * - revision field of ``ID``
      - ``ID`` bits 15:8
      - 0x01
      - 0x02
+     - 0x03
+   * - counter freeze, ``CONTROL`` bit 30
+     - ring register
+     - reads 0
+     - reads 0
+     - freezes all eight counters
 
-Every other port, field, pin and budget is the same in both revisions, and
+Every other port, field, pin and budget is the same in every revision, and
 so is the latency. The values of the top class and its confidence follow the
 count rules of each revision, given in the Tulameen-VFU interface, section
 Revision 2. In revision 2 an update with ``q`` at 0 leaves every class entry
@@ -427,14 +438,21 @@ Software tells the revisions apart by ``ID``. In revision 1 the 16 confidence
 inputs are unread and the 64 reserved outputs are constant 0, which the
 chip's structural checks can report.
 
+Revision 3 is revision 2 with the counter freeze of the interface
+specification, section Counter freeze, made as an ECO on revision 2's layout,
+and it is the revision that goes to tapeout. Its ports, pins, outline, macros, grid, latency and port timing are
+revision 2's. Debug software that wants the eight counters as one instant
+sets ``freeze`` with ``configured`` at 1, waits 76 ``ring_clk`` periods, reads
+the counters and clears ``freeze`` again. A ring reset alone leaves the core
+frozen until software writes ``CONTROL`` again.
+
 
 Views
 -----
 
-``make handoff`` builds the views of the level named by ``LEVEL`` (``vfu`` by
-default, or ``vfu_drop``) into ``build/handoff/vfu/`` or
-``build/handoff/vfu_drop/``. The views of revision 2 come from its own
-layout.
+``make handoff`` builds the views of every level into
+``build/handoff/LEVEL/`` (``vfu``, ``vfu_drop`` and ``vfu_eco``), each from
+that level's own signed-off layout.
 
 .. list-table::
    :header-rows: 1

@@ -511,3 +511,58 @@ section. The full-size RTL maps to about 28,000 cells rather than 48,000,
 but its cells average 0.17 um2 rather than 0.11. The outline was sized for 51%
 from the placement of run r06 and fixed there, so the core is smaller than the
 147 x 98 um that the estimate gave.
+
+Counter freeze ECO
+------------------
+
+Revision 3 (level ``vfu_eco``) adds the counter freeze of the interface
+specification to revision 2 as a functional ECO on the drop's routed and
+signed-off database. The drop's RTL, patches and scripts stay as they are, so
+make still rebuilds ``vfu_drop`` exactly. The RTL and bench changes are
+patches in ``eco/freeze/`` that make applies after the drop's to a copy of the
+sources.
+
+The change is small in logic. The ring node gains a ``freeze`` flop and one
+more bit of the configuration snapshot, the core gains its copy of
+``freeze``, each counter's enable and clear term takes ``!freeze_q``, and the
+ID read mux changes one constant bit.
+
+The ECO stage (``flow/eco_freeze.tcl``) works as follows:
+
+- The patched RTL is synthesized alone. ``flow/eco_patch.py`` simulates the
+  old and new synthesized netlists and the drop's final netlist with the same
+  random register and port values, biased per bus so that long carry chains
+  are driven both ways, and finds the register inputs whose function
+  changed. Bits of a changed bus are tried again with 16 times the patterns.
+- Each changed input's fan-in cone is copied from the new netlist down to
+  registers, ports and nets that the layout already has with the same values.
+  A gate output of the layout takes at most four new loads, so that its
+  sizing still holds. The equivalence check of sign-off proves the result.
+- The stage reads the drop's database with the parasitics of its sign-off,
+  creates the new registers before the constraints are read (so their
+  register patterns take them in), adds the copy, moves the changed inputs
+  to it and sweeps the gates that are left without a load.
+- New cells start at the mean of their connected pins. A new register takes
+  the clock leaf, scan enable and chain place of the nearest layout register
+  on the same clock. It is inserted after that register, never at a chain's
+  end.
+- The layout's cells are locked while the new ones are legalized. Repair then
+  acts only on the copy and on layout gates that drive one of its nets, with
+  margins (10 ps setup, 8 ps hold) below the slack of every untouched path at
+  sign-off (+30.3 ps and +12.8 ps), so untouched paths are not repaired.
+- Only the nets whose pins changed lose their wires, and incremental global
+  and detailed routing route them again. Fill is restored.
+
+The ECO's targets come from the patch before the layout run, in the sign-off
+configuration written by ``flow/eco_frozen.py``:
+
+=================  ==========================================  =======
+figure             limit                                       value
+=================  ==========================================  =======
+cells added        copy of 795 cells plus 15% for repair       915
+cells removed      old cones' 1,015 gates plus 25% for repair  1,269
+cells resized      layout gates that drive a net of the copy   248
+cells moved        only resized gates may move                 248
+nets rerouted      three nets for each cell of the copy        2,385
+=================  ==========================================  =======
+

@@ -343,8 +343,9 @@ frozen) and checks each counter copy that the module sends. Counters set to
 0xFFFFFFFD, 0xFFFFFFFE and 0xFFFFFFFF by deposit hold through a freeze, take
 their last events after it and stop at 0xFFFFFFFF. ``make eco-unit-test``
 runs it in the simulator on ``build/eco/src`` and fails on a wrong result.
-With ``FREEZE_UNIT_RTL`` pointing at a copy of the RTL without ``!freeze_q``
-in the miss counters' increment, it fails at the first frozen edge with an
+It is one of revision 3's own checks in ``make signoff``, and its bad input,
+``make eco-unit-test-bad``, is a copy of the RTL without ``!freeze_q`` in the
+miss counters' increment, on which it fails at the first frozen edge with an
 event (1,746 errors).
 
 We also ran the twelve runs on six copies of the RTL, each with one fault in
