@@ -14,3 +14,4 @@ r12,5fb396d,GDS,+26.4 (sign-off),0,+10.7 (sign-off),0,0,38436,5204,make signoff 
 r13,161cba1,GDS,+31.8 (sign-off),0,+12.9 (sign-off),0,0,37180,5103,scan flops stitched by clock-gate branch: hold cells 2964 to 1613; SIGNOFF PASS; own checks pass
 r14,3e93a7c + drop bench patch in progress,GDS (vfu_drop),+30.3 (sign-off),0,+12.8 (sign-off),0,0,40290,5574,final RTL drop on the base floorplan; placed loop +177.5; sign-off FAIL on record alone (no drop figures recorded); own checks pass
 r15,9000c49,GDS and hand-off (both levels),+31.8 / +30.3 (sign-off),0,+12.9 / +12.8 (sign-off),0,0,37180 / 40290,5103 / 5574,release 1.0 from a clean checkout: make signoff 25 min 49 s (SIGNOFF PASS on both levels; own checks pass) and make handoff 11 min 41 s
+r16,0f9ece4,GDS (vfu_eco by ECO on the drop),+30.2 (sign-off),0,+12.8 (sign-off),0,0,40437,5585,counter freeze as a functional ECO on the drop's routed database: 795 cells added, 648 removed, none resized or moved, 2196 nets rerouted, no hold cells; ECO stage 12 s; SIGNOFF PASS with record; own checks pass
