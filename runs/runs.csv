@@ -15,3 +15,4 @@ r13,161cba1,GDS,+31.8 (sign-off),0,+12.9 (sign-off),0,0,37180,5103,scan flops st
 r14,3e93a7c + drop bench patch in progress,GDS (vfu_drop),+30.3 (sign-off),0,+12.8 (sign-off),0,0,40290,5574,final RTL drop on the base floorplan; placed loop +177.5; sign-off FAIL on record alone (no drop figures recorded); own checks pass
 r15,9000c49,GDS and hand-off (both levels),+31.8 / +30.3 (sign-off),0,+12.9 / +12.8 (sign-off),0,0,37180 / 40290,5103 / 5574,release 1.0 from a clean checkout: make signoff 25 min 49 s (SIGNOFF PASS on both levels; own checks pass) and make handoff 11 min 41 s
 r16,0f9ece4,GDS (vfu_eco by ECO on the drop),+30.2 (sign-off),0,+12.8 (sign-off),0,0,40437,5585,counter freeze as a functional ECO on the drop's routed database: 795 cells added, 648 removed, none resized or moved, 2196 nets rerouted, no hold cells; ECO stage 12 s; SIGNOFF PASS with record; own checks pass
+r17,08bef64,GDS and hand-off (three levels),+31.8 / +30.3 / +30.2 (sign-off),0,+12.9 / +12.8 / +12.8 (sign-off),0,0,37180 / 40290 / 40437,5103 / 5574 / 5585,release 1.1 from a clean checkout: make signoff with --release 56 min 4 s (SIGNOFF PASS on all three levels; own checks pass; vfu and vfu_drop DEFs byte-identical to release 1.0) and make handoff 25 min 16 s

@@ -8,59 +8,67 @@ voxel in one of four payload SRAMs, and hands a 96-bit normalized record to
 the mesher on the east edge exactly 10 cycles later. A brick manager fills
 and drains bricks over a 64-bit port between depth frames, and a 100 MHz
 register ring configures the block and reads its counters. The block is
-built flat on ASAP7 at 1,067 MHz with 20 SRAM macros, in two revisions on one
-floorplan: the base `vfu` and the final RTL drop `vfu_drop`, which weights
-the class counts by the update's confidence and reports the runner-up class.
+built flat on ASAP7 at 1,067 MHz with 20 SRAM macros, in three revisions on
+one floorplan: the base `vfu`, the final RTL drop `vfu_drop`, which weights
+the class counts by the update's confidence and reports the runner-up class,
+and `vfu_eco`, the drop with a counter freeze made as an ECO on its routed
+layout, which is the revision that goes to tapeout.
 
 ![Floorplan](doc/images/overview.png)
 
 The placed base, 144.6 x 96.4 um: payload SRAMs in two rows along the north
 and south edges, brick tables in the central band, cells coloured by lane,
 updates entering on the west edge and records leaving on the east edge
-(`make overview-picture`). The routed layouts of both revisions are
-`doc/images/final.png` and `doc/images/final_drop.png`.
+(`make overview-picture`). The routed layouts, drawn with cells, macros and
+the signal wires of M6 and M7, are `doc/images/final.png`,
+`doc/images/final_drop.png` and `doc/images/final_eco.png`, and
+`doc/images/eco_change.png` draws what the ECO changed.
 
 ## Status
 
-Both revisions are signed off. Release 1.0 (run r15) rebuilt both from a
-clean checkout of commit `9000c49`, and `signoff run` gave SIGNOFF PASS on
-`vfu` and on `vfu_drop`, with every project check passing on both and
-failing on its bad input. The figures below are those of run r15, on the
-sources of that commit.
+All three revisions are signed off. Release 1.1 (run r17) rebuilt them from a
+clean checkout of commit `08bef64` with `make signoff`, and
+`signoff run --release` gave SIGNOFF PASS on `vfu`, `vfu_drop` and
+`vfu_eco`, with every project check passing on each and failing on its bad
+input. The final layouts of `vfu` and `vfu_drop` are byte for byte those of
+release 1.0. The figures below are those of run r17, on the sources of that
+commit.
 
-| target | specification | `vfu` | `vfu_drop` |
-|---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV, `clk` 0.937 ns, 28 ps uncertainty | 0 ps or more | +31.8 ps (func), shift +489 ps | +30.3 ps (func), shift +499 ps |
-| hold at FF and SS, 8 ps uncertainty | 0 ps or more | +12.9 ps (FF) | +12.8 ps (FF) |
-| ring clock, 10 ns, 300 ps uncertainty | met | met in every mode and corner | met in every mode and corner |
-| port budgets: west 330, east 375, fill/drain 420 ps, ring 5 ns | met | met, port registers within 9.8 ps of the mean clock | met, within 5.8 ps |
-| latency | fixed, 14 cycles at most | 10 cycles for every record, spread 0 | 10 cycles, spread 0 |
-| throughput | 1 update per lane per cycle | 1.00 | 1.00 |
-| SLVT share | 35% of cells at most | 3.4% | 6.1% |
-| utilization (placed cells and taps over the core outside macros) | 51% base, about 55% after the drop | 51.4% | 55.9% |
-| outline | rectangle 1.5:1, long side west to east | die 144.612 x 96.390 um | the base's, held by `[frozen]` |
-| pins, macros, power grid | the drop keeps the base's | | equal to the base's final layout |
-| static IR drop (estimate) | 3% per rail | VDD 1.65%, VSS 1.40% | VDD 1.65%, VSS 1.40% |
-| cells | about 48,000, about 4,000 more after the drop | 27,722 synthesized, 33,205 placed | 30,297 synthesized, 36,315 placed |
-| clock-pin slew | 60 ps at TT | 34.2 ps | 27.7 ps |
-| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | 99.8%, 99.5% |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 |
-| power at TT on the workload (estimate) | recorded | 153.0 mW, 126.9 mW of it in the SRAMs | 155.9 mW |
+| target | specification | `vfu` | `vfu_drop` | `vfu_eco` |
+|---|---|---|---|---|
+| setup at SS 0.63 V 100 C, 5% OCV, `clk` 0.937 ns, 28 ps uncertainty | 0 ps or more | +31.8 ps (func), shift +489 ps | +30.3 ps, shift +499 ps | +30.2 ps, shift +492 ps |
+| hold at FF and SS, 8 ps uncertainty | 0 ps or more | +12.9 ps (FF) | +12.8 ps | +12.8 ps |
+| ring clock, 10 ns, 300 ps uncertainty | met | met in every mode and corner | met | met |
+| port budgets: west 330, east 375, fill/drain 420 ps, ring 5 ns | met | met, port registers within 9.8 ps of the mean clock | met, within 5.8 ps | met, within 6.0 ps |
+| latency | fixed, 14 cycles at most | 10 cycles for every record, spread 0 | 10, spread 0 | 10, spread 0 |
+| throughput | 1 update per lane per cycle | 1.00 | 1.00 | 1.00 |
+| SLVT share | 35% of cells at most | 3.4% | 6.1% | 6.1% |
+| utilization (placed cells and taps over the core outside macros) | 51% base, about 55% after the drop | 51.4% | 55.9% | 56.2% |
+| outline | rectangle 1.5:1, long side west to east | die 144.612 x 96.390 um | the base's, held by `[frozen]` | the drop's, held by `[frozen]` |
+| pins, macros, power grid | the drop keeps the base's | | equal to the base's final layout | equal to the base's final layout |
+| static IR drop (estimate) | 3% per rail | VDD 1.65%, VSS 1.40% | VDD 1.65% | VDD 1.65% |
+| cells | about 48,000, about 4,000 more after the drop | 27,722 synthesized, 33,205 placed | 30,297, 36,315 | 30,557, 36,462 |
+| clock-pin slew | 60 ps at TT | 34.2 ps | 27.7 ps | 27.7 ps |
+| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | 99.8%, 99.5% | 99.8%, 99.5% |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| power at TT on the workload (estimate) | recorded | 153.0 mW, 126.9 mW of it in the SRAMs | 155.9 mW | 155.9 mW |
+| ECO: cells added, removed, resized, moved; nets rerouted | targets from the patch: 915, 1,269, 248, 248; 2,385 | | | 795, 648, 0, 0; 2,196 |
 
 Placed cell counts leave out taps and fill, and the synthesized counts are
-sign-off's. Figures that pass through the SRAMs rest on typical-only views
-and are estimates, as are power and IR drop. Run records r13 and r14 give
-the worst paths and the hold cells by kind.
+sign-off's. `vfu_eco`'s utilization is that of its final layout without the
+clock tree and hold cells, since it has no placement of its own. Figures that
+pass through the SRAMs rest on typical-only views and are estimates, as are
+power and IR drop. Run records r13, r14 and r16 give the worst paths, and
+r16 what the ECO touched.
 
-Closed since the base's first sign-off:
+Closed since release 1.0:
 
-- The final RTL drop, from its specification through RTL, model and tests
-  as patches, layout on the base's floorplan and sign-off.
-- Hold cells were classed by path, and the scan stitch now follows clock-gate
-  branches, which took the base's hold cells from 2,964 to 1,613.
-- Hand-off views of both levels (`make handoff`) and the integration notes.
-- Three reference-model faults that later random seeds found, and a drain
-  check that had compared only part of each voxel word.
+- Revision 3, the counter freeze, from its specification through the RTL,
+  model and tests as patches on the drop, a unit test of the saturated
+  counters, and a scripted ECO on the drop's routed database (run r16) with
+  its own sign-off, `[frozen]` table and targets.
+- Release runs apply the release bars (`make signoff SIGNOFF_FLAGS=--release`),
+  and the routed pictures show cells, macros and the top two routing layers.
 
 Open:
 
@@ -68,29 +76,35 @@ Open:
   because a lane maps to about 5,000 cells rather than the plan's 12,000.
   `LANES` = 4 is the nearest of the allowed lane counts (run record r01).
 - The specification's cell figure is locked for sign-off as 96,000 for the
-  base and 104,000 for the drop, twice the statement of work's figures, so
-  sign-off's size check allows more cells than the requirement implies.
+  base and 104,000 for the drop and revision 3, twice the statement of work's
+  figures, so sign-off's size check allows more cells than the requirement
+  implies.
 - SRAM channels stand above the plan's 55% after the post-tree repair, six
   of eight on the base (up to 72.8%) and all eight on the drop (64.7 to
-  71.7%). Routing is clean on both.
+  71.7%). Routing is clean on every level.
 - Sign-off counts 20 fewer synthesized cells than the synthesis report on
   each level, and we have not traced which.
 - Four mutants survive on each level. Each changes nothing that the ports
-  can show (the verification notes, section Mutants).
+  can show (the verification notes, section Mutants). A second draw on
+  revision 3 left a write-clock mutant of one payload bank untraced.
 - The hold cells on register-to-register paths that the repair after global
   routing adds (506 on the base, 866 on the drop) are not traced.
+- The ECO's patch finder rests on random patterns, and sign-off's equivalence
+  check is its proof. It has been run on release 1.0's drop layout only.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `9000c49` of the sources with the records of its run.
-In run r15 `make signoff` took 25 min 49 s for both levels and
-`make handoff` 11 min 41 s, and every figure equalled the table above. The
-hand-off holds, for each revision, the merged GDS, a LEF abstract, Liberty
-models of `func` at SS, TT and FF and of `shift` at SS and FF, the final
-netlist with and without supply pins, SPEF for each corner and a standalone
-SDC for each mode, all read back by the open tools. The integration notes
-describe how the block sits in the chip, and the interface specification
-holds the ring register map.
+Release 1.1 is commit `08bef64` of the sources with the records of
+its run r17. `make signoff` took 56 min 4 s for the three levels, with the
+release bars, and `make handoff` 25 min 16 s, and every figure equalled the
+table above. The hand-off holds, for each revision, the merged GDS, a LEF
+abstract, Liberty models of `func` at SS, TT and FF and of `shift` at SS and
+FF, the final netlist with and without supply pins, SPEF for each corner and
+a standalone SDC for each mode, all read back by the open tools. The
+integration notes describe how the block sits in the chip, and the interface
+specification holds the ring register map.
+
+Release 1.0 was commit `9000c49`, with both earlier revisions (run r15).
 
 ## Using it
 
@@ -101,11 +115,12 @@ synthesis, layout, simulation and equivalence tools. The tools notes in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: for both levels, sign-off's function checks with coverage and mutants, the flow through placement with its check, equivalence of the placed netlist, early sign-off and the floorplan check |
+| `make ci` | the test command: for the base and the drop, sign-off's function checks with coverage and mutants, the flow through placement with its check, equivalence of the placed netlist, early sign-off and the floorplan check; for `vfu_eco`, the function checks, a synthesis of the patched RTL proved equal to it and early sign-off on that netlist |
 | `make backend` | the base's flow from synthesis to GDS, with the clock-tree check |
 | `make drop-backend` | the drop's flow on the base's floorplan |
-| `make signoff` | both levels from a clean build, `signoff run`, and the project's checks with their bad inputs |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both signed-off levels, each read back |
+| `make LEVEL=vfu_eco backend` | revision 3's ECO on the drop's routed database and sign-off parasitics, then GDS |
+| `make signoff` | all three levels from a clean build, `signoff run`, and the project's checks with their bad inputs (`SIGNOFF_FLAGS=--release` for a release) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of every signed-off level, each read back |
 
 `build/` holds every result and is never committed.
 
@@ -116,9 +131,9 @@ synthesis, layout, simulation and equivalence tools. The tools notes in
 | `doc/` | the interface specification, the plan with floorplan and clocking, the integration notes, the design review and the verification notes |
 | `rtl/`, `models/` | the base RTL, one module per file, and simulation models of the two SRAM macros |
 | `tb/` | the reference model and the self-checking testbench |
-| `eco/` | the final RTL drop as patches of the RTL and of the bench |
+| `eco/` | the final RTL drop and the counter freeze as patches of the RTL and of the bench, and the make rules that apply them |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
-| `flow/` | one Tcl script per layout stage, the stage settings and the hand-off views |
+| `flow/` | one Tcl script per layout stage, the ECO stage and its patch finder, the stage settings and the hand-off views |
 | `checks/` | the project's checks of the layout, scan and clocks |
 | `signoff/` | the sign-off configurations and the specification's locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
