@@ -71,8 +71,8 @@ $(FLOW_DIR)/6_final.odb: $(ECO_PATCH) $(ECO_START)/6_final.odb $(ECO_START_SPEF_
 endif
 
 # PICTURE OF THE CHANGE
-# The cells that the ECO added and the nets that it routed again, over the
-# drop's layout as the ECO left it.
+# The nets that the ECO routed again, with the cells that it added, over
+# the drop's layout as the ECO left it, and the added cells alone.
 ifeq ($(LEVEL),vfu_eco)
 .PHONY: eco-change-picture
 
@@ -81,5 +81,6 @@ eco-change-picture: $(FLOW_DIR)/6_final.odb
 	@cut -d' ' -f1 $(FLOW_DIR)/eco_added.txt > $(FLOW_DIR)/reports/eco_picture_cells.txt
 	@cp $(FLOW_DIR)/eco_nets.txt $(FLOW_DIR)/reports/eco_picture_nets.txt
 	@$(MAKE) --no-print-directory eco-picture ECO_PICTURE_CELLS=$(FLOW_DIR)/reports/eco_picture_cells.txt \
-	  ECO_PICTURE_NETS=$(FLOW_DIR)/reports/eco_picture_nets.txt ECO_PICTURE_OUT=$(FLOW_DIR)/reports/eco_change.png
+	  ECO_PICTURE_NETS=$(FLOW_DIR)/reports/eco_picture_nets.txt ECO_PICTURE_OUT=$(FLOW_DIR)/reports/eco_change.png \
+	  ECO_PICTURE_CELLS_OUT=$(FLOW_DIR)/reports/eco_cells.png
 endif

@@ -84,12 +84,25 @@ gui::show {
     gui::highlight_net $name 7
   }
   foreach name $cells {
-    gui::highlight_inst $name 4
+    gui::highlight_inst $name 0
   }
 
   save_image -width 1300 $::env(ECO_PICTURE_OUT)
+
+  # The nets cover the cells at this size, so the cells get a picture of
+  # their own when one is asked for.
+  if {[info exists ::env(ECO_PICTURE_CELLS_OUT)] && $::env(ECO_PICTURE_CELLS_OUT) ne ""} {
+    gui::clear_highlights -1
+    foreach name $cells {
+      gui::highlight_inst $name 0
+    }
+    save_image -width 1300 $::env(ECO_PICTURE_CELLS_OUT)
+  }
 } false
 
+if {[info exists ::env(ECO_PICTURE_CELLS_OUT)] && $::env(ECO_PICTURE_CELLS_OUT) ne "" && ![file exists $::env(ECO_PICTURE_CELLS_OUT)]} {
+  fail "no picture written to $::env(ECO_PICTURE_CELLS_OUT)"
+}
 if {![file exists $::env(ECO_PICTURE_OUT)]} {
   fail "no picture written to $::env(ECO_PICTURE_OUT)"
 }

@@ -20,12 +20,14 @@ ECO_PICTURE_DEF ?= $(FLOW_DIR)/6_final.def
 ECO_PICTURE_CELLS ?=
 ECO_PICTURE_NETS ?=
 ECO_PICTURE_OUT ?= $(FLOW_DIR)/reports/eco.png
+ECO_PICTURE_CELLS_OUT ?=
 
 eco-picture:
 	@mkdir -p $(dir $(ECO_PICTURE_OUT))
-	@rm -f $(ECO_PICTURE_OUT)
+	@rm -f $(ECO_PICTURE_OUT) $(ECO_PICTURE_CELLS_OUT)
 	@ECO_PICTURE_DEF='$(ECO_PICTURE_DEF)' ECO_PICTURE_CELLS='$(ECO_PICTURE_CELLS)' \
 	  ECO_PICTURE_NETS='$(ECO_PICTURE_NETS)' ECO_PICTURE_OUT='$(ECO_PICTURE_OUT)' \
+	  ECO_PICTURE_CELLS_OUT='$(ECO_PICTURE_CELLS_OUT)' \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco_picture.tcl > $(ECO_PICTURE_OUT:.png=.log) 2>&1 \
 	  || { grep -E "^FAIL|Error" $(ECO_PICTURE_OUT:.png=.log); exit 1; }
 	@echo "wrote $(ECO_PICTURE_OUT)"

@@ -110,10 +110,15 @@ netlist to the synthesis of the patched RTL.
 
 .. image:: ../doc/images/eco_change.png
 
-The picture draws the ECO's nets in blue over the drop's layout, drawn
-faintly. The copied cells (red) lie under them, at the west edge beside the
-core registers and at the north-west by the ring node. The long nets reach the
-lanes' miss and saturation event registers and the reset tree.
+.. image:: ../doc/images/eco_cells.png
+
+Both pictures draw the drop's layout as the ECO left it, faintly. The first
+draws the ECO's rerouted nets in blue, and the second its 795 added cells in
+green, which the nets cover at the first picture's size. The copied cells
+lie at the west edge beside the core registers, with a column at the
+north-west by the ring node. The long nets reach the lanes' miss and
+saturation event registers and the reset tree, whose nets the copy reads
+(``make LEVEL=vfu_eco eco-change-picture``).
 
 The worst path, R6 to R7 (RV-10)
 --------------------------------

@@ -22,7 +22,8 @@ updates entering on the west edge and records leaving on the east edge
 (`make overview-picture`). The routed layouts, drawn with cells, macros and
 the signal wires of M6 and M7, are `doc/images/final.png`,
 `doc/images/final_drop.png` and `doc/images/final_eco.png`, and
-`doc/images/eco_change.png` draws what the ECO changed.
+`doc/images/eco_change.png` and `doc/images/eco_cells.png` draw what the ECO
+changed.
 
 ## Status
 
