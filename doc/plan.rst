@@ -566,3 +566,42 @@ cells moved        only resized gates may move                 248
 nets rerouted      three nets for each cell of the copy        2,385
 =================  ==========================================  =======
 
+
+1,200 MHz grade
+---------------
+
+Level ``vfu_1200`` is revision 3 closed at 0.833 ns for the chip variant with
+LPDDR5X-9600 memory. It is a new implementation from RTL on the base's
+floorplan (outline, pins, macros, taps and supply grid), not an ECO, and the
+released levels keep their sources and layouts. Its RTL and bench are
+revision 3's with the patches in ``grade/``, which set the speed grade field
+of ``ID`` to 1. The clock is set once, in ``constraints/func_1200.sdc`` for
+sign-off and ``constraints/flow_1200.sdc`` for the flow, each of which sets
+``clk_period`` before it reads the common file.
+
+Budgets at 0.833 ns keep the port delays in absolute terms, so every port
+path loses the full 104 ps:
+
+==========================  ===========================================  ===============
+path                        arithmetic                                   budget
+==========================  ===========================================  ===============
+west pin to R1              833 - 28 - 330                               475 ps
+R11 to east pin             833 - 28 - 375                               430 ps
+fill and drain ports        833 - 28 - 420                               385 ps
+fusion loop, R5 to R5       833 - 28 - 125 (clock to QN) - 35 (setup)    about 600 ps of
+                            - 5% of 833                                  logic
+==========================  ===========================================  ===============
+
+The release 1.1 analysis of the R6 to R7 distance product found it 104 ps
+short of 0.833 ns, but that was the netlist synthesized for 0.937 ns, which
+synthesis had no reason to make faster. The trial (run r19) synthesized
+revision 3 unchanged at 0.833 ns, with the loop bound of
+``constraints/synthesis.sdc`` now taken 228 ps inside whichever period is
+set, and placed it on the base's floorplan. It met timing at placement and
+after routing, in every class of path, for 0.5% more cell area than the drop.
+We therefore keep the pipeline and the latency of 10 cycles. The four spare
+cycles against the limit of 14 stay unused, and the chip needs no new latency
+for the grade.
+
+The grade's SRAM power for the IR drop is the specification's 1.2 and 0.3 mW
+per macro scaled to 1,200 MHz (1.35 and 0.34 mW).
