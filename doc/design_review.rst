@@ -327,3 +327,136 @@ review of the architecture.
        product 0.6 ps behind it. The logic levels and what a faster speed
        grade would need are analysed in run record r16. No change was made.
      - Run r16, from the sign-off timing reports of r15 and of revision 3.
+
+Review of the 1,200 MHz grade
+-----------------------------
+
+The grade keeps revision 3's pipeline and latency, so it changes no stage,
+memory or clock domain. Its clock, its ``ID`` field and the decision to keep
+the pipeline were still reviewed as a change of the plan, against the
+requirements and the plan's section 1,200 MHz grade alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - G-1
+     - Keeping the pipeline rested on the flow's own timing of one trial,
+       with no sign-off at SS with OCV, no hold and no shift mode. A late
+       failure would need an eleventh stage and a new latency for the chip.
+     - high
+     - The trial's routed layout was signed off before any other step, with
+       every slack item at both corners and in both modes.
+     - Run r19 (trial sign-off), run r20 (grade sign-off).
+   * - G-2
+     - The plan's port rows leave out clock to output, setup, OCV and the
+       clock tree, which the fusion loop row counts.
+     - high
+     - The rows give the budget that the SDC sets, and sign-off times the
+       rest. The port registers' skew is held by the clock tree check.
+     - Sign-off slack of r20, clock tree check on ``vfu_1200``.
+   * - G-3
+     - A combinational path from a fill or drain input to an output would
+       have 833 - 28 - 420 - 420 = -35 ps and could never close.
+     - high
+     - The block has no path from an input port to an output port. Every
+       handshake output is registered.
+     - The path class report of r19 and r20 (input to output: no path).
+   * - G-4
+     - The loop bound moves into an expression in the common synthesis
+       constraints, which the released levels also read.
+     - medium
+     - At 0.937 ns the expression gives the same 709 ps. The released final
+       layouts are compared byte for byte in the release run.
+     - Release 1.2 run (r21), final DEFs of ``vfu``, ``vfu_drop`` and
+       ``vfu_eco``.
+   * - G-5
+     - Rules counted in core cycles that must cover ring time shrink by 11%
+       in nanoseconds at 12 core cycles per ring cycle.
+     - high
+     - The bench takes the period as an argument, and every run of the grade
+       passes 0.833 ns. The landing and random runs move the ring's phase.
+     - All twelve runs of the grade's bench, sign-off crossings on
+       ``vfu_1200``.
+   * - G-6
+     - The freeze's snapshot bound and the counter age could overrun at the
+       new ratio.
+     - high
+     - The bench derives the age and landing bounds from the period and
+       checks every counter against the model through freezes.
+     - Runs with ``freeze``, ``freeze_ring_reset`` and ``freeze_core_reset``
+       at 0.833 ns.
+   * - G-7
+     - Reset lengths counted in core cycles shrink, and recovery on the reset
+       tree loses 104 ps.
+     - high
+     - Both resets are synchronized on both edges, and their synchronized
+       outputs are timed as data at 0.833 ns.
+     - Runs ``core_reset``, ``ring_reset`` and ``resets`` at 0.833 ns; sign-off
+       slack; the reset X check on the grade's final netlist.
+   * - G-8
+     - Synchronizer MTBF falls at the faster clock.
+     - low
+     - Not computed. The kit gives no resolution time constant, and no level
+       of the block has an MTBF figure. Listed as open.
+     - None.
+   * - G-9
+     - Current rises about 12.5%, so the static IR drop could pass 3%.
+     - high
+     - Sign-off's IR analysis takes the grade's SRAM power and its own
+       workload activity at 0.833 ns.
+     - Sign-off IR item of r20.
+   * - G-10
+     - Faster closure tends to raise the SLVT share.
+     - low
+     - The share is counted by sign-off and by the project's SLVT check.
+     - r19 and r20, SLVT check on ``vfu_1200``.
+   * - G-11
+     - A bench at 0.937 ns would test neither the 12 to 1 ratio nor the new
+       ``ID`` value.
+     - high
+     - The grade's bench patch expects speed grade 1, and its runs pass
+       0.833 ns. Coverage, mutants, the scan shift check and the reset X
+       check run on the grade.
+     - Sign-off bench, coverage and mutants of r20; own checks.
+   * - G-12
+     - Limits, shift constraints, CI and hand-off views of the grade had to
+       exist.
+     - low
+     - The grade has its locked limits, shares the shift constraints (10 ns,
+       whatever the grade), and has CI and hand-off rules of its own.
+     - ``make ci``, ``make handoff``.
+   * - G-13
+     - "Revision 3's function" was stated, not shown.
+     - low
+     - The grade's RTL patch changes one constant, the speed grade field.
+       Sign-off proves the grade's netlists equal to that RTL.
+     - ``grade/rtl.patch``; sign-off equivalence of r20.
+   * - G-14
+     - Bits 3:2 of ``ID`` had to read 0 in every revision, values 2 and 3
+       were undefined, and software that compares the whole word would miss
+       grade 1.
+     - low
+     - Bits 3:2 were 0 in all three revisions. Values 2 and 3 are reserved,
+       and the field gives how the block was built, not the clock it runs
+       at. The integration notes tell software to compare the fields.
+     - Interface specification, section Speed grades; ``ID`` tests in the
+       grade's bench.
+   * - G-15
+     - Counters saturate about 11% sooner in time.
+     - low
+     - A 32-bit counter takes at least 3.6 s to saturate at 1,200 MHz. The
+       integration notes give it.
+     - None needed.
+   * - G-16
+     - The neighbouring blocks keep their own 330 and 375 ps, the scan
+       chains are rebuilt, and the pins must match ``vfu_eco``.
+     - low
+     - Sign-off's frozen check holds ports, pins and pin order to the base.
+       The grade's scan chains are delivered with its views.
+     - Sign-off frozen item of r20; scan shift check on ``vfu_1200``.
