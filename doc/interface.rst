@@ -29,7 +29,8 @@ Ports
      - 1
      -
      - south
-     - core clock, 1,067 MHz (0.937 ns)
+     - core clock, 1,067 MHz (0.937 ns), or 1,200 MHz (0.833 ns) in the
+       1,200 MHz grade
    * - ``rst_n``
      - in
      - 1
@@ -433,7 +434,8 @@ Register map:
 address  name         access  reset           fields
 =======  ===========  ======  ==============  ===================================
 0x00     ``ID``       RO      n/a             31:16 0x5646, 15:8 revision,
-                                              7:4 ``LANES``, 1:0 ``ring_node_id``
+                                              7:4 ``LANES``, 3:2 speed grade,
+                                              1:0 ``ring_node_id``
 0x01     ``CONTROL``  RW      ``LANES`` ones  ``LANES-1:0`` lane enable,
                                               30 freeze (revision 3),
                                               31 configured
@@ -550,6 +552,23 @@ Resets with the freeze set:
   by the counting rule above, so the counters can stay at 0 when the copy
   lands before the first update after the reset reaches its counter.
 - **Both.** The freeze is off, as after power-up.
+
+Speed grades
+------------
+
+Revision 3 is built in two speed grades with the same ports, function,
+latency and layout outline. The 1,067 MHz grade is level ``vfu_eco``. The
+1,200 MHz grade, level ``vfu_1200``, runs ``clk`` at 0.833 ns for the chip
+variant with LPDDR5X-9600 memory. The latency is 10 edges of ``clk`` in both
+grades, which is 9.4 ns at 1,067 MHz and 8.3 ns at 1,200 MHz. The ring clock,
+the port timing in absolute terms, the scan shift rate and every register
+rule are the same in both.
+
+Software tells the grades apart by the speed grade field of ``ID`` (bits 3:2).
+It reads 0 at 1,067 MHz, as in every earlier revision, and 1 at 1,200 MHz.
+Values 2 and 3 are reserved. The field gives the clock that the block was
+built for, not the clock that it runs at. The revision field reads 0x03 in
+both grades.
 
 Resets
 ------
