@@ -1,5 +1,9 @@
 # CLOCKS
-create_clock -name clk -period 937 [get_ports clk]
+# A speed grade sets clk_period before it reads this file.
+if {![info exists clk_period]} {
+  set clk_period 937
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]

@@ -12,4 +12,5 @@ set_timing_derate -late 1.10 -net_delay
 # is 228 ps inside the period, and synthesis takes the 28 ps uncertainty off
 # it again, so the loop is built with about 250 ps in hand. Placement gave
 # back about 75 ps of that.
-set_max_delay 709 -to [get_cells {g_lane*.u_lane.r5_word*}]
+set fusion_bound [expr {[get_property [get_clocks clk] period] - 228}]
+set_max_delay $fusion_bound -to [get_cells {g_lane*.u_lane.r5_word*}]
