@@ -23,8 +23,11 @@ LEVEL_BUILD := build/eco
 # its final one, and those of a layout without a tree the drop's.
 PLACED_STAGE := 6_final
 TREELESS_STAGE := build/drop/flow/3_4_detail
+else ifeq ($(LEVEL),vfu_1200)
+DESIGN_JSON := build/grade/design.json
+LEVEL_BUILD := build/grade
 else
-$(error LEVEL is vfu, vfu_drop or vfu_eco)
+$(error LEVEL is vfu, vfu_drop, vfu_eco or vfu_1200)
 endif
 export FLOW_LEVEL := $(LEVEL)
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -51,6 +54,10 @@ FORCE:
 FLOW_DIR := $(LEVEL_BUILD)/flow
 export FLOW_BUILD := $(FLOW_DIR)
 export FLOW_NETLIST := $(FLOW_DIR)/1_synth.v
+SYNTH_SDC := constraints/flow.sdc constraints/synthesis.sdc
+ifeq ($(LEVEL),vfu_1200)
+SYNTH_SDC := constraints/flow_1200.sdc constraints/synthesis.sdc
+endif
 FLOW_COMMON := flow/settings.tcl flow/load.tcl tools/pnr_stage.tcl $(wildcard constraints/*.sdc)
 
 # Runs one stage script and keeps its log beside the database.
@@ -72,7 +79,7 @@ $(eval $(call digest_rule,1_synth_v,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl 
 $(FLOW_DIR)/1_synth.v: $(DIGEST_DIR)/1_synth_v.sha256
 	@mkdir -p $(FLOW_DIR)
 	@echo "stage 1_synth"
-	@$(SYNTH_RUN) $(FLOW_DIR) $(LANES) "constraints/flow.sdc constraints/synthesis.sdc" $(RTL_FILES) > $(FLOW_DIR)/1_synth.log 2>&1 || { tail -30 $(FLOW_DIR)/1_synth.log; exit 1; }
+	@$(SYNTH_RUN) $(FLOW_DIR) $(LANES) "$(SYNTH_SDC)" $(RTL_FILES) > $(FLOW_DIR)/1_synth.log 2>&1 || { tail -30 $(FLOW_DIR)/1_synth.log; exit 1; }
 	@$(SYNTH_LOG_CHECK) $(FLOW_DIR)/1_synth.log || { rm $@; exit 1; }
 
 ifeq ($(LEVEL),vfu)
@@ -190,12 +197,13 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 # need no routed drop (eco/freeze_flow.mk).
 DROP_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_drop
 ECO_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_eco
+GRADE_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_1200
 
-.PHONY: ci ci-level ci-bench ci-flow ci-early ci-drop ci-eco
+.PHONY: ci ci-level ci-bench ci-flow ci-early ci-drop ci-eco ci-grade
 
 # The README's test command
-ci: ci-level ci-drop ci-eco
-	@echo "ci: every check passed on all three levels"
+ci: ci-level ci-drop ci-eco ci-grade
+	@echo "ci: every check passed on all four levels""
 
 ci-level: ci-bench ci-flow equiv-ci ci-early floorplan-check floorplan-check-bad
 
@@ -213,11 +221,15 @@ ci-drop: drop-src build/flow/2_5_power.odb
 ci-eco: eco-src
 	@$(ECO_MAKE) ci-eco-level
 
+ci-grade: grade-src build/flow/2_5_power.odb
+	@$(GRADE_MAKE) ci-level
+
 include checks/checks.mk
 include eco/drop_loop.mk
 include eco/drop.mk
 include eco/freeze.mk
 include eco/freeze_flow.mk
+include grade/grade.mk
 
 # ---------------------------------------------------------------------------
 # SIGN-OFF
@@ -226,8 +238,8 @@ include eco/freeze_flow.mk
 
 # The whole flow to GDS, the ECO stage, the sign-off command and the
 # project's own checks, each also seen to fail its bad input, for the base,
-# the drop and revision 3, whose ECO reads the drop's routed database and
-# sign-off parasitics. From a clean checkout it rebuilds every result. A
+# the drop, revision 3, whose ECO reads the drop's routed database and
+# sign-off parasitics, and the 1,200 MHz grade. From a clean checkout it rebuilds every result. A
 # failure of one level does not stop the next one that can run, so that all
 # are judged. A release sets SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
@@ -238,8 +250,9 @@ signoff:
 	if $(MAKE) --no-print-directory drop-src build/flow/2_5_power.odb && $(DROP_MAKE) signoff-level; then \
 	  $(MAKE) --no-print-directory eco-src && $(ECO_MAKE) signoff-level || failed="$$failed vfu_eco"; \
 	else failed="$$failed vfu_drop vfu_eco"; fi; \
+	$(MAKE) --no-print-directory grade-src build/flow/2_5_power.odb && $(GRADE_MAKE) signoff-level || failed="$$failed vfu_1200"; \
 	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
-	echo "PASS make signoff: all three levels"
+	echo "PASS make signoff: all four levels"
 
 signoff-level: backend $(LEVEL_PREPARE)
 	@$(MAKE) --no-print-directory eco

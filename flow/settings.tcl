@@ -35,7 +35,7 @@ set aspect_ratio 1.5              ;# width over height
 set target_utilization 0.51       ;# placed cells over core area outside macros
 # The final RTL drop adds about 4,000 cells in the same outline, and its
 # ECO keeps the drop's placement.
-if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) in {vfu_drop vfu_eco}} {
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) in {vfu_drop vfu_eco vfu_1200}} {
   set target_utilization 0.55
 }
 set placement_growth 1.06         ;# taps and placement repair over the swapped netlist
@@ -117,6 +117,9 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 
 # TIMING
 set sdc_file constraints/flow.sdc
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_1200"} {
+  set sdc_file constraints/flow_1200.sdc
+}
 
 # REPORTS
 # Registers of the weighted product, split over R3 and R4, and of the R5
