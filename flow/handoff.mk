@@ -140,17 +140,23 @@ endef
 
 # MODE
 # $(1) level, $(2) mode
+# The 1,200 MHz grade reads its functional constraints through a file that
+# sets the clock and then reads the common one.
+handoff_sdc = constraints/$(2)$(if $(filter vfu_1200-func,$(1)-$(2)),_1200).sdc
+
 define handoff_mode
 # The models are written from the constraints without their driving cells,
-# whose delay the writer would count into every arc.
-$(HANDOFF_DIR)/$(1)/sdc/$(2)_model.sdc: constraints/$(2).sdc
+# whose delay the writer would count into every arc. Every file that the
+# mode's file reads is copied beside it the same way.
+$(HANDOFF_DIR)/$(1)/sdc/$(2)_model.sdc: $(call handoff_sdc,$(1),$(2)) $(wildcard constraints/*.sdc)
 	@mkdir -p $$(@D)
-	@sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@
-	@if grep -n set_driving_cell $$@; then echo "a driving cell is left in $$@"; exit 1; fi
+	@for file in $(wildcard constraints/*.sdc); do sed '/^[[:space:]]*set_driving_cell/d' $$$$file > $$(@D)/$$$$(basename $$$$file); done
+	@cp $$(@D)/$$(notdir $$<) $$@
+	@if grep -n set_driving_cell $$(@D)/*.sdc; then echo "a driving cell is left in $$(@D)"; exit 1; fi
 
 # The delivered constraints stand alone: written out once loaded, with the
 # port budgets' reference registers named.
-$(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP)_$(2).sdc: constraints/$(2).sdc $(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP).v \
+$(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP)_$(2).sdc: $(call handoff_sdc,$(1),$(2)) $(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP).v \
   $(foreach corner,$(HANDOFF_CORNERS_$(2)),$(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP)_$(corner).spef) \
   $(HANDOFF_SEQ_LIBS) $(HANDOFF_SCRIPTS)/write_sdc.tcl $(HANDOFF_SCRIPTS)/timer.tcl
 	$$(call handoff_run,$(HANDOFF_DIR)/$(1)/logs/sdc_$(2).log,HANDOFF_TOP=$(HANDOFF_TOP) \
@@ -217,3 +223,4 @@ handoff_rules = $(eval $(call handoff_level,$(1),$(2)))$(call handoff_cores,$(1)
 $(call handoff_rules,vfu,build/flow)
 $(call handoff_rules,vfu_drop,build/drop/flow)
 $(call handoff_rules,vfu_eco,build/eco/flow)
+$(call handoff_rules,vfu_1200,build/grade/flow)
