@@ -56,7 +56,8 @@ reason = "held stable while the request is high and sampled after the synchroniz
 
 # POWER
 [power]
-workload = "test=workload"
+# The workload runs at the grade's period, as every bench run does.
+workload = "+test=workload +period_ns=0.833"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
