@@ -17,6 +17,24 @@ vfu,setup_slack_ns,0.031802
 vfu,synth_cells,27722
 vfu,timed_endpoints,28767
 vfu,wire_length_um,271993
+vfu_1200,bench_latency_cycles,10
+vfu_1200,bench_updates_per_lane_cycle,1
+vfu_1200,bench_workload_end_ns,3786
+vfu_1200,bench_workload_start_ns,1287
+vfu_1200,cell_area_um2,5432.95
+vfu_1200,core_area_um2,13423.3
+vfu_1200,die_area_um2,13939.2
+vfu_1200,excepted_endpoints,3442
+vfu_1200,exceptions,26
+vfu_1200,hold_slack_ns,0.011746
+vfu_1200,latency_spread_cycles,0
+vfu_1200,max_delays_ns,10.937
+vfu_1200,period_ns,0.833
+vfu_1200,power_mw,174.05
+vfu_1200,setup_slack_ns,0.041826
+vfu_1200,synth_cells,30499
+vfu_1200,timed_endpoints,31211
+vfu_1200,wire_length_um,278742
 vfu_drop,bench_latency_cycles,10
 vfu_drop,bench_updates_per_lane_cycle,1
 vfu_drop,bench_workload_end_ns,4224
