@@ -43,3 +43,18 @@ path-classes: $(FLOW_DIR)/$(PATH_CLASSES_STAGE).odb
 	@PATH_CLASSES_STAGE=$(PATH_CLASSES_STAGE) $(call PNR_STAGE,flow/path_classes.tcl) \
 	  > $(FLOW_DIR)/path_classes_$(PATH_CLASSES_STAGE).log 2>&1 || { tail -20 $(FLOW_DIR)/path_classes_$(PATH_CLASSES_STAGE).log; exit 1; }
 	@cat $(FLOW_DIR)/reports/$(PATH_CLASSES_STAGE)_classes.txt
+
+# ---------------------------------------------------------------------------
+# LEAKAGE BY THRESHOLD
+# ---------------------------------------------------------------------------
+# Cells and Liberty leakage at TT by flavour on a level's final layout.
+VT_LEAKAGE_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+  $(firstword $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))))
+
+.PHONY: vt-leakage
+
+vt-leakage: $(FLOW_DIR)/6_final.odb flow/vt_leakage.py
+	@mkdir -p $(FLOW_DIR)/reports
+	@python3 -B flow/vt_leakage.py --def $(FLOW_DIR)/6_final.def --liberty $(VT_LEAKAGE_LIBERTY) \
+	  > $(FLOW_DIR)/reports/vt_leakage.txt || { cat $(FLOW_DIR)/reports/vt_leakage.txt; exit 1; }
+	@cat $(FLOW_DIR)/reports/vt_leakage.txt
