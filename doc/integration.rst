@@ -6,7 +6,8 @@ with a die of 144.612 x 96.390 um. It stands between the projection unit on
 its west edge and the mesher on its east edge. The brick manager and the
 register ring connect on the north edge, and the core clock, the core reset
 and the scan ports on the south edge. Two revisions are delivered with the
-same outline, pins, SRAM macros and power grid.
+same outline, pins, SRAM macros and power grid, and revision 3 comes in two
+speed grades.
 
 ========  ============  =====================================================
 revision  level         state
@@ -15,6 +16,8 @@ revision  level         state
 2         ``vfu_drop``  final RTL drop on the floorplan of revision 1, signed off
 3         ``vfu_eco``   counter freeze as an ECO on the layout of revision 2,
                         signed off; the revision that goes to tapeout
+3         ``vfu_1200``  revision 3 in the 1,200 MHz grade, laid out anew on
+                        the floorplan of revision 1, signed off
 ========  ============  =====================================================
 
 The figures in these notes come from run r15, the release run of 1.0, which
@@ -447,12 +450,66 @@ the counters and clears ``freeze`` again. A ring reset alone leaves the core
 frozen until software writes ``CONTROL`` again.
 
 
+1,200 MHz grade
+---------------
+
+The chip variant with LPDDR5X-9600 memory takes ``vfu_1200`` in the same slot.
+It has revision 3's function, ports, pins, outline, SRAM macros and power
+grid, and its own layout. What changes for the chip is given below, from
+sign-off run r20. Its figures for power and IR drop are estimates, since the
+SRAM views are typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``vfu_eco``
+     - ``vfu_1200``
+   * - ``clk`` period
+     - 0.937 ns (1,067 MHz)
+     - 0.833 ns (1,200 MHz)
+   * - latency
+     - 10 cycles, 9.4 ns
+     - 10 cycles, 8.3 ns
+   * - port budgets of the neighbours
+     - west 330, east 375, fill and drain 420 ps
+     - the same in ps, so each neighbour's own side is 104 ps shorter
+   * - ``clk`` insertion delay at SS (register arrivals)
+     - see section Clocks
+     - 227.9 to 244.1 ps
+   * - port registers from the mean clock
+     - within 46.85 ps (5% of the period)
+     - within 41.65 ps, 8.8 ps at worst in sign-off
+   * - power at TT on the workload
+     - 155.9 mW
+     - 174.0 mW, 142.4 mW of it in the SRAMs
+   * - SRAM power in the IR analysis
+     - 1.2 and 0.3 mW a macro
+     - 1.35 and 0.34 mW a macro
+   * - static IR drop, VDD / VSS
+     - 1.65% / 1.40%
+     - 1.85% / 1.57%
+   * - speed grade field, ``ID`` bits 3:2
+     - 0
+     - 1
+   * - scan chains
+     - revision 3's stitch record
+     - the grade's own record (17 chains, 866 shifts)
+
+The ring clock, scan shift at 10 ns, the resets and every register rule are
+the same. Software tells the grades apart by the speed grade field, and
+should compare ``ID`` field by field rather than as one word, since bits 3:2
+differ between the grades. At 1,200 MHz a 32-bit counter, which rises by at
+most one each cycle, saturates after 3.6 s at the earliest. The chip's scan
+patterns for the grade must come from its own netlist and chain record.
+
+
 Views
 -----
 
 ``make handoff`` builds the views of every level into
-``build/handoff/LEVEL/`` (``vfu``, ``vfu_drop`` and ``vfu_eco``), each from
-that level's own signed-off layout.
+``build/handoff/LEVEL/`` (``vfu``, ``vfu_drop``, ``vfu_eco`` and
+``vfu_1200``), each from that level's own signed-off layout.
 
 .. list-table::
    :header-rows: 1

@@ -424,6 +424,49 @@ Beside the readings above, the freeze bench takes these:
   (the bench keeps the last value), so the tests space such writes by more
   than 12 ring periods.
 
+1,200 MHz grade
+---------------
+
+The grade is judged by revision 3's bench with one patch of its own
+(``grade/bench.patch``). The model returns speed grade 1 in bits 3:2 of
+``ID``, and the three tests that compare ``ID`` with a constant expect 0x44 in
+its low byte in place of 0x40:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - line
+     - revision 3
+     - grade
+   * - ``tb/vfu_model.sv``
+     - ``ADDR_ID`` read data
+     - ``{16'h5646, 8'(REVISION), 4'(LANES), 2'b00, node_id}``
+     - ``... 2'b01, node_id}``
+   * - ``tb/vfu_tb_tests.svh``
+     - ``ID`` in the ring test, under traffic, and in the freeze test
+     - ``8'h40``
+     - ``8'h44``
+
+The latency constant stays at 10, because the grade keeps the pipeline. The
+bench takes the clock period as ``+period_ns`` and derives the ring bounds in
+core cycles from it (the counter age, 64 ring periods plus four cycles, and
+the landing window, 12 ring periods). The grade's design description runs all
+twelve of revision 3's runs, with the same tests, seeds and length, with
+``+period_ns=0.833`` added, so the ring runs at 12 core cycles a period
+rather than 10.7. The power workload is the same run.
+
+Every run reads ``ID``. When the grade's bench met the netlists of the trial,
+which still returned grade 0, every gate-level run stopped at its first
+``ID`` frame (run r19).
+
+Coverage and mutants run on the grade's RTL in sign-off: 99.8% of lines and
+99.5% of branches, and 29 of 30 and 17 of 20 mutants caught, the same
+figures as revision 3. The four survivors are the same four mutants as on
+revision 3 (sections Revision 2 and Revision 3), traced there. The draw is
+the same mutants, since the grade's RTL differs from revision 3's in one
+constant.
+
 Running
 -------
 
