@@ -3,6 +3,13 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
+# Every result: all four levels to sign-off, then their hand-off views.
+.DEFAULT_GOAL := all
+.PHONY: all
+all:
+	@$(MAKE) --no-print-directory signoff
+	@$(MAKE) --no-print-directory handoff
+
 LANES ?= 4
 
 # LEVELS

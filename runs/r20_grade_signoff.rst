@@ -38,6 +38,16 @@ lane 1 distance product 9 ps behind it. The worst hold is inside the fill skid
 buffer (+11.7 ps at FF). The flow's extraction read +36.9 ps at SS, 4.9 ps
 under sign-off. The repair after the tree added 797 hold buffers.
 
+The grade's bench is revision 3's with ``grade/bench.patch``, which changes
+four lines, all for the speed grade field of ``ID``:
+
+- ``tb/vfu_model.sv``, the ``ID`` read data: ``2'b00`` to ``2'b01`` in bits 3:2.
+- ``tb/vfu_tb_tests.svh``, the expected ``ID`` in the ring test, in the read
+  under traffic and in the freeze test: low byte ``8'h40`` to ``8'h44``.
+
+Every one of revision 3's twelve runs, with its tests, seeds and length, ran
+on the grade with ``+period_ns=0.833`` added.
+
 By class of path, after placement with ideal clocks and after routing with
 the flow's extraction (``make LEVEL=vfu_1200 path-classes``):
 

@@ -151,6 +151,7 @@ synthesis, layout, simulation and equivalence tools. The tools notes in
 | `make LEVEL=... vt-leakage` | cells and leakage at TT by threshold flavour on the final layout |
 | `make signoff` | all four levels from a clean build, `signoff run`, and the project's checks with their bad inputs (`SIGNOFF_FLAGS=--release` for a release) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of every signed-off level, each read back |
+| `make` | every result: `make signoff`, then `make handoff` |
 
 `build/` holds every result and is never committed.
 
