@@ -4,8 +4,8 @@
 # Revision 3 is laid out by one scripted stage on the drop's routed
 # database, read with the parasitics of the drop's sign-off. It needs the
 # drop's layout and sign-off first, as make signoff runs them. The patch
-# holds the changed registers' fan-in cones from the synthesis of the
-# changed RTL.
+# rectifies the layout's logic where the synthesis of the changed RTL first
+# differs from it, and adds the new registers with their input logic.
 ifeq ($(LEVEL),vfu_eco)
 # CONTINUOUS INTEGRATION
 # CI has no routed drop, so it judges revision 3's function, a synthesis of
@@ -40,11 +40,35 @@ ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,
 
 eco-patch: $(ECO_PATCH)
 
-$(eval $(call digest_rule,eco_patch_txt,flow/eco_patch.py))
-$(ECO_PATCH): $(FLOW_DIR)/1_synth.v $(ECO_START)/1_synth.v $(ECO_START)/6_final.odb $(DIGEST_DIR)/eco_patch_txt.sha256
+ECO_FINDER = python3 -B flow/eco_rectify.py --liberty $(ECO_LIBERTY) --new $(FLOW_DIR)/1_synth.v --layout $(ECO_START)/6_final.v
+
+$(eval $(call digest_rule,eco_patch_txt,flow/eco_patch.py flow/eco_rectify.py))
+$(ECO_PATCH): $(FLOW_DIR)/1_synth.v $(ECO_START)/6_final.odb $(DIGEST_DIR)/eco_patch_txt.sha256
 	@echo "stage eco_patch"
-	@python3 -B flow/eco_patch.py --liberty $(ECO_LIBERTY) --old $(ECO_START)/1_synth.v --new $(FLOW_DIR)/1_synth.v \
-	  --layout $(ECO_START)/6_final.v --out $@ --summary $(FLOW_DIR)/eco_patch_summary.txt
+	@$(ECO_FINDER) --out $@ --summary $(FLOW_DIR)/eco_patch_summary.txt > $(FLOW_DIR)/eco_patch.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/eco_patch.log; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(FLOW_DIR)/eco_patch.log
+
+# CHECK OF THE PATCH
+# The layout with the patch applied must equal the new synthesis at every
+# register input and output port under random patterns. The bad input is
+# the patch with the freeze taken off one rectification gate, which must
+# then count while frozen.
+.PHONY: eco-patch-check eco-patch-check-bad
+
+eco-patch-check: $(ECO_PATCH)
+	$(call expect_pass,$(CHECKS_DIR)/eco_patch.log,$(ECO_FINDER) --check $(ECO_PATCH))
+
+eco-patch-check-bad: $(ECO_PATCH)
+	@mkdir -p $(CHECKS_DIR)
+	@awk '!done && /^cell eco_rect_[0-9]+ AND2/ { for (i = 4; i <= NF; i++) if ($$i ~ /^A=/) a = substr($$i, 3); \
+	  for (i = 4; i <= NF; i++) if ($$i ~ /^B=/) $$i = "B=" a; done = 1 } { print }' $(ECO_PATCH) > $(CHECKS_DIR)/eco_patch_bad.txt
+	@! cmp -s $(ECO_PATCH) $(CHECKS_DIR)/eco_patch_bad.txt || { echo "FAIL the bad patch equals the patch"; exit 1; }
+	$(call expect_fail,$(CHECKS_DIR)/eco_patch_bad.log,$(ECO_FINDER) --check $(CHECKS_DIR)/eco_patch_bad.txt,\
+	  a patch with the freeze taken off one counter event)
+
+OWN_CHECKS += eco-patch-check
+OWN_CHECKS_BAD += eco-patch-check-bad
 
 $(ECO_START_SPEF_DIR)/SS.spef:
 	@echo "the ECO reads the parasitics of the drop's sign-off: run make signoff, or the drop's signoff-level"; exit 1

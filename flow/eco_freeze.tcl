@@ -106,9 +106,9 @@ proc touch {net} {
 }
 
 # PATCH
-# The patch holds the changed registers' fan-in cones from the synthesis
-# of the changed RTL, with their inputs named by the register, gate or port
-# of this layout that drives the same function.
+# The patch holds the gates at the rectification points and the input logic
+# of the new registers, with their inputs named by the register, gate or
+# port of this layout that drives the same function.
 set new_cells {}
 set eco_nets [dict create]
 
@@ -166,7 +166,8 @@ foreach record $records {
   }
 }
 
-# Each changed register input leaves its old cone for the copy.
+# The loads of each rectification point, and the inputs of the new
+# registers, move to the patch's nets.
 set changed_inputs 0
 foreach record $records {
   set fields [split $record " "]
@@ -181,7 +182,7 @@ foreach record $records {
   touch $net
   incr changed_inputs
 }
-puts "eco: [llength $new_registers] registers and [llength $new_cells] gates added, $changed_inputs register inputs moved to the copy"
+puts "eco: [llength $new_registers] registers and [llength $new_cells] gates added, $changed_inputs pins moved to the patch"
 
 # DEAD LOGIC
 # Gates left without a load are removed, and so in turn are those that fed
@@ -376,23 +377,13 @@ detailed_placement
 check_placement
 
 # REPAIR ON THE TOUCHED PATHS
-# The layout's cells are held as they are, so repair sizes and buffers the
-# copy alone. Untouched nets keep sign-off's parasitics, and the timer
+# Every cell of the layout is held as it is, so repair sizes and buffers the
+# new cells alone. Untouched nets keep sign-off's parasitics, and the timer
 # estimates the touched ones. The margins stay below the slack of every
 # untouched path at sign-off, so that only paths through the change are
 # repaired.
-# Only the gates that drive a touched net may be resized among them.
 foreach inst [$block getInsts] {
-  if {![dict exists $status [$inst getName]]} continue
-  set drives_touched 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $touched [[$iterm getNet] getName]]} {
-      set drives_touched 1
-    }
-  }
-  if {$drives_touched && ![[$inst getMaster] isSequential]} {
-    $inst setPlacementStatus PLACED
-  } else {
+  if {[dict exists $status [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
@@ -408,19 +399,19 @@ if {[worst_slack -min -corner FF] < $eco_hold_margin} {
 }
 puts "eco: repair added [expr {[llength [$block getInsts]] - $before}] cells"
 
-# Resized cells of the layout may move to fit, the rest stay locked.
+# A resized cell of the layout would leave the frozen placement, so the
+# stage stops on one.
 set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $status $name]} continue
   if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend resized [list $name [dict get $masters $name] [[$inst getMaster] getName]]
-    $inst setPlacementStatus PLACED
-  } elseif {[dict get $status $name] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
   }
 }
-puts "eco: [llength $resized] cells of the layout resized"
+if {[llength $resized] > 0} {
+  error "eco: repair resized [llength $resized] cells of the layout, first [lindex $resized 0]"
+}
 detailed_placement
 check_placement
 foreach inst [$block getInsts] {

@@ -20,7 +20,7 @@ def read_summary(path):
         match = re.match(r"^([a-z ]+?) (\d+)$", line.strip())
         if match:
             figures[match.group(1)] = int(match.group(2))
-    for key in ("gates copied", "new registers", "gates of the old cones", "layout gates read by the copy"):
+    for key in ("cells added", "cells removed", "new registers", "nets touched"):
         if key not in figures:
             fail(f"the summary {path} has no line '{key}'")
     return figures
@@ -48,40 +48,49 @@ def main():
     args = parser.parse_args()
 
     figures = read_summary(args.summary)
-    copy = figures["gates copied"] + figures["new registers"]
     removed = names(args.removed)
     resized = names(args.resized)
     registers = [name for name in names(args.added) if re.search(r"\$_\w+_$", name)]
     if len(registers) != figures["new registers"]:
         fail(f"{len(registers)} registers were added, the patch has {figures['new registers']}")
+    if resized:
+        fail(f"{len(resized)} cells of the layout were resized, first {resized[0]}")
 
     text = HEADER
     text += "\n[frozen]\n"
     text += f'start = "{args.start}"\n'
     text += 'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n'
     text += "except = [\n"
-    text += "  # removed: gates of the old cones that the change left without a load\n"
-    text += toml_list(removed)
-    text += "  # resized: gates of the layout that drive a net of the change, sized by its repair\n"
-    text += toml_list(resized)
+    if removed:
+        text += "  # removed: gates that the change left without a load\n"
+        text += toml_list(removed)
     text += "  # added to the clock tree: the new registers, on the leaf of their chain neighbour\n"
     text += toml_list(registers)
     text += "]\n"
     text += ('reason = "revision 3 is a functional ECO on the drop\'s signed-off layout; only the cells '
-             'that it adds, removes or resizes differ"\n')
+             'that it adds or removes differ"\n')
 
-    # Targets from the patch before the layout run
+    # TARGETS FROM THE PATCH
+    # Each target is what the patch makes before the layout run. Repair may
+    # size the new cells but no cell of the layout, and the layout's cells
+    # are locked while the new ones are placed, so none is resized or moved.
+    # The router reroutes more nets than the stage lists, since detailed
+    # routing rips up neighbours where a new wire or pin meets them. In r16
+    # sign-off counted 2,196 rerouted nets against the 1,357 that the stage
+    # listed, 1.62 for each. A patch of a few gates has short nets and
+    # proportionally more neighbours at their ends, so the limit allows
+    # twice that ratio.
+    rerouted_ratio = 2 * 2196 / 1357
     goals = [
-        ("cells_added", math.ceil(1.15 * copy),
-         f"the copy of {copy} cells and 15% for repair"),
-        ("cells_removed", math.ceil(1.25 * figures["gates of the old cones"]),
-         f"the old cones' {figures['gates of the old cones']} synthesized gates and 25% for the layout's repair cells"),
-        ("cells_resized", figures["layout gates read by the copy"],
-         "the layout's gates that drive a net of the copy"),
-        ("cells_moved", figures["layout gates read by the copy"],
-         "only resized gates of the layout may move"),
-        ("nets_rerouted", 3 * copy,
-         "three nets for each cell of the copy: its output, its inputs and the router's neighbours"),
+        ("cells_added", figures["cells added"],
+         f"the patch's {figures['cells added']} cells: gates at the rectification points, inverters, "
+         "the new registers' input logic and the new registers"),
+        ("cells_removed", figures["cells removed"], "the gates that the patch leaves without a load"),
+        ("cells_resized", 0, "repair sizes new cells only"),
+        ("cells_moved", 0, "the layout's cells are locked while the new ones are placed"),
+        ("nets_rerouted", math.ceil(rerouted_ratio * figures["nets touched"]),
+         f"the patch's {figures['nets touched']} touched nets and the router's neighbours, "
+         f"{rerouted_ratio:.2f} for each"),
     ]
     for figure, limit, reason in goals:
         text += f"\n# {reason}\n[[goal]]\nfigure = \"{figure}\"\nmax = {limit}\n"
