@@ -527,44 +527,108 @@ more bit of the configuration snapshot, the core gains its copy of
 ``freeze``, each counter's enable and clear term takes ``!freeze_q``, and the
 ID read mux changes one constant bit.
 
-The ECO stage (``flow/eco_freeze.tcl``) works as follows:
+We make the change where the new logic first differs from the layout's and
+keep the layout's logic behind those points (rectification), so that the ECO
+touches a few cells and nets and a later metal-only ECO could take a patch of
+the same size. The patch finder (``flow/eco_rectify.py``) works as follows:
 
-- The patched RTL is synthesized alone. ``flow/eco_patch.py`` simulates the
-  old and new synthesized netlists and the drop's final netlist with the same
-  random register and port values, biased per bus so that long carry chains
-  are driven both ways, and finds the register inputs whose function
-  changed. Bits of a changed bus are tried again with 16 times the patterns.
-- Each changed input's fan-in cone is copied from the new netlist down to
-  registers, ports and nets that the layout already has with the same values.
-  A gate output of the layout takes at most four new loads, so that its
-  sizing still holds. The equivalence check of sign-off proves the result.
-- The stage reads the drop's database with the parasitics of its sign-off,
-  creates the new registers before the constraints are read (so their
-  register patterns take them in), adds the copy, moves the changed inputs
-  to it and sweeps the gates that are left without a load.
+- The patched RTL is synthesized alone. The finder simulates the new netlist
+  and the drop's final netlist with the same random register and port
+  values, biased per bus so that long carry chains are driven both ways, and
+  finds the register inputs whose function differs from the layout's. Bits
+  of a changed bus are tried again with 16 times the patterns.
+- Each net in the layout's cones of those inputs is a candidate point. Its
+  loads that lead to changed inputs alone are forced to 0 and then to 1, and
+  for each pattern we note which value gives the new function. A net is a
+  point if one value does so on every pattern where the value matters. Loads
+  that also reach an unchanged input never move.
+- Points that serve the most changed inputs are taken first, then the
+  cheapest fix, then the point nearest the cone inputs. No input is served by
+  two points, so no two fixes meet.
+- The function at a point is made by one gate over the point, a new register
+  and up to two nets of the layout. A net that already carries the function
+  is used as it is, and a missing complement costs an inverter, which is
+  shared where it inverts a new register. A fix is found on the first
+  patterns and must also hold on the wide ones, since a decoded select has
+  few care patterns.
+- A new register takes the logic of a layout register in the same module
+  whose input differs only in a few leaves (the ring node's ``freeze`` beside
+  ``configured_q``). Only the gates that see those leaves are copied. An
+  input that neither method serves is copied from the new synthesis down to
+  nets that the layout has with the same values.
+- The layout with the patch applied is simulated against the new synthesis
+  at every register input and output port on both pattern sets, and the
+  finder refuses a patch that differs anywhere (``make eco-patch-check``).
+  Random patterns are not a proof. Sign-off's equivalence check of the final
+  netlist is.
+
+For revision 3 the finder takes ten points and writes 18 gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - fix
+     - gates
+   * - eight counters, 256 inputs
+     - each event net gated with the core's ``freeze_q``: an AND2 after the
+       event's inverter (five), or an OR2 on the event register's output
+       with one shared inverter (three)
+     - 9
+   * - ``CONTROL`` bit 30 read-back
+     - OA31 in the bit's read mux, with the ring node's ``freeze_q``, the
+       ``CONTROL`` select and the reset
+     - 1
+   * - ``ID`` bit 8 (revision 0x03)
+     - AND2 in the bit's read mux with a net of the ``ID`` select
+     - 1
+   * - ring node ``freeze_q``
+     - ``configured_q``'s logic, with data bit 30
+     - 2
+   * - ``config_hold_q[28]``
+     - the logic of ``config_hold_q[15]`` (the snapshot of enable bit 0,
+       also written by ``CONTROL``), with ``freeze_next``; the inverter of
+       data bit 30 is shared with the ring node's ``freeze_q``
+     - 4
+   * - core ``freeze_q``
+     - copied from the new synthesis
+     - 1
+
+The ECO stage (``flow/eco_freeze.tcl``) applies the patch:
+
+- It reads the drop's database with the parasitics of its sign-off and
+  creates the new registers before the constraints are read, so that their
+  register patterns take them in. It adds the gates, moves the points' loads
+  to them and sweeps gates that are left without a load.
 - New cells start at the mean of their connected pins. A new register takes
   the clock leaf, scan enable and chain place of the nearest layout register
   on the same clock. It is inserted after that register, never at a chain's
   end.
-- The layout's cells are locked while the new ones are legalized. Repair then
-  acts only on the copy and on layout gates that drive one of its nets, with
-  margins (10 ps setup, 8 ps hold) below the slack of every untouched path at
-  sign-off (+30.3 ps and +12.8 ps), so untouched paths are not repaired.
+- Every cell of the layout is locked while the new ones are legalized, and
+  held from repair, so repair sizes and buffers new cells alone. The stage
+  stops if a cell of the layout changed size. The margins (10 ps setup, 8 ps
+  hold) stay below the slack of every untouched path at sign-off (+30.3 ps
+  and +12.8 ps), so untouched paths are not repaired.
 - Only the nets whose pins changed lose their wires, and incremental global
   and detailed routing route them again. Fill is restored.
 
 The ECO's targets come from the patch before the layout run, in the sign-off
-configuration written by ``flow/eco_frozen.py``:
+configuration written by ``flow/eco_frozen.py``. The router reroutes more
+nets than the stage lists, because detailed routing rips up neighbours where
+a new wire or pin meets them. In run r16 sign-off counted 2,196 rerouted nets
+against 1,357 listed, 1.62 for each. A patch of a few gates has short nets
+with proportionally more neighbours at their ends, so the limit allows twice
+that ratio.
 
-=================  ==========================================  =======
-figure             limit                                       value
-=================  ==========================================  =======
-cells added        copy of 795 cells plus 15% for repair       915
-cells removed      old cones' 1,015 gates plus 25% for repair  1,269
-cells resized      layout gates that drive a net of the copy   248
-cells moved        only resized gates may move                 248
-nets rerouted      three nets for each cell of the copy        2,385
-=================  ==========================================  =======
+=================  ================================================  =====
+figure             limit                                             value
+=================  ================================================  =====
+cells added        the patch's 18 gates and 3 registers              21
+cells removed      gates that the patch leaves without a load        0
+cells resized      none, repair sizes new cells only                 0
+cells moved        none, the layout's cells are locked               0
+nets rerouted      the patch's 51 touched nets, 3.24 for each        166
+=================  ================================================  =====
 
 
 1,200 MHz grade

@@ -348,6 +348,18 @@ It is one of revision 3's own checks in ``make signoff``, and its bad input,
 miss counters' increment, on which it fails at the first frozen edge with an
 event (1,746 errors).
 
+Revision 3's layout is an ECO on the drop's (the plan, section Counter freeze
+ECO), so its gates are not a synthesis of the RTL. Sign-off's equivalence
+check proves its final netlist against the patched RTL. Before the layout
+run, the patch finder applies its patch to the drop's final netlist and
+simulates the result against the new synthesis at every register input and
+output port, on 4,096 and 65,536 random patterns, and refuses a patch that
+differs anywhere. ``make eco-patch-check`` runs that check on the patch as
+written, as one of revision 3's own checks. Its bad input,
+``make eco-patch-check-bad``, is the patch with the freeze taken off the
+first counter's rectification gate, on which it fails at 26 inputs of the
+saturation counter of lane 3.
+
 We also ran the twelve runs on six copies of the RTL, each with one fault in
 the new logic. Each fault fails at least one run:
 
