@@ -16,5 +16,6 @@ r14,3e93a7c + drop bench patch in progress,GDS (vfu_drop),+30.3 (sign-off),0,+12
 r15,9000c49,GDS and hand-off (both levels),+31.8 / +30.3 (sign-off),0,+12.9 / +12.8 (sign-off),0,0,37180 / 40290,5103 / 5574,release 1.0 from a clean checkout: make signoff 25 min 49 s (SIGNOFF PASS on both levels; own checks pass) and make handoff 11 min 41 s
 r16,0f9ece4,GDS (vfu_eco by ECO on the drop),+30.2 (sign-off),0,+12.8 (sign-off),0,0,40437,5585,counter freeze as a functional ECO on the drop's routed database: 795 cells added, 648 removed, none resized or moved, 2196 nets rerouted, no hold cells; ECO stage 12 s; SIGNOFF PASS with record; own checks pass
 r17,08bef64,GDS and hand-off (three levels),+31.8 / +30.3 / +30.2 (sign-off),0,+12.9 / +12.8 / +12.8 (sign-off),0,0,37180 / 40290 / 40437,5103 / 5574 / 5585,release 1.1 from a clean checkout: make signoff with --release 56 min 4 s (SIGNOFF PASS on all three levels; own checks pass; vfu and vfu_drop DEFs byte-identical to release 1.0) and make handoff 25 min 16 s
+r18,bd74049,GDS (vfu_eco by rectification ECO on the drop),+30.2 (sign-off),0,+12.3 (sign-off),0,0,40311,5577,counter freeze as a rectification ECO on the drop's routed database at 10 points with 3 new registers: 21 cells added and none removed or resized or moved against targets of 21 and 0 from the patch; 140 nets rerouted against 166; patch finder 50 s and ECO stage 21 s; SIGNOFF PASS with --release; own checks pass
 r19,c42bac2 + grade level rules in progress,GDS (vfu_1200 trial),+35.1 (sign-off),0,+11.0 (sign-off),0,0,39684,5544,revision 3 unchanged at 0.833 ns on the base floorplan: placed +13.5 (fusion loop +79.1); routed +24.8 by the flow; sign-off setup and hold met; power/IR/gate-level runs void (bench patch applied mid-run); no class needs a fix
 r20,dcfc742,GDS (vfu_1200),+41.8 (sign-off),0,+11.7 (sign-off),0,0,39849,5549,1200 MHz grade: placed +25.4; SIGNOFF PASS with --release and record; own checks pass; power 174.0 mW and IR 1.85% (estimates); SLVT 5.1%

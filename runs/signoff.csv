@@ -57,17 +57,17 @@ vfu_eco,bench_latency_cycles,10
 vfu_eco,bench_updates_per_lane_cycle,1
 vfu_eco,bench_workload_end_ns,4224
 vfu_eco,bench_workload_start_ns,1413
-vfu_eco,cell_area_um2,5469.47
+vfu_eco,cell_area_um2,5461.04
 vfu_eco,core_area_um2,13423.3
 vfu_eco,die_area_um2,13939.2
 vfu_eco,excepted_endpoints,3442
 vfu_eco,exceptions,26
-vfu_eco,hold_slack_ns,0.012823
+vfu_eco,hold_slack_ns,0.012296
 vfu_eco,latency_spread_cycles,0
 vfu_eco,max_delays_ns,10.937
 vfu_eco,period_ns,0.937
-vfu_eco,power_mw,155.929
-vfu_eco,setup_slack_ns,0.030201
+vfu_eco,power_mw,155.913
+vfu_eco,setup_slack_ns,0.030194
 vfu_eco,synth_cells,30557
 vfu_eco,timed_endpoints,31211
-vfu_eco,wire_length_um,296597
+vfu_eco,wire_length_um,292181
