@@ -328,6 +328,33 @@ review of the architecture.
        grade would need are analysed in run record r16. No change was made.
      - Run r16, from the sign-off timing reports of r15 and of revision 3.
 
+Review of release 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - RV-11
+     - The counter freeze ECO of r16 added 795 cells, removed 648 and
+       rerouted 2,196 nets for one gate on each counter event, three flops
+       and two read-back bits, because it copied whole fan-in cones from a
+       new synthesis. Its targets allowed 248 resized and 248 moved cells,
+       which the method never made.
+     - medium
+     - The patch finder now rectifies the layout's logic where the new
+       function first differs from it: the eight event nets and the two
+       read-back muxes, ten gates in all, and the new flops take a
+       neighbour's logic. The ECO adds 21 cells, removes none and reroutes
+       140 nets. Every target comes from the patch, with 0 for removed,
+       resized and moved cells, and the result is ``vfu_eco``.
+     - Run r18; ``eco-patch-check`` and its bad input.
+
 Review of the 1,200 MHz grade
 -----------------------------
 

@@ -30,35 +30,35 @@ changed.
 
 ## Status
 
-All four levels are signed off. Release 1.1 (run r17) rebuilt `vfu`,
-`vfu_drop` and `vfu_eco` from a clean checkout of commit `08bef64`, and the
-1,200 MHz grade `vfu_1200` was signed off with the release bars in run r20,
-on the sources of commit `dcfc742`. `signoff run --release` gave SIGNOFF PASS
-on every level, with every project check passing on each and failing on its
-bad input. The final layouts of `vfu`, `vfu_drop` and `vfu_eco` built from
-the current sources are byte for byte those of release 1.1. The figures below
-are those of runs r17 and r20.
+All four levels are signed off, each with `signoff run --release` giving
+SIGNOFF PASS and every project check passing and failing on its bad input.
+Release 1.1 (run r17) rebuilt `vfu` and `vfu_drop` from a clean checkout of
+commit `08bef64`, and their final layouts built from the current sources are
+byte for byte those of that release. `vfu_eco` was made again by the smaller
+rectification ECO in run r18 (commit `bd74049`), and the 1,200 MHz grade
+`vfu_1200` was signed off in run r20 (commit `dcfc742`). The figures below
+are those of runs r17, r18 and r20.
 
 | target | specification | `vfu` | `vfu_drop` | `vfu_eco` | `vfu_1200` |
 |---|---|---|---|---|---|
 | `clk` period | 0.937 ns, 0.833 ns for the 1,200 MHz grade | 0.937 ns | 0.937 ns | 0.937 ns | 0.833 ns |
-| setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0 ps or more | +31.8 ps (func), shift +489 ps | +30.3 ps, shift +499 ps | +30.2 ps, shift +492 ps | +41.8 ps, shift +507 ps |
-| hold at FF and SS, 8 ps uncertainty | 0 ps or more | +12.9 ps (FF) | +12.8 ps | +12.8 ps | +11.7 ps |
+| setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0 ps or more | +31.8 ps (func), shift +489 ps | +30.3 ps, shift +499 ps | +30.2 ps, shift +465 ps | +41.8 ps, shift +507 ps |
+| hold at FF and SS, 8 ps uncertainty | 0 ps or more | +12.9 ps (FF) | +12.8 ps | +12.3 ps | +11.7 ps |
 | ring clock, 10 ns, 300 ps uncertainty | met | met in every mode and corner | met | met | met |
-| port budgets: west 330, east 375, fill/drain 420 ps, ring 5 ns | met | met, port registers within 9.8 ps of the mean clock | met, within 5.8 ps | met, within 6.0 ps | met, within 8.8 ps |
+| port budgets: west 330, east 375, fill/drain 420 ps, ring 5 ns | met | met, port registers within 9.8 ps of the mean clock | met, within 5.8 ps | met, within 5.9 ps | met, within 8.8 ps |
 | latency | fixed, 14 cycles at most | 10 cycles for every record, spread 0 | 10, spread 0 | 10, spread 0 | 10, spread 0 |
 | throughput | 1 update per lane per cycle | 1.00 | 1.00 | 1.00 | 1.00 |
 | SLVT share | 35% of cells at most | 3.4% | 6.1% | 6.1% | 5.1%, 68.6% of the logic cells' leakage at TT |
-| utilization (placed cells and taps over the core outside macros) | 51% base, about 55% after the drop | 51.4% | 55.9% | 56.2% | 56.3% |
+| utilization (placed cells and taps over the core outside macros) | 51% base, about 55% after the drop | 51.4% | 55.9% | 56.1% | 56.3% |
 | outline | rectangle 1.5:1, long side west to east | die 144.612 x 96.390 um | the base's, held by `[frozen]` | the drop's, held by `[frozen]` | the base's, held by `[frozen]` |
 | pins, macros, power grid | later levels keep the base's | | equal to the base's final layout | equal to the base's final layout | equal to the base's final layout |
 | static IR drop (estimate) | 3% per rail | VDD 1.65%, VSS 1.40% | VDD 1.65% | VDD 1.65% | VDD 1.85%, VSS 1.57% |
-| cells | about 48,000, about 4,000 more after the drop | 27,722 synthesized, 33,205 placed | 30,297, 36,315 | 30,557, 36,462 | 30,499, 35,874 |
+| cells | about 48,000, about 4,000 more after the drop | 27,722 synthesized, 33,205 placed | 30,297, 36,315 | 30,557, 36,336 | 30,499, 35,874 |
 | clock-pin slew | 60 ps at TT | 34.2 ps | 27.7 ps | 27.7 ps | 29.4 ps |
 | coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
 | power at TT on the workload (estimate) | recorded | 153.0 mW, 126.9 mW of it in the SRAMs | 155.9 mW | 155.9 mW | 174.0 mW, 142.4 mW in the SRAMs |
-| ECO: cells added, removed, resized, moved; nets rerouted | targets from the patch: 915, 1,269, 248, 248; 2,385 | | | 795, 648, 0, 0; 2,196 | |
+| ECO: cells added, removed, resized, moved; nets rerouted | targets from the patch: 21, 0, 0, 0; 166 | | | 21, 0, 0, 0; 140 | |
 
 Placed cell counts leave out taps and fill, and the synthesized counts are
 sign-off's. `vfu_eco`'s utilization is that of its final layout without the
@@ -78,6 +78,11 @@ Closed since release 1.1:
   (run r20).
 - The released layouts are unchanged by the grade's constraints, which set
   the period through a variable of the common SDC.
+- Revision 3 is made by a rectification ECO (run r18): the patch finder gates
+  the layout's own counter events and read-back muxes with the freeze
+  registers, so the ECO adds 21 cells and reroutes 140 nets, where r16 added
+  795, removed 648 and rerouted 2,196. Its targets come from the patch, with
+  0 where the method makes no change (review item RV-11).
 
 Closed in release 1.1:
 
@@ -117,7 +122,12 @@ Open:
   resolution time constant, and the grade's faster clock shortens it
   (design review G-8).
 - The ECO's patch finder rests on random patterns, and sign-off's equivalence
-  check is its proof. It has been run on release 1.0's drop layout only.
+  check is its proof. The rectification has been tried on release 1.1's
+  drop layout only, and its rerouted-net target rests on one earlier run.
+  The patch places 18 gates and three flops, so it is not a metal-only ECO.
+- Revision 3's worst hold moved to `upd_data[114]` into lane 1's input
+  register (+12.3 ps), whose clock leaf the core's new `freeze_q` joined.
+  It is not traced further.
 
 ## Releases
 
