@@ -210,7 +210,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_1200
 
 # The README's test command
 ci: ci-level ci-drop ci-eco ci-grade
-	@echo "ci: every check passed on all four levels""
+	@echo "ci: every check passed on all four levels"
 
 ci-level: ci-bench ci-flow equiv-ci ci-early floorplan-check floorplan-check-bad
 
