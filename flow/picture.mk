@@ -31,3 +31,14 @@ eco-picture:
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco_picture.tcl > $(ECO_PICTURE_OUT:.png=.log) 2>&1 \
 	  || { grep -E "^FAIL|Error" $(ECO_PICTURE_OUT:.png=.log); exit 1; }
 	@echo "wrote $(ECO_PICTURE_OUT)"
+
+# CONGESTION PICTURE
+# The placement's wire estimate as a heat map over the placed layout.
+.PHONY: congestion-picture
+
+congestion-picture: $(FLOW_DIR)/3_4_detail.odb flow/congestion_picture.tcl
+	@mkdir -p $(FLOW_DIR)/reports
+	@CONGESTION_DEF=$(FLOW_DIR)/3_4_detail.def CONGESTION_PICTURE=$(FLOW_DIR)/reports/congestion.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/congestion_picture.tcl > $(FLOW_DIR)/congestion_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/congestion_picture.log; exit 1; }
+	@echo "wrote $(FLOW_DIR)/reports/congestion.png"
