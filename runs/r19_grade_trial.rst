@@ -53,10 +53,10 @@ between facing payload macros were 62% to 71% full, as in the drop.
 The congestion map is the placement's wire estimate (RUDY) drawn over the
 trial's placed layout (``flow/congestion_picture.tcl``, as
 ``make congestion-picture`` draws it for a level). The logic between the
-macros stays in the cool colours. The warm spots are the brick tables and
-the centre band of lanes 1 and 2, where the fusion and product logic sits,
-and the macros read hot only because their pins and the nets over them
-count into the estimate.
+macros stays in the cool colours. The warmest logic lies beside the brick
+tables and in the band across the middle of the core, and the macros read
+hot only because their pins and the nets over them count into the
+estimate.
 
 .. image:: ../doc/images/congestion_1200_trial.png
    :width: 600
