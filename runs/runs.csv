@@ -19,3 +19,4 @@ r17,08bef64,GDS and hand-off (three levels),+31.8 / +30.3 / +30.2 (sign-off),0,+
 r18,bd74049,GDS (vfu_eco by rectification ECO on the drop),+30.2 (sign-off),0,+12.3 (sign-off),0,0,40311,5577,counter freeze as a rectification ECO on the drop's routed database at 10 points with 3 new registers: 21 cells added and none removed or resized or moved against targets of 21 and 0 from the patch; 140 nets rerouted against 166; patch finder 50 s and ECO stage 21 s; SIGNOFF PASS with --release; own checks pass
 r19,c42bac2 + grade level rules in progress,GDS (vfu_1200 trial),+35.1 (sign-off),0,+11.0 (sign-off),0,0,39684,5544,revision 3 unchanged at 0.833 ns on the base floorplan: placed +13.5 (fusion loop +79.1); routed +24.8 by the flow; sign-off setup and hold met; power/IR/gate-level runs void (bench patch applied mid-run); no class needs a fix
 r20,dcfc742,GDS (vfu_1200),+41.8 (sign-off),0,+11.7 (sign-off),0,0,39849,5549,1200 MHz grade: placed +25.4; SIGNOFF PASS with --release and record; own checks pass; power 174.0 mW and IR 1.85% (estimates); SLVT 5.1%
+r21,3d0dd14,GDS and hand-off (four levels),+31.8 / +30.3 / +30.2 / +41.8 (sign-off),0,+12.9 / +12.8 / +12.3 / +11.7 (sign-off),0,0,37180 / 40290 / 40311 / 39849,5103 / 5574 / 5577 / 5549,release 1.2 from a clean checkout: make signoff with --release 67 min 52 s (SIGNOFF PASS on all four levels; own checks pass; vfu and vfu_drop DEFs byte-identical to release 1.1; vfu_eco equal to r18 and vfu_1200 to r20) and make handoff 30 min 14 s

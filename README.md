@@ -30,14 +30,14 @@ changed.
 
 ## Status
 
-All four levels are signed off, each with `signoff run --release` giving
-SIGNOFF PASS and every project check passing and failing on its bad input.
-Release 1.1 (run r17) rebuilt `vfu` and `vfu_drop` from a clean checkout of
-commit `08bef64`, and their final layouts built from the current sources are
-byte for byte those of that release. `vfu_eco` was made again by the smaller
-rectification ECO in run r18 (commit `bd74049`), and the 1,200 MHz grade
-`vfu_1200` was signed off in run r20 (commit `dcfc742`). The figures below
-are those of runs r17, r18 and r20.
+All four levels are signed off. Release 1.2 (run r21) rebuilt them from a
+clean checkout of commit `3d0dd14` with `make signoff`, and
+`signoff run --release` gave SIGNOFF PASS on `vfu`, `vfu_drop`, `vfu_eco`
+and `vfu_1200`, with every project check passing on each and failing on its
+bad input. The final layouts of `vfu` and `vfu_drop` are byte for byte those
+of releases 1.0 and 1.1. `vfu_eco` is the smaller rectification ECO of run
+r18, and `vfu_1200` the layout of run r20. The figures below are those of run
+r21, on the sources of that commit.
 
 | target | specification | `vfu` | `vfu_drop` | `vfu_eco` | `vfu_1200` |
 |---|---|---|---|---|---|
@@ -65,9 +65,10 @@ sign-off's. `vfu_eco`'s utilization is that of its final layout without the
 clock tree and hold cells, since it has no placement of its own. Figures that
 pass through the SRAMs rest on typical-only views and are estimates, as are
 power and IR drop. Run records r13, r14, r16 and r20 give the worst paths,
-r16 what the ECO touched, and r19 the trial of revision 3 at 0.833 ns.
+r16 and r18 what the two ECOs touched, and r19 the trial of revision 3 at
+0.833 ns.
 
-Closed since release 1.1:
+Closed in release 1.2:
 
 - The 1,200 MHz grade `vfu_1200`. The trial synthesized revision 3 unchanged
   at 0.833 ns and met timing in every class of path at placement and after
@@ -131,17 +132,20 @@ Open:
 
 ## Releases
 
-Release 1.1 is commit `08bef64` of the sources with the records of
-its run r17. `make signoff` took 56 min 4 s for the three levels, with the
-release bars, and `make handoff` 25 min 16 s, and every figure equalled the
-table above. The hand-off holds, for each revision, the merged GDS, a LEF
+Release 1.2 is commit `3d0dd14` of the sources with the records of its run
+r21. `make signoff` took 67 min 52 s for the four levels, with the release
+bars, and `make handoff` 30 min 14 s, and every figure equalled the table
+above. It adds the 1,200 MHz grade `vfu_1200` and makes `vfu_eco` by the
+rectification ECO. The hand-off holds, for each level, the merged GDS, a LEF
 abstract, Liberty models of `func` at SS, TT and FF and of `shift` at SS and
 FF, the final netlist with and without supply pins, SPEF for each corner and
 a standalone SDC for each mode, all read back by the open tools. The
 integration notes describe how the block sits in the chip, and the interface
 specification holds the ring register map.
 
-Release 1.0 was commit `9000c49`, with both earlier revisions (run r15).
+Release 1.1 was commit `08bef64`, with three levels and revision 3 by the
+cone-copy ECO (run r17). Release 1.0 was commit `9000c49`, with both earlier
+revisions (run r15).
 
 ## Using it
 
