@@ -663,7 +663,9 @@ revision 3 unchanged at 0.833 ns, with the loop bound of
 ``constraints/synthesis.sdc`` now taken 228 ps inside whichever period is
 set, and placed it on the base's floorplan. It met timing at placement and
 after routing, in every class of path, for 0.5% more cell area than the drop.
-We therefore keep the pipeline and the latency of 10 cycles. The four spare
+The fusion loop had +79.1 ps at placement, and +124.8 ps in the grade's
+sign-off (run r20). We therefore keep the pipeline and the latency of 10
+cycles. The four spare
 cycles against the limit of 14 stay unused, and the chip needs no new latency
 for the grade.
 

@@ -32,6 +32,23 @@ coverage, lines / branches                  99.8 / 99.5%  99.8 / 99.5%
 mutants, all / control                      29/30, 17/20  29/30, 17/20
 ==========================================  ============  ============
 
+Sign-off's summary of the grade, as release run r21 printed it again on the
+same layout::
+
+  PASS  bench        16 of 16 items passed, 101 s
+  PASS  slack        36 of 36 items passed, 118 s
+  PASS  frozen       4 of 4 items passed, 124 s
+  PASS  equiv        6 of 6 items passed, 124 s
+  PASS  mutants      2 of 2 items passed, 380 s
+  PASS  clocks       16 of 16 items passed, 423 s
+  PASS  power        4 of 4 items passed, 431 s
+  PASS  ir           2 of 2 items passed, 473 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS vfu_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The fusion loop, R5 to R5, has +124.8 ps at func SS in sign-off (lane 3,
+``r5_word[4]`` to ``r5_word[12]``), so the one-cycle loop needed no change.
 The worst setup path is lane 2's runner-up product, R6 to R7
 (``r6_runner_up_count[0]`` to ``r7_runner_up_low[23]``, +41.8 ps), with the
 lane 1 distance product 9 ps behind it. The worst hold is inside the fill skid
