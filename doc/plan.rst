@@ -223,6 +223,28 @@ After a reset each sender waits until it sees the partner's signal at 0
 before it raises a request. A reset of one side alone then cannot pair a new
 request with an old acknowledge.
 
+Synchronizer MTBF
+~~~~~~~~~~~~~~~~~
+
+The block has six synchronizers: the four handshake ``vfu_sync`` pairs
+(``SDFHx1``) and the two ``vfu_reset_sync`` chains (``DFFHQNx1``). Their bar
+is set from the chip: four fuser slices on a chip, a fleet of 10 million
+chips, 10 years of operation each, and at most 0.01 synchronizer failures
+over the whole fleet's life. Each synchronizer therefore needs
+
+    MTBF >= 4 x 6 x 10^7 x 10 years / 0.01 = 2.4 x 10^11 years
+
+at SS, 0.63 V, 100 C, at 1,067 MHz and at 1,200 MHz. MTBF is
+exp(t_r / tau) / (T_w x f_clk x f_data), with the resolution time t_r the
+sampling period less the second stage's setup, the first stage's
+clock-to-output, 25 ps of skew and the wire between the stages, and f_data
+bounded by one change of the sampled signal per sending-clock period. A
+reset pin has no sending clock: its rate is bounded by one change a
+millisecond, and a reset synchronizer's three flops give two stages of
+resolution time. The
+kit gives no resolution time constant tau or window T_w, so both are measured
+by simulating the kit's transistor netlist of each flop (``make mtbf``).
+
 
 Clock gating
 ------------
@@ -671,3 +693,184 @@ for the grade.
 
 The grade's SRAM power for the IR drop is the specification's 1.2 and 0.3 mW
 per macro scaled to 1,200 MHz (1.35 and 0.34 mW).
+
+
+Spare cells and decoupling capacitance
+--------------------------------------
+
+From release 1.3 every laid-out level (``vfu``, ``vfu_drop``, ``vfu_1200``)
+carries spare cells for metal-only changes and decap cells beside its
+sharpest switching loads. ``vfu_eco`` inherits both from the drop, and is
+made from the drop's spares (section Revision 3 from spares). The outline,
+pins, macros, taps and supply grid stay as frozen.
+
+Spare cells
+~~~~~~~~~~~
+
+What the spares must cover follows from the late changes this block has
+already taken:
+
+- The final RTL drop (revision 2) changed the lanes' datapath in R4 to R8:
+  sums, compares and selects, about 2,600 cells in all. A change of that size
+  needs new base layers whatever spares the layout holds. What a spare
+  cluster can take in these stages is a one-bit fix of the same kind: an
+  inverted select, a wrong carry-in, a missing qualifier. That takes an XOR2,
+  a 2:1 select (AO22 or OAI22 with an inverter), and NAND2, NOR2, AND2 and
+  OR2 gates.
+- Revision 3 changed enables and read-back. It took 18 gates (4 INV,
+  6 AND2, 3 OR2, one each of OA31, OAI22 and AO221, and 2 AO32) and three
+  flops, one on ``clk`` and two on ``ring_clk``. Ten gates and the ``clk``
+  flop sit within about 10 um of the core's counters, and the rest in the
+  ring node. Control changes therefore bunch in the core registers and the
+  ring node, and need more than one gate of a type in one place.
+
+A spare cluster holds these cells:
+
+==============================  =====  ========  ==================================
+cell                            count  inputs    use
+==============================  =====  ========  ==================================
+``INVx2``                       2      low       complements, select inverters
+``BUFx2``                       1      low       a repeater for a timing repair
+``NAND2x1``, ``NOR2x1``         2, 2   high, low any function, in two levels
+``AND2x2``, ``OR2x2``           2, 2   high, low enables and qualifiers
+``AO21x1``, ``OA21x2``          1, 1   low, high AND-OR terms; AND2 or OR2 with a tie
+``AO22x1``, ``OAI22x1``         1, 1   low, high 2:1 selects, read-back mux bits
+``XOR2x1``                      1      low       sum and parity bits
+``SDFHx1`` on ``clk``           1      D low     a new register
+``TIELOx1``, ``TIEHIx1``        1, 1   --        the cluster's constants
+==============================  =====  ========  ==================================
+
+The gates are LVT, so that a spare is no slower than the logic it joins; the
+flops are the RVT scan flop of the rest of the design. Gates that no list
+entry matches are decomposed into these: an OA31 is an OR2 into an OA21, an
+AO32 an AND2 into an AO22, and an AO221 an AO21 into an AO21. With the
+cluster's ties, an AO21 with its B input low is an AND2 and an OA21 with its B
+input high an OR2, so a cluster can serve four AND2 or four OR2 terms.
+
+Placement is a rule on the placed logic, applied by the stage after the first
+global placement:
+
+- The core is cut into a grid of 7 x 5 tiles of about 20 x 19 um. Each tile
+  that holds at least 10 um2 of placed cells gets a cluster at the area
+  centroid of those cells. All 35 tiles qualify on every level, so every
+  lane's fusion and normalizer logic, the counters, the ring node and the
+  fill and drain logic have a cluster in their own tile.
+- A tile that holds 10 or more registers of the core registers or the ring
+  node gets a second copy of the gates, since control changes bunch there.
+- A tile that holds 10 or more ``ring_clk`` registers also gets an
+  ``SDFHx1`` on ``ring_clk``.
+- A cluster is legalized within 12 um of its centroid. Cluster centres lie
+  6 to 25 um apart, and every logic cell has each spare type within 32 um
+  (Manhattan) of it; the cells farthest away are the port buffers in the
+  core's corners. 32 um of M2 and M3 adds about 6 fF, 10 to 15 ps at SS for
+  these drives. A spare moves both the net into a gate and the net
+  out of it, and a decomposed gate adds a level, so a path through the
+  change can lose 20 to 40 ps; the revision 3 paths had +30 ps at the
+  drop's sign-off, and the change's own run measures them.
+- The ring node's 375 registers fill four tiles above the count on every
+  level, so each level has four ``ring_clk`` spare flops. The floorplan
+  check holds every scanned ``ring_clk`` register to one within 32 um. The
+  reset synchronizer's flops are not held to it, since a change adds no
+  register there.
+
+Each cluster has its own ``TIELOx1`` and ``TIEHIx1``, and every gate input
+is tied to one of them, never to a rail, so that a metal change cuts a short
+tie wire and no rail. Gates rest at a constant and their outputs stay open.
+A tie drives 21 inputs, or 41 where the gates are doubled. The kit's tie
+cells carry no load limit, and the constraints set no fanout limit.
+The gates, the ties and the tie nets are ``dont_touch``, so repair neither
+removes nor sizes them.
+
+A spare flop is connected before the clock tree is built: clock to the clock
+port net, scan enable to ``scan_en``, data to the tie-low net. The tree builder
+makes it a sink on a free-running branch, and the stitch stage chains it
+with the flops around it. A change that uses it moves only its data input and
+adds loads to its output, so the clock tree, its sinks and the scan chains
+stay as they are. The flops are not ``dont_touch``, since the tree builder
+stops on a ``dont_touch`` sink. Repair may size them, which is harmless.
+
+The spare flops have no reset, as no scan flop of the kit has one. The
+design's resets are synchronous, so a new register takes its reset as
+gates in front of D. A new register that the RTL puts behind a clock gate
+is made on a free-running spare flop with its enable as a hold select in
+front of D (an AO22 or OAI22 and an inverter of the same cluster), as
+synthesis maps an enable register, so the frozen clock tree needs no new
+branch. Revision 3's new registers are all of that kind.
+
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's Liberty has no view of its decap cells, so their capacitance was
+measured on the kit's transistor netlists (run r22). A ``DECAPx10`` gives
+about 5.4 fF at TT, about 17 fF/um2. Each decap cell lies within the radius
+of its load, measured from the cell's nearest edge.
+
+The charge switched each cycle follows from release 1.2's power at TT
+(run r21, an estimate): 26.0 mW of logic switching at 0.7 V and 1,067 MHz is
+C = P / (V^2 f) = 50 pF a cycle, 11.2 pF of it in the clock network. The
+SRAMs, counted at the specification's 1.2 and 0.3 mW a macro, switch about
+2.3 pF and 0.6 pF each. Explicit decap is not meant to hold a whole cycle's
+charge: the grid, the package and the idle cells' own capacitance carry
+most of it, and a droop analysis is not part of sign-off here (only static
+IR drop is). It goes where the current steps are sharpest, in these shares:
+
+=====================  ===================================  =============  ========  ========
+load                   share                                sites within   per load  in all
+=====================  ===================================  =============  ========  ========
+clock tree drivers     the tree's switched capacitance       4 um           15 fF     11.2 pF
+                       (11.2 pF over about 760 drivers)
+SRAM clock and data    10% of each macro's switched          6 um           15 fF     3.5 pF
+pins                   capacitance (3.9 pF in all), over
+                       its clock pins and every 8th data
+                       pin, as far as the free sites reach
+fusion loops (R5)      10 fF a register, as far as the       6 um           10 fF     1.5 pF
+                       free sites beside the R5 registers
+                       reach on the densest level
+=====================  ===================================  =============  ========  ========
+
+The decap stage runs after global routing and before detailed routing, so
+the router sees the cells and no wire has to give way to them later. It
+takes the free sites nearest each load, largest cell first, and gives each
+cell the threshold flavour of its neighbour, so that the implant layers run
+on. The totals in the last column are the targets that the floorplan check
+holds each level to. The SRAM and loop totals are below what the shares
+would give, because the channels beside the macro pins and the R5
+registers are the densest parts of the core and have few free sites left
+at 51 to 56%. Decap, like fill, stays out of our utilization.
+
+Utilization
+~~~~~~~~~~~
+
+The spares add about 0.8 points to our utilization (section Utilization) on
+every level. The floorplan check counts them in, and holds the base to 51%
+and the drop and the grade to 55%, each within 3 points. The figures after
+placement repair, with and without spares, are given in run r23 for each
+level.
+
+Revision 3 from spares
+~~~~~~~~~~~~~~~~~~~~~~
+
+``vfu_eco`` is made again on the drop's routed layout, now with spares, as a
+metal-only change. The patch finder is unchanged, so the patch's function is
+the same as in section Counter freeze ECO. A second step maps it onto spares:
+
+- Each gate of the patch becomes a free spare of its type, or the
+  decomposition above, at the nearest free spare to the centroid of the
+  pins it joins. Inputs that the mapping leaves over go to the cluster's tie
+  of the value that gives the patch's function.
+- Each new register becomes the nearest free spare flop of its clock.
+- Nets that the patch touches lose their wires and are routed again on M2
+  to M5, with the vias V1 to V4 that reach the spares' pins. M1, M6 and M7,
+  and the vias V5 and V6 onto M6 and M7, stay unchanged, and are held so in
+  the sign-off configuration (``[frozen]`` ``layers``), together with
+  ``base_layers``, the clock tree, ports, pins and outline. That holds only
+  if no touched net ran on M6 or M7 before the change, which the change's
+  run checks.
+- The targets are 0 cells added, removed, resized and moved, and the nets
+  that the patch touches rerouted: the spares' tie nets, the patch's own
+  nets and the nets whose loads it moves.
+- A timing repair after the change may use spares (a free buffer or an
+  inverter pair) or a new route only.
+
+If a part of the patch can't be made from spares within reach, the run
+record says which part and why, and the spare rule changes, never the patch.
