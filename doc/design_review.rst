@@ -487,3 +487,109 @@ requirements and the plan's section 1,200 MHz grade alone.
      - Sign-off's frozen check holds ports, pins and pin order to the base.
        The grade's scan chains are delivered with its views.
      - Sign-off frozen item of r20; scan shift check on ``vfu_1200``.
+
+Review of spare cells and decoupling capacitance
+------------------------------------------------
+
+Release 1.3 puts spare cells and decap into every laid-out level and makes
+revision 3 again from the drop's spares as a metal-only change. The plan's
+sections Spare cells and decoupling capacitance and Synchronizer MTBF were
+reviewed before the flow changed, against the requirements and the plan
+change alone. Ten faults were kept; the plan carries the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - S-1
+     - Revision 3 needs two ``ring_clk`` flops in the ring node, but the
+       rule gives one only to a tile with 10 or more ``ring_clk`` registers.
+       If the ring node fitted in one tile, or split 9 and 9 over two, the
+       block would hold one spare of that clock or none.
+     - high
+     - The ring node's 375 registers fill four tiles above the count on
+       every level, so each level has four ``ring_clk`` spares. The
+       floorplan check holds every scanned ``ring_clk`` register to one
+       within the reach, and the mapping of revision 3 must find both.
+     - Floorplan check on every level (r23); the mapping of revision 3 on
+       the drop put its two ``ring_clk`` registers on spares 7.8 and
+       13.7 um away (r24).
+   * - S-2
+     - A spare's open output needs a new V1 via on its M1 pin, and a touched
+       net that ran on M6 loses that wiring, so holding "M1, M6, M7 and their
+       vias" fails on any spare use.
+     - high
+     - The sign-off configuration holds only the layers that the change
+       does not touch. The change routes the touched nets on M2 to M5 with
+       every other net held as special wiring, so other wires cannot move;
+       the run lists the layers that the touched nets used before and after.
+     - ``vfu_eco`` frozen check with ``layers = ["V6", "M7"]`` and
+       ``base_layers``; the layer lists of r24.
+   * - S-3
+     - A new register behind a clock gate has no spare on its gated clock,
+       since every spare flop is on a free-running branch and the tree is
+       frozen.
+     - medium
+     - Such a register is made on a free-running spare with its enable as a
+       hold select in front of D, as synthesis maps an enable register.
+       Revision 3's three new registers are all of that kind.
+     - The patch check of the mapped patch against the new synthesis (r24);
+       sign-off equivalence of ``vfu_eco``.
+   * - S-4
+     - A spare moves both the net into a gate and the net out of it, and a
+       decomposed gate adds a level, so a path through the change can lose
+       more than one 30 um wire.
+     - medium
+     - The plan budgets 20 to 40 ps for a path through the change, and the
+       change's run times every touched register at SS and FF with
+       extracted parasitics.
+     - Setup and hold of the touched registers before and after the change
+       (r24); sign-off slack of ``vfu_eco``.
+   * - S-5
+     - A cluster's tie cell drives 21 inputs, 41 where the gates are
+       doubled, and repair cannot split it.
+     - medium
+     - None needed: the kit's tie cells carry no load limit and the
+       constraints set no fanout limit.
+     - Sign-off electrical check on every level.
+   * - S-6
+     - 10% of the SRAMs' switched capacitance is 3.9 pF, not 3.5 pF, and the
+       clock row's figures do not multiply out.
+     - low
+     - The clock target is the tree's 11.2 pF. The SRAM and loop totals are
+       what the free sites within the radius hold on the densest level, and
+       the plan says so.
+     - The decap section of the floorplan check on every level (r23).
+   * - S-7
+     - With spares counted, the base reads about 52% and the drop about 56%
+       against 51% and about 55%, and the plan did not say which figure the
+       check holds.
+     - low
+     - The check counts spares in and holds each level within 3 points;
+       the run gives both figures.
+     - Floorplan check and r23's utilization table.
+   * - S-8
+     - "Only the patch's own nets rerouted" fails on a correct run, since
+       each spare taken off its tie also touches the cluster's tie net.
+     - low
+     - The target counts the tie nets of the clusters used, the patch's own
+       nets and the nets whose loads move.
+     - ``vfu_eco`` sign-off goal ``nets_rerouted`` (r24).
+   * - S-9
+     - The data rate of the two reset synchronizers has no sending clock,
+       and their stage count was not given.
+     - low
+     - A reset changes at most once a millisecond, and a reset
+       synchronizer's three flops give two stages of resolution.
+     - ``make mtbf`` (r22).
+   * - S-10
+     - The bar assumed 16 blocks on a chip; the statement of work has four
+       fuser slices, which gives 2.4 x 10^11 years.
+     - low
+     - The plan takes four slices.
+     - ``make mtbf`` against the bar (r22).
