@@ -4,7 +4,7 @@
 # the clock nets are unbuffered until the tree, so pulse width and slew
 # limits wait for it. The supply check waits for legal cell rows.
 switch [file rootname [file tail $::env(FLOW_STAGE)]] {
-  scan_swap - global_place - write_netlist {
+  scan_swap - global_place - spares - write_netlist {
     check_run {}
   }
   detail_place - report {
@@ -15,7 +15,7 @@ switch [file rootname [file tail $::env(FLOW_STAGE)]] {
     # and removed (CTS-9357). That is the macro lead working as intended.
     check_run -allow CTS-9357 {placement timed}
   }
-  post_cts - global_route - detail_route - fill - final - eco - eco_freeze - hold_cells {
+  post_cts - global_route - decap - detail_route - fill - final - eco - eco_freeze - eco_spares - eco_final - hold_cells {
     # The FF XOR and XNOR cells carry an extra non-unate arc that their SS
     # twins lack, and the timer passes it by (STA-1122). Their unate arcs
     # time the cells at FF as well. With two corners, checks that name no
@@ -38,9 +38,22 @@ switch [file rootname [file tail $::env(FLOW_STAGE)]] {
         # (STA-9762). The closing check finds every register clocked.
         check_run -allow [concat $allowed STA-3192 STA-9762] {placement clocked routed route_violations antennas}
       }
-      global_route { check_run -allow $allowed {placement clocked} }
+      eco_spares {
+        # The spare change joins pins to nets that carry sign-off's
+        # parasitics, which the timer estimates (STA-3192). Its touched nets
+        # are routed by the next stages.
+        check_run -allow [concat $allowed STA-3192] {placement clocked}
+      }
+      global_route - decap { check_run -allow $allowed {placement clocked} }
       default { check_run -allow $allowed {placement clocked routed route_violations antennas} }
     }
+  }
+  eco_route {
+    # The scratch route of a metal-only change: the touched nets alone,
+    # around the other nets held as special wiring. Its constraints only
+    # weigh the global router's nets, and the router holds no density rule
+    # (DRT-9890), as in the flow.
+    check_run -allow {STA-1122 STA-1556 DRT-9890} {route_violations}
   }
   views {
     # The abstract and the netlists read no constraints.
