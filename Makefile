@@ -126,8 +126,12 @@ $(eval $(call digest_rule,3_1_place_odb,flow/global_place.tcl $(FLOW_COMMON)))
 $(FLOW_DIR)/3_1_place.odb: $(FLOW_DIR)/2_6_scan.odb $(DIGEST_DIR)/3_1_place_odb.sha256
 	$(call run_stage,3_1_place,global_place)
 
+$(eval $(call digest_rule,3_1_spares_odb,flow/spares.tcl $(FLOW_COMMON)))
+$(FLOW_DIR)/3_1_spares.odb: $(FLOW_DIR)/3_1_place.odb $(DIGEST_DIR)/3_1_spares_odb.sha256
+	$(call run_stage,3_1_spares,spares)
+
 $(eval $(call digest_rule,3_2_stitch_odb,flow/scan_stitch.tcl $(FLOW_COMMON)))
-$(FLOW_DIR)/3_2_stitch.odb: $(FLOW_DIR)/3_1_place.odb $(DIGEST_DIR)/3_2_stitch_odb.sha256
+$(FLOW_DIR)/3_2_stitch.odb: $(FLOW_DIR)/3_1_spares.odb $(DIGEST_DIR)/3_2_stitch_odb.sha256
 	$(call run_stage,3_2_stitch,scan_stitch)
 
 # CI stops here. Unconstrained endpoints, illegal macros and open supplies
@@ -166,10 +170,11 @@ $(eval $(call digest_rule,reports_placed_png,flow/picture.tcl))
 $(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/3_4_detail.odb $(DIGEST_DIR)/reports_placed_png.sha256
 	@QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
-# The check holds the placed layout and the flow settings to the floorplan
-# and scan targets. The bad-input test must see it fail. Revision 3 has no
-# placement of its own, so its final layout is held.
-PLACED_STAGE ?= 3_4_detail
+# The check holds the layout and the flow settings to the floorplan, scan,
+# spare and decap targets, on the layout after decap insertion, the first
+# that has all of them. The bad-input test must see it fail. Revision 3 has
+# no layout stages of its own, so its final layout is held.
+PLACED_STAGE ?= 5_1_decap
 
 floorplan-check: $(FLOW_DIR)/$(PLACED_STAGE).odb checks/floorplan_check.tcl
 	@FLOORPLAN_DEF=$(FLOW_DIR)/$(PLACED_STAGE).def openroad -no_init -exit checks/floorplan_check.tcl \
@@ -182,6 +187,8 @@ floorplan-check-bad: $(FLOW_DIR)/$(PLACED_STAGE).odb checks/floorplan_check.tcl 
 	@if FLOORPLAN_DEF=$(FLOW_DIR)/floorplan_bad.def openroad -no_init -exit checks/floorplan_check.tcl \
 	  > $(FLOW_DIR)/floorplan_check_bad.log 2>&1; then echo "the floorplan check passed a bad layout"; exit 1; fi
 	@grep -E "^FAIL" $(FLOW_DIR)/floorplan_check_bad.log
+	@for section in spares decap; do grep -q "^FAIL $$section:" $(FLOW_DIR)/floorplan_check_bad.log \
+	  || { echo "the floorplan check did not fail the bad $$section"; exit 1; }; done
 	@echo "the floorplan check failed the bad layout, as it must"
 
 flow-clean:

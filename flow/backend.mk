@@ -11,12 +11,13 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CLOCK_CORNERS := SS FF TT
 
-.PHONY: cts post-cts global-route detail-route fill final gds final-picture backend eco \
+.PHONY: cts post-cts global-route decap detail-route fill final gds final-picture backend eco \
   clock-tree-check clock-tree-check-bad
 
 cts: $(FLOW_DIR)/4_1_cts.odb
 post-cts: $(FLOW_DIR)/4_2_post_cts.odb
 global-route: $(FLOW_DIR)/5_1_grt.odb
+decap: $(FLOW_DIR)/5_1_decap.odb
 detail-route: $(FLOW_DIR)/5_2_route.odb
 fill: $(FLOW_DIR)/5_3_fill.odb
 final: $(FLOW_DIR)/6_final.odb
@@ -36,8 +37,12 @@ $(eval $(call digest_rule,5_1_grt_odb,flow/global_route.tcl $(BACKEND_COMMON)))
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_2_post_cts.odb $(DIGEST_DIR)/5_1_grt_odb.sha256
 	$(call run_stage,5_1_grt,global_route)
 
+$(eval $(call digest_rule,5_1_decap_odb,flow/decap.tcl $(BACKEND_COMMON)))
+$(FLOW_DIR)/5_1_decap.odb: $(FLOW_DIR)/5_1_grt.odb $(DIGEST_DIR)/5_1_decap_odb.sha256
+	$(call run_stage,5_1_decap,decap)
+
 $(eval $(call digest_rule,5_2_route_odb,flow/detail_route.tcl $(BACKEND_COMMON)))
-$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(DIGEST_DIR)/5_2_route_odb.sha256
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_decap.odb $(DIGEST_DIR)/5_2_route_odb.sha256
 	$(call run_stage,5_2_route,detail_route)
 
 $(eval $(call digest_rule,5_3_fill_odb,flow/fill.tcl $(BACKEND_COMMON)))

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-open_corners 5_1_grt
+open_corners 5_1_decap
 
 set reports $build_dir/reports
 file mkdir $reports

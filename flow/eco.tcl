@@ -32,6 +32,6 @@ global_connect
 check_placement
 
 save_stage 6_final
-write_verilog -remove_cells [concat $tap_master $fill_cells] $build_dir/6_final.v
+write_verilog -remove_cells [concat $tap_master $fill_cells $decap_masters] $build_dir/6_final.v
 extract_corners $build_dir/6_final.spef
 puts [format "eco: setup %.1f ps, hold %.1f ps after repair" [worst_slack -max] [worst_slack -min]]

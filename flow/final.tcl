@@ -10,7 +10,7 @@ file mkdir $reports
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
 save_stage 6_final
-write_verilog -remove_cells [concat $tap_master $fill_cells] $build_dir/6_final.v
+write_verilog -remove_cells [concat $tap_master $fill_cells $decap_masters] $build_dir/6_final.v
 check_wiring
 
 # PARASITICS

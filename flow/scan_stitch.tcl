@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-open_stage 3_1_place
+open_stage 3_1_spares
 
 set block [ord::get_db_block]
 

@@ -83,6 +83,59 @@ set routing_layers M2-M7
 set place_density 0.70
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ* ICG* SDFL*}
 
+# SPARE CELLS
+# The rule of the Tulameen-VFU plan, section Spare cells. A cluster goes into
+# every tile of the spare grid that holds at least spare_min_area of placed
+# cells, at their centroid; tiles with spare_control_count control
+# registers get two, and tiles with spare_ring_count ring_clk registers get
+# a ring_clk flop beside the clk one. Each gate is listed with the tie that
+# holds its inputs.
+set spare_pitch 20.0              ;# um, tile edge (7 x 5 tiles on the core)
+set spare_min_area 10.0           ;# um2 of placed cells in a tile
+set spare_control_registers {u_core_regs.* u_ring_node.*}
+set spare_control_count 10
+set spare_ring_count 10
+set spare_reach 32.0              ;# um, Manhattan, from any logic cell to each spare type
+set spare_gates {
+  INVx2_ASAP7_75t_L   2 low
+  BUFx2_ASAP7_75t_L   1 low
+  NAND2x1_ASAP7_75t_L 2 high
+  NOR2x1_ASAP7_75t_L  2 low
+  AND2x2_ASAP7_75t_L  2 high
+  OR2x2_ASAP7_75t_L   2 low
+  AO21x1_ASAP7_75t_L  1 low
+  OA21x2_ASAP7_75t_L  1 high
+  AO22x1_ASAP7_75t_L  1 low
+  OAI22x1_ASAP7_75t_L 1 high
+  XOR2x1_ASAP7_75t_L  1 low
+}
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+
+# DECOUPLING CAPACITANCE
+# The rule of the Tulameen-VFU plan, section Decoupling capacitance: each
+# load kind takes its share of decap, in fF per load, from the free sites
+# within its radius (um, Manhattan) after global routing. The SRAM loads
+# are the clock pins and every decap_sram_pin_step-th data pin. Capacitance
+# in fF per cell and flavour, measured from the kit's transistor netlists.
+set decap_cells {
+  DECAPx10 {R 5.37 L 5.43 SL 5.48}
+  DECAPx6  {R 3.25 L 3.29 SL 3.32}
+  DECAPx4  {R 2.19 L 2.22 SL 2.24}
+  DECAPx2  {R 1.13 L 1.15 SL 1.16}
+  DECAPx1  {R 0.56 L 0.57 SL 0.57}
+}
+set decap_share {clock 15.0 sram 15.0 loop 10.0}
+set decap_radius {clock 4.0 sram 6.0 loop 6.0}
+# pF of decap that each kind must hold in all (the plan's totals)
+set decap_target {clock 11.2 sram 3.5 loop 1.5}
+set decap_sram_pin_step 8
+# Physical cells that the netlists leave out
+set decap_masters [lmap name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1} {
+  lmap flavour {R L SL} {expr {"${name}_ASAP7_75t_$flavour"}}}]
+set decap_masters [concat {*}$decap_masters]
+
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
@@ -107,6 +160,11 @@ set hold_margin 12                ;# ps at FF, for the extraction sign-off makes
 # +12.8 ps).
 set eco_setup_margin 10           ;# ps at SS
 set eco_hold_margin 8             ;# ps at FF
+
+# METAL-ONLY CHANGE
+# The nets that a spare change touches are routed again on these layers;
+# M1, M6 and M7 and their vias stay as the start layout has them.
+set eco_routing_layers M2-M5
 
 # ROUTING
 set route_time_limit 2400         ;# s of detailed routing before it stops
