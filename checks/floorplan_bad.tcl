@@ -31,4 +31,23 @@ odb::dbBox_create $pin $layer [expr {[$die xMax] - $width}] [$box yMin] [$die xM
 set flop [lindex [lmap inst [$block getInsts] {expr {[$inst findITerm SI] ne "NULL" ? $inst : [continue]}}] 0]
 [$flop findITerm SI] disconnect
 
+# a spare NAND2 missing from its cluster
+set nand [lindex [lmap inst [$block getInsts] {expr {[string match spare_*_nand2x1_0_0 [$inst getName]] ? $inst : [continue]}}] 0]
+odb::dbInst_destroy $nand
+
+# a free spare with one input on a logic net and its output still open
+set register [lindex [lmap inst [$block getInsts] {expr {[$inst findITerm D] ne "NULL" && ![string match spare_* [$inst getName]] ? $inst : [continue]}}] 0]
+set logic_net [[$register findITerm D] getNet]
+set xor [lindex [lmap inst [$block getInsts] {expr {[string match spare_*_xor2x1_0_0 [$inst getName]] ? $inst : [continue]}}] 0]
+set input [$xor findITerm A]
+$input disconnect
+$input connect $logic_net
+
+# no decap beside the SRAMs
+foreach inst [$block getInsts] {
+  if {[string match decap_sram_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+
 write_def $::env(FLOW_BUILD)/floorplan_bad.def

@@ -18,6 +18,7 @@ HANDOFF_TIMER = taskset -c $(HANDOFF_CPUS) sta -no_init -no_splash -threads $(HA
 HANDOFF_OPENROAD = taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_PYTHON = taskset -c $(HANDOFF_CPUS) $(PYTHON_EXE) -B
 HANDOFF_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+HANDOFF_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # Outputs that the sign-off configuration of level $(1) lists as constant
 handoff_constant = $(shell python3 -c 'import tomllib; d = tomllib.load(open("signoff/$(1).toml", "rb")); \
@@ -90,6 +91,18 @@ $(HANDOFF_DIR)/$(1)/readback/gds.ok: $(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP).gds $(HA
 	  --gds $$< --def $(2)/6_final.def --top $(HANDOFF_TOP) --black-box 'fake.*')
 	@cp $(HANDOFF_DIR)/$(1)/readback/gds.log $$@
 
+# SPARE MAP
+# Every spare cell of the signed-off layout with its place and state, for
+# the functional changes that may follow.
+$(HANDOFF_DIR)/$(1)/spare_map.csv: $(HANDOFF_DIR)/$(1)/signed_off flow/spare_map.py
+	$$(call handoff_run,$(HANDOFF_DIR)/$(1)/logs/spare_map.log,$(HANDOFF_PYTHON) flow/spare_map.py \
+	  --def $(2)/6_final.def --lef $(HANDOFF_CELL_LEFS) --out $$@)
+
+$(HANDOFF_DIR)/$(1)/readback/spare_map.ok: $(HANDOFF_DIR)/$(1)/spare_map.csv flow/spare_map.py
+	$$(call handoff_run,$(HANDOFF_DIR)/$(1)/readback/spare_map.log,$(HANDOFF_PYTHON) flow/spare_map.py \
+	  --def $(2)/6_final.def --check $$<)
+	@grep -E "^(PASS|FAIL)" $(HANDOFF_DIR)/$(1)/readback/spare_map.log > $$@
+
 $(HANDOFF_DIR)/$(1)/accuracy.txt: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS_$(mode)),\
   $(HANDOFF_DIR)/$(1)/readback/model_$(mode)_$(corner).tsv $(HANDOFF_DIR)/$(1)/readback/block_$(mode)_$(corner).tsv)) \
   $(HANDOFF_SCRIPTS)/accuracy.py
@@ -98,7 +111,7 @@ $(HANDOFF_DIR)/$(1)/accuracy.txt: $(foreach mode,$(HANDOFF_MODES),$(foreach corn
 	  --runs $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS_$(mode)),$(mode)_$(corner))))
 
 handoff-$(1): $(HANDOFF_DIR)/$(1)/readback/lef.ok $(HANDOFF_DIR)/$(1)/readback/gds.ok $(HANDOFF_DIR)/$(1)/accuracy.txt \
-  $(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP).pg.v \
+  $(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP).pg.v $(HANDOFF_DIR)/$(1)/readback/spare_map.ok \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS_$(mode)),$(HANDOFF_DIR)/$(1)/readback/sdc_$(mode)_$(corner).ok))
 	@cat $(HANDOFF_DIR)/$(1)/readback/*.ok
 	@echo "handoff $(1): every view read back"
@@ -106,10 +119,10 @@ handoff-$(1): $(HANDOFF_DIR)/$(1)/readback/lef.ok $(HANDOFF_DIR)/$(1)/readback/g
 # BAD INPUTS
 # A truncated abstract, the writer's own abstract with its pins under the
 # blockage, a truncated model, constraints on a port that the block lacks,
-# and a truncated GDS.
+# a truncated GDS and a spare map short of its last row.
 handoff-bad-$(1): $(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP).lef $(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP).gds \
   $(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP)_func_SS.lib $(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP)_func.sdc \
-  $(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP)_SS.spef $(HANDOFF_SEQ_LIBS)
+  $(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP)_SS.spef $(HANDOFF_DIR)/$(1)/spare_map.csv $(HANDOFF_SEQ_LIBS)
 	@mkdir -p $(HANDOFF_DIR)/$(1)/bad
 	@head -c $$$$(( $$$$(stat -c %s $(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP).lef) / 2 )) $(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP).lef \
 	  > $(HANDOFF_DIR)/$(1)/bad/truncated.lef
@@ -136,6 +149,9 @@ handoff-bad-$(1): $(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP).lef $(HANDOFF_DIR)/$(1)/$(H
 	  > $(HANDOFF_DIR)/$(1)/bad/truncated.gds
 	$$(call handoff_refuse,$(HANDOFF_DIR)/$(1)/bad/truncated_gds.log,$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/read_gds.py \
 	  --gds $(HANDOFF_DIR)/$(1)/bad/truncated.gds --def $(2)/6_final.def --top $(HANDOFF_TOP) --black-box 'fake.*',a truncated GDS)
+	@head -n -1 $(HANDOFF_DIR)/$(1)/spare_map.csv > $(HANDOFF_DIR)/$(1)/bad/short_spare_map.csv
+	$$(call handoff_refuse,$(HANDOFF_DIR)/$(1)/bad/short_spare_map.log,$(HANDOFF_PYTHON) flow/spare_map.py \
+	  --def $(2)/6_final.def --check $(HANDOFF_DIR)/$(1)/bad/short_spare_map.csv,a spare map short of one row)
 endef
 
 # MODE

@@ -42,3 +42,21 @@ congestion-picture: $(FLOW_DIR)/3_4_detail.odb flow/congestion_picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/congestion_picture.tcl > $(FLOW_DIR)/congestion_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/congestion_picture.log; exit 1; }
 	@echo "wrote $(FLOW_DIR)/reports/congestion.png"
+
+# SPARE PICTURE
+# Free spares in green, used ones in red and decap cells in cyan over a faint
+# final layout. The states come from the spare map of that layout.
+.PHONY: spare-picture
+
+spare-picture: $(FLOW_DIR)/reports/spares.png
+
+$(FLOW_DIR)/reports/spare_map.csv: $(FLOW_DIR)/6_final.odb flow/spare_map.py
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) flow/spare_map.py --def $(FLOW_DIR)/6_final.def --lef $(GDS_LEFS) --out $@ \
+	  > $(FLOW_DIR)/spare_map.log 2>&1 || { tail -5 $(FLOW_DIR)/spare_map.log; exit 1; }
+
+$(FLOW_DIR)/reports/spares.png: $(FLOW_DIR)/reports/spare_map.csv flow/spare_picture.tcl
+	@SPARE_PICTURE_DEF=$(FLOW_DIR)/6_final.def SPARE_PICTURE_MAP=$< SPARE_PICTURE_OUT=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/spare_picture.tcl > $(FLOW_DIR)/spare_picture.log 2>&1 \
+	  || { grep -E "^FAIL|Error" $(FLOW_DIR)/spare_picture.log; exit 1; }
+	@echo "wrote $@"
