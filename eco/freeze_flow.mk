@@ -33,6 +33,7 @@ export ECO_START_DB := $(ECO_START)/6_final.odb
 export ECO_START_SPEF_DIR := $(ECO_START_SIGNOFF)/parasitics
 export ECO_START_SCAN := $(ECO_START)/scan_chains.txt
 export ECO_PATCH := $(FLOW_DIR)/eco_patch.txt
+export ECO_SPARE_PATCH := $(FLOW_DIR)/eco_spare_patch.txt
 ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
   $(firstword $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))))
 
@@ -49,6 +50,28 @@ $(ECO_PATCH): $(FLOW_DIR)/1_synth.v $(ECO_START)/6_final.odb $(DIGEST_DIR)/eco_p
 	  || { tail -5 $(FLOW_DIR)/eco_patch.log; exit 1; }
 	@grep -E "^(PASS|FAIL)" $(FLOW_DIR)/eco_patch.log
 
+# THE PATCH ON SPARES
+# Each gate of the patch becomes a free spare gate near it, or a few where
+# the clusters hold no such type, and each new register a spare flop of its
+# clock. The mapped patch is checked like the patch itself.
+export ECO_SPARE_BUILD_SDC := $(FLOW_DIR)/eco_spares.sdc
+ECO_SPARE_MAPPER = python3 -B flow/eco_spares.py --patch $(ECO_PATCH) --layout $(ECO_START)/6_final.v \
+  --def $(ECO_START)/6_final.def --reach $(shell sed -n 's/^set spare_reach \([0-9.]*\).*/\1/p' flow/settings.tcl) \
+  --sdc constraints/func.sdc --sdc-out $(ECO_SPARE_BUILD_SDC)
+
+.PHONY: eco-spare-patch
+eco-spare-patch: $(ECO_SPARE_PATCH)
+
+$(eval $(call digest_rule,eco_spare_patch_txt,flow/eco_spares.py flow/eco_patch.py flow/eco_rectify.py flow/settings.tcl constraints/func.sdc))
+$(ECO_SPARE_PATCH): $(ECO_PATCH) $(ECO_START)/6_final.odb $(DIGEST_DIR)/eco_spare_patch_txt.sha256
+	@echo "stage eco_spare_patch"
+	@$(ECO_SPARE_MAPPER) --out $@ --summary $(FLOW_DIR)/eco_spare_summary.txt > $(FLOW_DIR)/eco_spare_patch.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/eco_spare_patch.log; rm -f $@; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(FLOW_DIR)/eco_spare_patch.log
+	@$(ECO_FINDER) --check $@ > $(FLOW_DIR)/eco_spare_patch_check.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/eco_spare_patch_check.log; rm -f $@; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(FLOW_DIR)/eco_spare_patch_check.log
+
 # CHECK OF THE PATCH
 # The layout with the patch applied must equal the new synthesis at every
 # register input and output port under random patterns. The bad input is
@@ -56,16 +79,23 @@ $(ECO_PATCH): $(FLOW_DIR)/1_synth.v $(ECO_START)/6_final.odb $(DIGEST_DIR)/eco_p
 # then count while frozen.
 .PHONY: eco-patch-check eco-patch-check-bad
 
-eco-patch-check: $(ECO_PATCH)
+eco-patch-check: $(ECO_PATCH) $(ECO_SPARE_PATCH)
 	$(call expect_pass,$(CHECKS_DIR)/eco_patch.log,$(ECO_FINDER) --check $(ECO_PATCH))
+	$(call expect_pass,$(CHECKS_DIR)/eco_spare_patch.log,$(ECO_FINDER) --check $(ECO_SPARE_PATCH))
 
-eco-patch-check-bad: $(ECO_PATCH)
+eco-patch-check-bad: $(ECO_PATCH) $(ECO_SPARE_PATCH)
 	@mkdir -p $(CHECKS_DIR)
 	@awk '!done && /^cell eco_rect_[0-9]+ AND2/ { for (i = 4; i <= NF; i++) if ($$i ~ /^A=/) a = substr($$i, 3); \
 	  for (i = 4; i <= NF; i++) if ($$i ~ /^B=/) $$i = "B=" a; done = 1 } { print }' $(ECO_PATCH) > $(CHECKS_DIR)/eco_patch_bad.txt
 	@! cmp -s $(ECO_PATCH) $(CHECKS_DIR)/eco_patch_bad.txt || { echo "FAIL the bad patch equals the patch"; exit 1; }
 	$(call expect_fail,$(CHECKS_DIR)/eco_patch_bad.log,$(ECO_FINDER) --check $(CHECKS_DIR)/eco_patch_bad.txt,\
 	  a patch with the freeze taken off one counter event)
+	@awk '!done && /^spare / && /B=/ { for (i = 4; i <= NF; i++) if ($$i ~ /^A1?=/) a = substr($$i, index($$i, "=") + 1); \
+	  for (i = 4; i <= NF; i++) if ($$i ~ /^B1?=/) $$i = substr($$i, 1, index($$i, "=")) a; done = 1 } { print }' \
+	  $(ECO_SPARE_PATCH) > $(CHECKS_DIR)/eco_spare_patch_bad.txt
+	@! cmp -s $(ECO_SPARE_PATCH) $(CHECKS_DIR)/eco_spare_patch_bad.txt || { echo "FAIL the bad spare patch equals the patch"; exit 1; }
+	$(call expect_fail,$(CHECKS_DIR)/eco_spare_patch_bad.log,$(ECO_FINDER) --check $(CHECKS_DIR)/eco_spare_patch_bad.txt,\
+	  a spare patch with one spare gate's second input on its first)
 
 OWN_CHECKS += eco-patch-check
 OWN_CHECKS_BAD += eco-patch-check-bad
@@ -77,21 +107,50 @@ $(ECO_START_SPEF_DIR)/SS.spef:
 # The except list and the ECO's targets for sign-off are written from the
 # patch summary and the stage's lists. The committed copy must match.
 ECO_FROZEN := signoff/vfu_eco_frozen.toml
+ECO_SPARE_SDC := constraints/eco_spares.sdc
 LEVEL_PREPARE := eco-frozen-config
 
 .PHONY: eco-frozen-config
 
+# Layers that the change leaves as the drop has them. It routes on M2 to M5
+# (flow/settings.tcl), lands new V1 vias on the spares' M1 pins, and takes
+# off the old wires of the touched nets, some of which ran on M6.
+ECO_HELD_LAYERS ?= V6 M7
+
 eco-frozen-config: $(FLOW_DIR)/6_final.odb flow/eco_frozen.py
-	@python3 -B flow/eco_frozen.py --summary $(FLOW_DIR)/eco_patch_summary.txt --removed $(FLOW_DIR)/eco_removed.txt \
+	@python3 -B flow/eco_frozen.py --summary $(FLOW_DIR)/eco_spare_summary.txt --removed $(FLOW_DIR)/eco_removed.txt \
 	  --resized $(FLOW_DIR)/eco_resized.txt --added $(FLOW_DIR)/eco_added.txt --start $(ECO_START)/6_final.def \
+	  --held-layers $(ECO_HELD_LAYERS) --spare-patch $(ECO_SPARE_PATCH) --config signoff/vfu_eco.toml \
 	  --out $(FLOW_DIR)/vfu_eco_frozen.toml
 	@cmp -s $(FLOW_DIR)/vfu_eco_frozen.toml $(ECO_FROZEN) || { diff $(ECO_FROZEN) $(FLOW_DIR)/vfu_eco_frozen.toml | head -20; \
 	  echo "FAIL $(ECO_FROZEN) differs from the one written for this layout ($(FLOW_DIR)/vfu_eco_frozen.toml)"; exit 1; }
-	@echo "PASS $(ECO_FROZEN) matches the layout"
+	@cmp -s $(FLOW_DIR)/eco_spares.sdc $(ECO_SPARE_SDC) || { diff $(ECO_SPARE_SDC) $(FLOW_DIR)/eco_spares.sdc | head -20; \
+	  echo "FAIL $(ECO_SPARE_SDC) differs from the one written for this layout ($(FLOW_DIR)/eco_spares.sdc)"; exit 1; }
+	@echo "PASS $(ECO_FROZEN) and $(ECO_SPARE_SDC) match the layout"
 
-$(eval $(call digest_rule,6_final_odb,flow/eco_freeze.tcl $(BACKEND_COMMON)))
-$(FLOW_DIR)/6_final.odb: $(ECO_PATCH) $(ECO_START)/6_final.odb $(ECO_START_SPEF_DIR)/SS.spef $(DIGEST_DIR)/6_final_odb.sha256
-	$(call run_stage,6_final,eco_freeze)
+# The change is made on the drop's database and written as DEF with its
+# touched nets unrouted. Every other net is then held as special wiring in
+# a scratch DEF, the touched nets are routed there alone, and their wiring
+# is spliced back, so that no other wire moves.
+export ECO_PATCHED_DEF := $(FLOW_DIR)/6_eco_patched.def
+export ECO_HELD_DEF := $(FLOW_DIR)/6_eco_held.def
+export ECO_ROUTED_DEF := $(FLOW_DIR)/6_eco_routed.def
+export ECO_SPLICED_DEF := $(FLOW_DIR)/6_eco_spliced.def
+ECO_HOLD = python3 -B flow/eco_hold.py
+
+$(eval $(call digest_rule,6_final_odb,flow/eco_spares.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco_hold.py $(BACKEND_COMMON)))
+$(FLOW_DIR)/6_final.odb: $(ECO_SPARE_PATCH) $(ECO_START)/6_final.odb $(ECO_START_SPEF_DIR)/SS.spef $(DIGEST_DIR)/6_final_odb.sha256
+	$(call run_stage,6_eco_patch,eco_spares)
+	@$(ECO_HOLD) hold --def $(ECO_PATCHED_DEF) --touched $(FLOW_DIR)/eco_nets.txt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $(ECO_HELD_DEF) > $(FLOW_DIR)/6_eco_hold.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/6_eco_hold.log; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(FLOW_DIR)/6_eco_hold.log
+	$(call run_stage,6_eco_route,eco_route)
+	@$(ECO_HOLD) splice --def $(ECO_PATCHED_DEF) --routed $(ECO_ROUTED_DEF) --touched $(FLOW_DIR)/eco_nets.txt \
+	  --start $(ECO_START)/6_final.def --out $(ECO_SPLICED_DEF) > $(FLOW_DIR)/6_eco_splice.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/6_eco_splice.log; exit 1; }
+	@grep -E "^(PASS|FAIL|eco splice)" $(FLOW_DIR)/6_eco_splice.log
+	$(call run_stage,6_final,eco_final)
 endif
 
 # PICTURE OF THE CHANGE

@@ -530,7 +530,7 @@ puts $handle [join $chains "\n"]
 close $handle
 
 save_stage 6_final
-write_verilog -remove_cells [concat $tap_master $fill_cells] $build_dir/6_final.v
+write_verilog -remove_cells [concat $tap_master $fill_cells $decap_masters] $build_dir/6_final.v
 check_wiring
 extract_corners $build_dir/6_final.spef
 

@@ -57,7 +57,8 @@ class Rectifier:
         self.sim = Simulator(layout, liberty, args.width, args.seed)
         self.new_sim = Simulator(new, liberty, args.width, args.seed)
         self.mask = self.sim.mask
-        self.layout_regs = layout.registers()
+        # Spare flops are the layout's own and have no RTL register.
+        self.layout_regs = {key: name for key, name in layout.registers().items() if not name.startswith("spare_")}
         self.new_regs = new.registers()
         self.inverted = {}
 
@@ -830,6 +831,7 @@ def apply_patch(layout, lines):
     def resolve(reference):
         kind, *fields = reference.split("|")
         if kind == "pin":
+            fields[0] = spares.get(fields[0], fields[0])
             if fields[0] not in patched.pins or fields[1] not in patched.pins[fields[0]]:
                 fail(f"the patch names {reference}, which the layout lacks")
             return patched.pins[fields[0]][fields[1]]
@@ -839,14 +841,55 @@ def apply_patch(layout, lines):
             fail(f"the patch names a net {fields[0]} like a cell")
         if kind in ("net", "port"):
             return fields[0]
+        if kind == "tie" and fields[0] in ("low", "high"):
+            return "1'b0" if fields[0] == "low" else "1'b1"
         fail(f"cannot read the reference {reference}")
+
+    def rename_cell(old, new):
+        """A spare flop takes the name of the register that it becomes, so
+        that it is drawn and compared as that register."""
+        patched.cells[new] = patched.cells.pop(old)
+        patched.pins[new] = patched.pins.pop(old)
+        for net, (name, pin) in list(patched.drivers.items()):
+            if name == old:
+                patched.drivers[net] = (new, pin)
+        for net, items in patched.loads.items():
+            patched.loads[net] = [(new if name == old else name, pin) for name, pin in items]
 
     added = []
     cells = 0
     moves = 0
     touched = set()
+    spares = {}
     for line in lines:
         fields = line.split()
+        if fields[0] == "register" and len(fields) == 3 and fields[2] in patched.cells:
+            # A new register made by a spare flop of the layout
+            name, spare = fields[1], fields[2]
+            if not patched.sequential(spare):
+                fail(f"the patch makes {name} from {spare}, which is not a flop")
+            spares[spare] = name
+            rename_cell(spare, name)
+            added.append(name)
+            continue
+        if fields[0] == "spare":
+            # A spare gate of the layout, rewired
+            name = spares.get(fields[1], fields[1])
+            if name not in patched.cells or patched.cells[name] != fields[2]:
+                fail(f"the patch uses the spare {fields[1]} ({fields[2]}), which the layout lacks")
+            for connection in fields[3:]:
+                pin, reference = connection.split("=", 1)
+                old = patched.pins[name].get(pin)
+                if old is not None:
+                    if is_output(pin):
+                        fail(f"the spare {name} already drives {old}")
+                    patched.loads[old] = [load for load in patched.loads[old] if load != (name, pin)]
+                    touched.add(old)
+                net = resolve(reference)
+                connect(name, pin, net)
+                touched.add(net)
+            cells += 1
+            continue
         if fields[0] == "register":
             name = fields[1]
             patched.cells[name] = fields[2]
@@ -868,6 +911,7 @@ def apply_patch(layout, lines):
             cells += 1
         elif fields[0] == "input":
             name, pin, reference = fields[1:]
+            name = spares.get(name, name)
             if name not in patched.pins:
                 fail(f"the patch moves a pin of {name}, which the layout lacks")
             old = patched.pins[name].get(pin)

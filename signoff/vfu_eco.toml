@@ -7,13 +7,15 @@ def = "build/eco/flow/6_final.def"
 gds = "build/eco/flow/6_final.gds"
 
 # MODES
+# The second file repeats the exceptions of the registers that spare flops
+# became, for the spares' own names (generated, make eco-frozen-config).
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/eco_spares.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/eco_spares.sdc"]
 
 # MACROS
 [[macro]]
