@@ -524,12 +524,16 @@ change alone. Ten faults were kept; the plan carries the fixes below.
        net that ran on M6 loses that wiring, so holding "M1, M6, M7 and their
        vias" fails on any spare use.
      - high
-     - The sign-off configuration holds only the layers that the change
-       does not touch. The change routes the touched nets on M2 to M5 with
-       every other net held as special wiring, so other wires cannot move;
-       the run lists the layers that the touched nets used before and after.
-     - ``vfu_eco`` frozen check with ``layers = ["V6", "M7"]`` and
-       ``base_layers``; the layer lists of r24.
+     - The sign-off configuration holds only the layers that neither the
+       old nor the new wiring of a touched net uses. The change routes the
+       touched nets on M2 to M5 with every other net held as special wiring,
+       so other wires cannot move; the run lists the layers that the touched
+       nets used before and after. On the final drop the old wiring of the
+       touched nets reached M7, so no signal layer is held, and
+       ``base_layers`` holds every cell, fill and decap cell in place, which
+       keeps the base layers.
+     - ``vfu_eco`` frozen check with ``base_layers`` and the layer lists of
+       r24.
    * - S-3
      - A new register behind a clock gate has no spare on its gated clock,
        since every spare flop is on a free-running branch and the tree is
@@ -561,9 +565,10 @@ change alone. Ten faults were kept; the plan carries the fixes below.
      - 10% of the SRAMs' switched capacitance is 3.9 pF, not 3.5 pF, and the
        clock row's figures do not multiply out.
      - low
-     - The clock target is the tree's 11.2 pF. The SRAM and loop totals are
-       what the free sites within the radius hold on the densest level, and
-       the plan says so.
+     - The clock share is the tree's 11.2 pF over its drivers, and the
+       clock target 11.0 pF allows for the level with the fewest drivers.
+       The SRAM and loop totals (3.2 and 1.4 pF) are what the free sites
+       within the radius hold on the densest levels, and the plan says so.
      - The decap section of the floorplan check on every level (r23).
    * - S-7
      - With spares counted, the base reads about 52% and the drop about 56%
@@ -593,3 +598,31 @@ change alone. Ten faults were kept; the plan carries the fixes below.
      - low
      - The plan takes four slices.
      - ``make mtbf`` against the bar (r22).
+   * - S-11
+     - RV-12: MTBF measured (run r22). The two handshake synchronizers that
+       ``clk`` receives, two flops deep, have one core period of resolution
+       time less the flop, its reset gate, setup, skew and wire: 734 ps at
+       1,067 MHz and 630 ps at 1,200 MHz, where the bar needs about
+       1,260 ps with tau = 22.1 ps. Their MTBF is about 12 years at
+       1,067 MHz and 0.1 years at 1,200 MHz.
+     - high
+     - A third flop on each (``vfu_sync`` parameter ``STAGES``), an RTL
+       change on every level: the receivers on ``clk`` act one core cycle
+       later, which the handshake's bounds (7 of 12 ring periods for a
+       configuration write, 51 of 64 for a counter copy) take with room.
+       The receivers on ``ring_clk`` keep two flops and pass by far.
+     - ``make mtbf`` with three flops (r22); all benches of the four levels
+       and sign-off's crossings (r23, r25).
+   * - S-12
+     - RV-12: the early output of ``u_rst_sync`` (the second of three flops)
+       has one stage of resolution time: about 7 x 10^7 years at 1,067 MHz
+       and 4 x 10^5 years at 1,200 MHz against 2.4 x 10^11.
+     - medium
+     - Still open. A deeper chain moves the reset edges that the interface
+       specification fixes (the early output at the second or third edge
+       after the pin, the main one an edge later), which the locked bench
+       checks, so the depth cannot change in this release without a change
+       of the specification. The chip's reset controller can release
+       ``rst_n`` on ``clk``; a faster flop for the first stage is the other
+       way out.
+     - ``make mtbf`` lists the line as failing (r22).
