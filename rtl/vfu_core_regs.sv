@@ -51,7 +51,10 @@ module vfu_core_regs #(
   logic             counter_start;
 
   // HANDSHAKE SYNCHRONIZERS
-  vfu_sync u_config_req_sync (
+  // Three flops on clk, for the MTBF bar at 1,067 and 1,200 MHz.
+  vfu_sync #(
+    .STAGES (3)
+  ) u_config_req_sync (
     .clk   (clk),
     .reset (reset),
     .d     (config_req),
@@ -60,7 +63,8 @@ module vfu_core_regs #(
 
   // Reset to 1 so that a new request waits for the ring's real acknowledge.
   vfu_sync #(
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b1),
+    .STAGES      (3)
   ) u_counter_ack_sync (
     .clk   (clk),
     .reset (reset),
