@@ -244,6 +244,7 @@ include eco/drop.mk
 include eco/freeze.mk
 include eco/freeze_flow.mk
 include grade/grade.mk
+include flow/mtbf.mk
 
 # ---------------------------------------------------------------------------
 # SIGN-OFF
