@@ -15,7 +15,7 @@ switch [file rootname [file tail $::env(FLOW_STAGE)]] {
     # and removed (CTS-9357). That is the macro lead working as intended.
     check_run -allow CTS-9357 {placement timed}
   }
-  post_cts - global_route - decap - detail_route - fill - final - eco - eco_freeze - eco_spares - eco_final - hold_cells {
+  post_cts - global_route - decap - detail_route - fill - final - eco - eco_spares - eco_final - hold_cells {
     # The FF XOR and XNOR cells carry an extra non-unate arc that their SS
     # twins lack, and the timer passes it by (STA-1122). Their unate arcs
     # time the cells at FF as well. With two corners, checks that name no
@@ -29,15 +29,6 @@ switch [file rootname [file tail $::env(FLOW_STAGE)]] {
     set allowed {STA-1122 STA-1556 {STA-9764:16 unconstrained endpoint(s), first upd_data[0].} DRT-9890 ANT-9700}
     switch [file rootname [file tail $::env(FLOW_STAGE)]] {
       post_cts { check_run -allow $allowed {placement clocked setup hold} }
-      eco_freeze {
-        # The functional ECO joins new pins to nets that carry sign-off's
-        # parasitics, and the timer then estimates those nets (STA-3192)
-        # until the change is routed and extracted again. The new registers
-        # exist before the constraints are read, so that their patterns
-        # take them in, and have no clock until they join a clock leaf
-        # (STA-9762). The closing check finds every register clocked.
-        check_run -allow [concat $allowed STA-3192 STA-9762] {placement clocked routed route_violations antennas}
-      }
       eco_spares {
         # The spare change joins pins to nets that carry sign-off's
         # parasitics, which the timer estimates (STA-3192). Its touched nets
