@@ -112,15 +112,18 @@ LEVEL_PREPARE := eco-frozen-config
 
 .PHONY: eco-frozen-config
 
-# Layers that the change leaves as the drop has them. It routes on M2 to M5
-# (flow/settings.tcl), lands new V1 vias on the spares' M1 pins, and takes
-# off the old wires of the touched nets, some of which ran on M6.
-ECO_HELD_LAYERS ?= V6 M7
+# Layers that the change leaves as the drop has them: those of the block's
+# stack that neither the old nor the new wiring of a touched net uses
+# (eco_layers.txt, from the splice). The change routes on M2 to M5 and lands
+# V1 vias on the spares' pins, and the old wiring that it takes off may
+# reach higher.
+ECO_STACK_LAYERS := M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
 
 eco-frozen-config: $(FLOW_DIR)/6_final.odb flow/eco_frozen.py
 	@python3 -B flow/eco_frozen.py --summary $(FLOW_DIR)/eco_spare_summary.txt --removed $(FLOW_DIR)/eco_removed.txt \
 	  --resized $(FLOW_DIR)/eco_resized.txt --added $(FLOW_DIR)/eco_added.txt --start $(ECO_START)/6_final.def \
-	  --held-layers $(ECO_HELD_LAYERS) --spare-patch $(ECO_SPARE_PATCH) --config signoff/vfu_eco.toml \
+	  --stack-layers $(ECO_STACK_LAYERS) --layers $(FLOW_DIR)/eco_layers.txt --spare-patch $(ECO_SPARE_PATCH) \
+	  --config signoff/vfu_eco.toml \
 	  --out $(FLOW_DIR)/vfu_eco_frozen.toml
 	@cmp -s $(FLOW_DIR)/vfu_eco_frozen.toml $(ECO_FROZEN) || { diff $(ECO_FROZEN) $(FLOW_DIR)/vfu_eco_frozen.toml | head -20; \
 	  echo "FAIL $(ECO_FROZEN) differs from the one written for this layout ($(FLOW_DIR)/vfu_eco_frozen.toml)"; exit 1; }
@@ -147,21 +150,22 @@ $(FLOW_DIR)/6_final.odb: $(ECO_SPARE_PATCH) $(ECO_START)/6_final.odb $(ECO_START
 	@grep -E "^(PASS|FAIL)" $(FLOW_DIR)/6_eco_hold.log
 	$(call run_stage,6_eco_route,eco_route)
 	@$(ECO_HOLD) splice --def $(ECO_PATCHED_DEF) --routed $(ECO_ROUTED_DEF) --touched $(FLOW_DIR)/eco_nets.txt \
-	  --start $(ECO_START)/6_final.def --out $(ECO_SPLICED_DEF) > $(FLOW_DIR)/6_eco_splice.log 2>&1 \
+	  --start $(ECO_START)/6_final.def --layers-out $(FLOW_DIR)/eco_layers.txt --out $(ECO_SPLICED_DEF) \
+	  > $(FLOW_DIR)/6_eco_splice.log 2>&1 \
 	  || { tail -5 $(FLOW_DIR)/6_eco_splice.log; exit 1; }
 	@grep -E "^(PASS|FAIL|eco splice)" $(FLOW_DIR)/6_eco_splice.log
 	$(call run_stage,6_final,eco_final)
 endif
 
 # PICTURE OF THE CHANGE
-# The nets that the ECO routed again, with the cells that it added, over
-# the drop's layout as the ECO left it, and the added cells alone.
+# The nets that the change routed again, with the spares that it used, over
+# the drop's layout as the change left it, and the used spares alone.
 ifeq ($(LEVEL),vfu_eco)
 .PHONY: eco-change-picture
 
 eco-change-picture: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(FLOW_DIR)/reports
-	@cut -d' ' -f1 $(FLOW_DIR)/eco_added.txt > $(FLOW_DIR)/reports/eco_picture_cells.txt
+	@cut -d' ' -f1 $(FLOW_DIR)/eco_spares_used.txt > $(FLOW_DIR)/reports/eco_picture_cells.txt
 	@cp $(FLOW_DIR)/eco_nets.txt $(FLOW_DIR)/reports/eco_picture_nets.txt
 	@$(MAKE) --no-print-directory eco-picture ECO_PICTURE_CELLS=$(FLOW_DIR)/reports/eco_picture_cells.txt \
 	  ECO_PICTURE_NETS=$(FLOW_DIR)/reports/eco_picture_nets.txt ECO_PICTURE_OUT=$(FLOW_DIR)/reports/eco_change.png \

@@ -6,6 +6,11 @@ set block [ord::get_db_block]
 foreach corner {SS FF TT} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+# Revision 3's spare flops carry the exceptions of the registers that they
+# became (make eco-frozen-config holds this file to the layout).
+if {$::env(FLOW_LEVEL) eq "vfu_eco"} {
+  read_sdc constraints/eco_spares.sdc
+}
 
 # VIOLATIONS
 set setup [worst_slack -max]
@@ -14,6 +19,12 @@ puts [format "eco: setup %.1f ps, hold %.1f ps on the routed layout" $setup $hol
 if {$setup >= 0 && $hold >= 0} {
   puts "eco: no violations, the routed layout stands"
   return
+}
+
+# Revision 3 is a metal-only change: it may take no repair cell, so a
+# violation there is mended with spares or routing in its own stage.
+if {$::env(FLOW_LEVEL) eq "vfu_eco"} {
+  error "eco: revision 3 violates timing, and a metal-only change takes no repair cells"
 }
 
 # REPAIR IN PLACE

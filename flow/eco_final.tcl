@@ -45,3 +45,18 @@ report_checks -path_delay max -scenes SS -to [get_cells $eco_registers] -digits 
 report_checks -path_delay min -scenes FF -to [get_cells $eco_registers] -digits 1 > $reports/eco_after_hold_touched.txt
 puts [format "eco: after the change, setup %.1f ps at SS, hold %.1f ps at FF" \
   [worst_slack -max -corner SS] [worst_slack -min -corner FF]]
+
+# PATHS THROUGH THE SPARES
+# The worst setup path at SS and hold path at FF through each spare that the
+# change used.
+set handle [open $build_dir/eco_spares_used.txt]
+set used [lmap line [split [string trim [read $handle]] "\n"] {lindex $line 0}]
+close $handle
+set through [open $reports/eco_spare_paths.txt w]
+foreach name $used {
+  set pin [expr {[string match *_sdf_* $name] ? "QN" : "Y"}]
+  set setup [get_property [lindex [find_timing_paths -through [get_pins $name/$pin] -path_delay max -scenes SS] 0] slack]
+  set hold [get_property [lindex [find_timing_paths -through [get_pins $name/$pin] -path_delay min -scenes FF] 0] slack]
+  puts $through [format "%-32s setup %7.1f ps at SS, hold %6.1f ps at FF" $name $setup $hold]
+}
+close $through

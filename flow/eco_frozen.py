@@ -47,7 +47,8 @@ def main():
     parser.add_argument("--resized", required=True)
     parser.add_argument("--added", required=True)
     parser.add_argument("--start", required=True)
-    parser.add_argument("--held-layers", nargs="+", required=True, help="layers that the change leaves as they are")
+    parser.add_argument("--stack-layers", nargs="+", required=True, help="the block's routing and cut layers")
+    parser.add_argument("--layers", required=True, help="layers of the touched nets before and after the change")
     parser.add_argument("--spare-patch", required=True, help="the patch on spares, for the flops that become registers")
     parser.add_argument("--config", required=True, help="the level's sign-off configuration, for its crossings")
 
@@ -66,7 +67,22 @@ def main():
     text += "\n[frozen]\n"
     text += f'start = "{args.start}"\n'
     text += 'keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]\n'
-    text += "layers = [" + ", ".join(f'"{layer}"' for layer in args.held_layers) + "]\n"
+    touched = set()
+    try:
+        for line in open(args.layers):
+            fields = line.split()
+            if fields and fields[0] in ("before", "after"):
+                touched |= set(fields[1:])
+    except OSError as error:
+        fail(f"cannot read {args.layers} ({error.strerror})")
+    if not touched:
+        fail(f"{args.layers} names no layer")
+    held = [layer for layer in args.stack_layers if layer not in touched]
+    if held:
+        text += "layers = [" + ", ".join(f'"{layer}"' for layer in held) + "]\n"
+    else:
+        text += ("# No layer is held: the touched nets' old wiring, which the change takes off,\n"
+                 "# used every layer of the stack (eco_layers.txt).\n")
     renamed = []
     try:
         for line in open(args.spare_patch):

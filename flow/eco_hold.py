@@ -234,6 +234,10 @@ def splice(args):
     order = lambda name: (int(name[1:]), name[0] == "M")
     print("eco splice: layers of the touched nets before the change: " + " ".join(sorted(altered["before"], key=order)))
     print("eco splice: layers of the touched nets after the change: " + " ".join(sorted(altered["after"], key=order)))
+    if args.layers_out:
+        with open(args.layers_out, "w") as handle:
+            handle.write("before " + " ".join(sorted(altered["before"], key=order)) + "\n")
+            handle.write("after " + " ".join(sorted(altered["after"], key=order)) + "\n")
     print(f"PASS eco splice: {replaced} nets take their new wiring, {len(unrouted)} of them without wires")
 
 
@@ -245,6 +249,7 @@ def main():
     parser.add_argument("--lef", help="technology LEF, for the layers' widths (hold)")
     parser.add_argument("--routed", help="the routed scratch DEF (splice)")
     parser.add_argument("--start", help="the DEF before the change, for the layers that it alters (splice)")
+    parser.add_argument("--layers-out", help="file for those layers (splice)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.mode == "hold":
