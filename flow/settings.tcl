@@ -95,7 +95,7 @@ set spare_min_area 10.0           ;# um2 of placed cells in a tile
 set spare_control_registers {u_core_regs.* u_ring_node.*}
 set spare_control_count 10
 set spare_ring_count 10
-set spare_reach 32.0              ;# um, Manhattan, from any logic cell to each spare type
+set spare_reach 35.0              ;# um, Manhattan, from any logic cell to each spare type
 set spare_gates {
   INVx2_ASAP7_75t_L   2 low
   BUFx2_ASAP7_75t_L   1 low
@@ -118,7 +118,8 @@ set spare_tie_high TIEHIx1_ASAP7_75t_R
 # load kind takes its share of decap, in fF per load, from the free sites
 # within its radius (um, Manhattan) after global routing. The SRAM loads
 # are the clock pins and every decap_sram_pin_step-th data pin. Capacitance
-# in fF per cell and flavour, measured from the kit's transistor netlists.
+# in fF per cell and flavour at TT, from the kit's transistor netlists
+# (make decap-cap, run r22), to 0.01 fF.
 set decap_cells {
   DECAPx10 {R 5.37 L 5.43 SL 5.48}
   DECAPx6  {R 3.25 L 3.29 SL 3.32}
@@ -129,7 +130,7 @@ set decap_cells {
 set decap_share {clock 15.0 sram 15.0 loop 10.0}
 set decap_radius {clock 4.0 sram 6.0 loop 6.0}
 # pF of decap that each kind must hold in all (the plan's totals)
-set decap_target {clock 11.2 sram 3.5 loop 1.5}
+set decap_target {clock 11.0 sram 3.2 loop 1.4}
 set decap_sram_pin_step 8
 # Physical cells that the netlists leave out
 set decap_masters [lmap name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1} {
