@@ -191,26 +191,31 @@ The ``clk`` tree is rooted at the die centre. In ``shift`` both clocks run at
 
 The clocks are asynchronous to each other. The only crossings are two
 four-phase level handshakes, the data that they qualify, and the two reset
-synchronizers. Each handshake has a two-flop ``vfu_sync`` on its request and on
-its acknowledge. The first copies ``CONTROL``, ``BAND``, ``CAP`` and any
-pending counter clears from the ring to the core. The second returns the
+synchronizers. Each handshake has a ``vfu_sync`` on its request and on its
+acknowledge, three flops deep where ``clk`` receives and two where
+``ring_clk`` receives (section Synchronizer MTBF). The first copies
+``CONTROL``, ``BAND``, ``CAP`` and any pending counter clears from the ring
+to the core. The second returns the
 counters to the ring in a round robin, each with its counter number beside its
 value. Both run continuously. The data of a handshake is loaded into a holding
 register when the request rises and held until the acknowledge returns, and
 it is sampled without a synchronizer. The constraints bound the request,
 acknowledge and holding paths by one core period, with hold cut, because the
-receiver takes the data at least two receiving edges after the request.
+receiver takes the data at least two receiving edges after the request
+(three on ``clk``).
 
 The specification's bounds follow from the round trip of a handshake. A
 change is acted on by the receiving logic at the second or third receiving
-edge after it, the third when the first stage resolves late. The core answers
-a ring change within four ``clk`` cycles (3.75 ns), which is inside the ring
-period in which it arrives. One round trip is therefore two ring-side
-synchronizations of at most 3 ring periods each, 6 ring periods in all.
+edge after it on ``ring_clk``, and at the third or fourth on ``clk``, the
+later one when the first stage resolves late. The core answers a ring change
+within five ``clk`` cycles (4.7 ns at 1,067 MHz, 4.2 ns at 1,200 MHz), which
+is inside the ring period in which it arrives. One round trip is therefore
+two ring-side synchronizations of at most 3 ring periods each, 6 ring
+periods in all.
 
 - A configuration write that is served at the edge on which a copy is loaded
   misses that copy. It waits for the copy's round trip (6 periods) and goes
-  out with the next request, which the core takes within 3.75 ns, so it takes
+  out with the next request, which the core takes within 4.7 ns, so it takes
   effect after at most 7 ring periods. The specification gives 12, two full
   round trips, which leaves 5 periods of margin.
 - With four lanes there are 8 counters and each round trip carries one, so a
@@ -226,7 +231,7 @@ request with an old acknowledge.
 Synchronizer MTBF
 ~~~~~~~~~~~~~~~~~
 
-The block has six synchronizers: the four handshake ``vfu_sync`` pairs
+The block has six synchronizers: the four handshake ``vfu_sync`` chains
 (``SDFHx1``) and the two ``vfu_reset_sync`` chains (``DFFHQNx1``). Their bar
 is set from the chip: four fuser slices on a chip, a fleet of 10 million
 chips, 10 years of operation each, and at most 0.01 synchronizer failures
@@ -235,16 +240,29 @@ over the whole fleet's life. Each synchronizer therefore needs
     MTBF >= 4 x 6 x 10^7 x 10 years / 0.01 = 2.4 x 10^11 years
 
 at SS, 0.63 V, 100 C, at 1,067 MHz and at 1,200 MHz. MTBF is
-exp(t_r / tau) / (T_w x f_clk x f_data), with the resolution time t_r the
-sampling period less the second stage's setup, the first stage's
-clock-to-output, 25 ps of skew and the wire between the stages, and f_data
-bounded by one change of the sampled signal per sending-clock period. A
-reset pin has no sending clock: its rate is bounded by one change a
-millisecond, and a reset synchronizer's three flops give two stages of
-resolution time. The
-kit gives no resolution time constant tau or window T_w, so both are measured
-by simulating the kit's transistor netlist of each flop (``make mtbf``).
+exp(t_r / tau) / (T_w x f_clk x f_data). Each stage of resolution time is the
+sampling period less the flop's clock-to-output, the synchronous-reset gate
+in front of the next flop, that flop's setup, 25 ps of skew and 10 ps of
+wire. A four-phase handshake signal changes again only after the partner's
+answer has come back through the sender's own synchronizer, so f_data is at
+most one change per two ring periods (50 MHz) or three core periods. A
+reset pin has no sending clock: its rate is bounded by two changes a
+millisecond. A reset synchronizer's main output has two stages of
+resolution time and its early output, taken from the second flop, one. The
+kit gives no resolution time constant tau or window T_w, so both are
+measured by simulating the kit's transistor netlist of each flop
+(``make mtbf``).
 
+Run r22 measured tau = 22.1 ps and T_w = 6.8 ps for ``SDFHx1``, and
+tau = 20.8 ps and T_w = 4.4 ps for ``DFFHQNx1``. With two flops the handshake
+receivers on ``clk`` had 630 to 734 ps of resolution time where the bar needs
+about 1,250 ps, and reached only 12 years at 1,067 MHz and a month at
+1,200 MHz. They therefore take three flops (design review S-11), which gives
+1,254 to 1,469 ps and meets the bar at both grades, by 8 ps of resolution
+time at 1,200 MHz. The receivers on ``ring_clk`` and the main reset outputs
+meet it by far with two. The early output of ``u_rst_sync`` misses it
+(7 x 10^7 years at 1,067 MHz); its depth is fixed by the reset edges that the
+interface specification gives, so it stays open (design review S-12).
 
 Clock gating
 ------------
@@ -616,7 +634,9 @@ For revision 3 the finder takes ten points and writes 18 gates:
      - copied from the new synthesis
      - 1
 
-The ECO stage (``flow/eco_freeze.tcl``) applies the patch:
+In releases 1.1 and 1.2 the ECO stage applied the patch with new cells.
+Release 1.3 makes the same patch from the drop's spares instead (section
+Revision 3 from spares), and that stage was retired with it:
 
 - It reads the drop's database with the parasitics of its sign-off and
   creates the new registers before the constraints are read, so that their
@@ -634,7 +654,7 @@ The ECO stage (``flow/eco_freeze.tcl``) applies the patch:
 - Only the nets whose pins changed lose their wires, and incremental global
   and detailed routing route them again. Fill is restored.
 
-The ECO's targets come from the patch before the layout run, in the sign-off
+The ECO's targets came from the patch before the layout run, in the sign-off
 configuration written by ``flow/eco_frozen.py``. The router reroutes more
 nets than the stage lists, because detailed routing rips up neighbours where
 a new wire or pin meets them. In run r16 sign-off counted 2,196 rerouted nets
@@ -760,16 +780,16 @@ global placement:
 - A tile that holds 10 or more ``ring_clk`` registers also gets an
   ``SDFHx1`` on ``ring_clk``.
 - A cluster is legalized within 12 um of its centroid. Cluster centres lie
-  6 to 25 um apart, and every logic cell has each spare type within 32 um
+  6 to 25 um apart, and every logic cell has each spare type within 35 um
   (Manhattan) of it; the cells farthest away are the port buffers in the
-  core's corners. 32 um of M2 and M3 adds about 6 fF, 10 to 15 ps at SS for
-  these drives. A spare moves both the net into a gate and the net
+  core's corners, up to 32.7 um away on the base (run r23). 35 um of M2 and
+  M3 adds about 7 fF, 10 to 15 ps at SS for these drives. A spare moves both the net into a gate and the net
   out of it, and a decomposed gate adds a level, so a path through the
   change can lose 20 to 40 ps; the revision 3 paths had +30 ps at the
   drop's sign-off, and the change's own run measures them.
 - The ring node's 375 registers fill four tiles above the count on every
   level, so each level has four ``ring_clk`` spare flops. The floorplan
-  check holds every scanned ``ring_clk`` register to one within 32 um. The
+  check holds every scanned ``ring_clk`` register to one within 35 um. The
   reset synchronizer's flops are not held to it, since a change adds no
   register there.
 
@@ -817,13 +837,13 @@ IR drop is). It goes where the current steps are sharpest, in these shares:
 =====================  ===================================  =============  ========  ========
 load                   share                                sites within   per load  in all
 =====================  ===================================  =============  ========  ========
-clock tree drivers     the tree's switched capacitance       4 um           15 fF     11.2 pF
-                       (11.2 pF over about 760 drivers)
-SRAM clock and data    10% of each macro's switched          6 um           15 fF     3.5 pF
+clock tree drivers     the tree's switched capacitance       4 um           15 fF     11.0 pF
+                       (11.2 pF over 700 to 760 drivers)
+SRAM clock and data    10% of each macro's switched          6 um           15 fF     3.2 pF
 pins                   capacitance (3.9 pF in all), over
                        its clock pins and every 8th data
                        pin, as far as the free sites reach
-fusion loops (R5)      10 fF a register, as far as the       6 um           10 fF     1.5 pF
+fusion loops (R5)      10 fF a register, as far as the       6 um           10 fF     1.4 pF
                        free sites beside the R5 registers
                        reach on the densest level
 =====================  ===================================  =============  ========  ========
@@ -833,10 +853,14 @@ the router sees the cells and no wire has to give way to them later. It
 takes the free sites nearest each load, largest cell first, and gives each
 cell the threshold flavour of its neighbour, so that the implant layers run
 on. The totals in the last column are the targets that the floorplan check
-holds each level to. The SRAM and loop totals are below what the shares
+holds each level to. The clock total allows for the drop's tree, which has
+the fewest drivers (11.1 pF placed, run r23). The SRAM and loop totals are
+below what the shares
 would give, because the channels beside the macro pins and the R5
 registers are the densest parts of the core and have few free sites left
-at 51 to 56%. Decap, like fill, stays out of our utilization.
+at 51 to 57%; they are what the densest levels hold there (3.26 pF of SRAM
+decap on the 1,200 MHz grade and 1.46 pF of loop decap on the drop, run
+r23). Decap, like fill, stays out of our utilization.
 
 Utilization
 ~~~~~~~~~~~
@@ -860,12 +884,13 @@ the same as in section Counter freeze ECO. A second step maps it onto spares:
   of the value that gives the patch's function.
 - Each new register becomes the nearest free spare flop of its clock.
 - Nets that the patch touches lose their wires and are routed again on M2
-  to M5, with the vias V1 to V4 that reach the spares' pins. M1, M6 and M7,
-  and the vias V5 and V6 onto M6 and M7, stay unchanged, and are held so in
-  the sign-off configuration (``[frozen]`` ``layers``), together with
-  ``base_layers``, the clock tree, ports, pins and outline. That holds only
-  if no touched net ran on M6 or M7 before the change, which the change's
-  run checks.
+  to M5, with the vias V1 to V4 that reach the spares' pins, while every
+  other net is held as it is. The sign-off configuration holds
+  ``base_layers``, the clock tree, ports, pins and outline, and in
+  ``layers`` every layer that neither the old nor the new wiring of a
+  touched net uses. A touched net loses its old wiring on whatever layers it
+  ran, so which layers stay unchanged depends on the nets that the patch
+  touches; the change's run lists them.
 - The targets are 0 cells added, removed, resized and moved, and the nets
   that the patch touches rerouted: the spares' tie nets, the patch's own
   nets and the nets whose loads it moves.

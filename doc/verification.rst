@@ -479,6 +479,34 @@ revision 3 (sections Revision 2 and Revision 3), traced there. The draw is
 the same mutants, since the grade's RTL differs from revision 3's in one
 constant.
 
+Spares and revision 3 from spares
+---------------------------------
+
+Release 1.3 changes no RTL and no bench. Spare cells and decap are layout
+cells, so the bench, coverage and mutants of every level are those of
+release 1.2; sign-off's gate-level runs on the final netlists, its
+equivalence and its RTL check judge the layouts with spares. The spare flops
+sit in the scan chains with their data tied low, and their outputs reach
+only the next flop's scan input, so in function they are invisible at the
+ports; the project's equivalence check of each stitched netlist passes with
+them.
+
+Revision 3 is now a metal-only change on the drop's spares. Its function is
+checked before the layout at two points:
+
+- The patch finder's check (``make eco-patch-check``) simulates the drop's
+  layout with the rectification patch, and then with the patch mapped onto
+  spares (``flow/eco_spares.py``), against the synthesis of revision 3's RTL
+  at every register input and output port on 4,096 and 65,536 patterns. A
+  spare flop is compared as the register it becomes. Its bad inputs take the
+  freeze off one counter event in the patch, and tie one spare gate's second
+  input to its first in the mapped patch; both must fail.
+- Sign-off's equivalence check of the final netlist against the synthesized
+  revision 3, and its RTL check against revision 3's RTL, are the proof.
+
+The scan shift check runs on every level, ``vfu_eco`` included. Revision 3's
+chains are the drop's, since its spare flops were stitched from the start.
+
 Running
 -------
 

@@ -20,3 +20,6 @@ r18,bd74049,GDS (vfu_eco by rectification ECO on the drop),+30.2 (sign-off),0,+1
 r19,c42bac2 + grade level rules in progress,GDS (vfu_1200 trial),+35.1 (sign-off),0,+11.0 (sign-off),0,0,39684,5544,revision 3 unchanged at 0.833 ns on the base floorplan: placed +13.5 (fusion loop +79.1); routed +24.8 by the flow; sign-off setup and hold met; power/IR/gate-level runs void (bench patch applied mid-run); no class needs a fix
 r20,dcfc742,GDS (vfu_1200),+41.8 (sign-off),0,+11.7 (sign-off),0,0,39849,5549,1200 MHz grade: placed +25.4; SIGNOFF PASS with --release and record; own checks pass; power 174.0 mW and IR 1.85% (estimates); SLVT 5.1%
 r21,3d0dd14,GDS and hand-off (four levels),+31.8 / +30.3 / +30.2 / +41.8 (sign-off),0,+12.9 / +12.8 / +12.3 / +11.7 (sign-off),0,0,37180 / 40290 / 40311 / 39849,5103 / 5574 / 5577 / 5549,release 1.2 from a clean checkout: make signoff with --release 67 min 52 s (SIGNOFF PASS on all four levels; own checks pass; vfu and vfu_drop DEFs byte-identical to release 1.1; vfu_eco equal to r18 and vfu_1200 to r20) and make handoff 30 min 14 s
+r22,5e48f3a,circuit simulation (synchronizer flops and decap cells),,,,,,,,"tau 22.1 ps (SDFHx1) and 20.8 ps (DFFHQNx1) at SS; two-flop core-side handshake synchronizers 12 years at 1,067 MHz, made three flops (S-11) and then 2.1e23 s and 1.5e19 s against the 2.4e11-year bar; early reset output 7.4e7 years, open (S-12); DECAPx10 5.37 fF at TT"
+r23,5e48f3a + working tree (decap totals and ECO records in progress),GDS (vfu / vfu_drop / vfu_1200 with spares and decap),+40.1 / +29.5 / +34.7 (sign-off),0,+11.0 / +11.9 / +11.0 (sign-off),0,0,37686 / 40830 / 40828,5166 / 5622 / 5649,"spare clusters in 35 tiles (813 / 782 / 799 cells), decap 17.8 / 16.3 / 16.4 pF; utilization with spares 52.1 / 56.8 / 57.1%; SIGNOFF PASS with record on each; base floorplan check failed two corner port buffers at 32.7 um (reach then 32 um, now 35)"
+r24,5e48f3a + working tree (held-layer rule in progress),GDS (vfu_eco from spares),+29.5 (sign-off),0,+11.9 (sign-off),0,0,40830,5622,"revision 3 metal-only: 18 gates and 3 registers on 25 spares; 0 cells added, removed, resized, moved; 56 nets rerouted (target 56); masks M1-M7 and V1-V6, base layers held; SIGNOFF PASS with record"

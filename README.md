@@ -11,8 +11,9 @@ register ring configures the block and reads its counters. The block is
 built flat on ASAP7 at 1,067 MHz with 20 SRAM macros, in three revisions on
 one floorplan: the base `vfu`, the final RTL drop `vfu_drop`, which weights
 the class counts by the update's confidence and reports the runner-up class,
-and `vfu_eco`, the drop with a counter freeze made as an ECO on its routed
-layout, which is the revision that goes to tapeout. Revision 3 also comes as
+and `vfu_eco`, the drop with a counter freeze made from the drop's spare
+cells as a metal-only change on its routed layout, which is the revision
+that goes to tapeout. Every layout carries spare cells and decap. Revision 3 also comes as
 `vfu_1200`, a 1,200 MHz speed grade laid out anew on the same floorplan for
 the chip variant with LPDDR5X-9600 memory.
 
@@ -25,110 +26,106 @@ updates entering on the west edge and records leaving on the east edge
 the signal wires of M6 and M7, are `doc/images/final.png`,
 `doc/images/final_drop.png`, `doc/images/final_eco.png` and
 `doc/images/final_1200.png`, and
-`doc/images/eco_change.png` and `doc/images/eco_cells.png` draw what the ECO
-changed.
+`doc/images/eco_change.png` and `doc/images/eco_cells.png` draw the nets
+that the metal-only change routed again and the spares that it used.
 
 ## Status
 
-All four levels are signed off. Release 1.2 (run r21) rebuilt them from a
-clean checkout of commit `3d0dd14` with `make signoff`, and
-`signoff run --release` gave SIGNOFF PASS on `vfu`, `vfu_drop`, `vfu_eco`
-and `vfu_1200`, with every project check passing on each and failing on its
-bad input. The final layouts of `vfu` and `vfu_drop` are byte for byte those
-of releases 1.0 and 1.1. `vfu_eco` is the smaller rectification ECO of run
-r18, and `vfu_1200` the layout of run r20. The figures below are those of run
-r21, on the sources of that commit.
+All four levels are signed off with spare cells and decap in every layout,
+and revision 3 is made from the drop's spares as a metal-only change. The
+figures below are those of runs r23 and r24 (sign-off with `--record` on
+each level, from the sources of commit `140d861`'s tree); release 1.3 is
+being recorded from a clean checkout (run r25).
 
 | target | specification | `vfu` | `vfu_drop` | `vfu_eco` | `vfu_1200` |
 |---|---|---|---|---|---|
 | `clk` period | 0.937 ns, 0.833 ns for the 1,200 MHz grade | 0.937 ns | 0.937 ns | 0.937 ns | 0.833 ns |
-| setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0 ps or more | +31.8 ps (func), shift +489 ps | +30.3 ps, shift +499 ps | +30.2 ps, shift +465 ps | +41.8 ps, shift +507 ps |
-| hold at FF and SS, 8 ps uncertainty | 0 ps or more | +12.9 ps (FF) | +12.8 ps | +12.3 ps | +11.7 ps |
+| setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0 ps or more | +40.1 ps (func), shift +538 ps | +29.5 ps, shift +561 ps | +29.5 ps, shift +518 ps | +34.7 ps, shift +509 ps |
+| hold at FF and SS, 8 ps uncertainty | 0 ps or more | +11.0 ps (FF) | +11.9 ps | +11.9 ps | +11.0 ps |
 | ring clock, 10 ns, 300 ps uncertainty | met | met in every mode and corner | met | met | met |
-| port budgets: west 330, east 375, fill/drain 420 ps, ring 5 ns | met | met, port registers within 9.8 ps of the mean clock | met, within 5.8 ps | met, within 5.9 ps | met, within 8.8 ps |
+| port budgets: west 330, east 375, fill/drain 420 ps, ring 5 ns | met | met, port registers within 8.1 ps of the mean clock | met, within 10.1 ps | met, within 10.0 ps | met, within 9.5 ps |
 | latency | fixed, 14 cycles at most | 10 cycles for every record, spread 0 | 10, spread 0 | 10, spread 0 | 10, spread 0 |
 | throughput | 1 update per lane per cycle | 1.00 | 1.00 | 1.00 | 1.00 |
-| SLVT share | 35% of cells at most | 3.4% | 6.1% | 6.1% | 5.1%, 68.6% of the logic cells' leakage at TT |
-| utilization (placed cells and taps over the core outside macros) | 51% base, about 55% after the drop | 51.4% | 55.9% | 56.1% | 56.3% |
+| SLVT share | 35% of cells at most | 3.7% | 5.4% | 5.4% | 5.1% |
+| utilization (placed cells, spares and taps over the core outside macros) | 51% base, about 55% after the drop | 52.1% (51.2% without spares) | 56.8% (56.0%) | the drop's | 57.1% (56.2%) |
+| spare cells | by the plan's rule | 813 in 35 clusters | 782 | 782, 25 used | 799 |
+| decap (clock, SRAM, loop) | 11.0, 3.2, 1.4 pF | 12.3, 3.8, 1.7 pF | 11.15, 3.69, 1.46 pF | the drop's | 11.62, 3.26, 1.52 pF |
 | outline | rectangle 1.5:1, long side west to east | die 144.612 x 96.390 um | the base's, held by `[frozen]` | the drop's, held by `[frozen]` | the base's, held by `[frozen]` |
 | pins, macros, power grid | later levels keep the base's | | equal to the base's final layout | equal to the base's final layout | equal to the base's final layout |
-| static IR drop (estimate) | 3% per rail | VDD 1.65%, VSS 1.40% | VDD 1.65% | VDD 1.65% | VDD 1.85%, VSS 1.57% |
-| cells | about 48,000, about 4,000 more after the drop | 27,722 synthesized, 33,205 placed | 30,297, 36,315 | 30,557, 36,336 | 30,499, 35,874 |
-| clock-pin slew | 60 ps at TT | 34.2 ps | 27.7 ps | 27.7 ps | 29.4 ps |
+| static IR drop (estimate) | 3% per rail | VDD 1.63% | VDD 1.65% | VDD 1.65% | VDD 1.85% |
+| cells | about 48,000, about 4,000 more after the drop | 27,756 synthesized, 33,711 placed | 30,584, 36,855 | 30,264, 36,855 | 30,454, 36,853 |
+| clock-pin slew | 60 ps at TT | 33.1 ps | 32.7 ps | 32.7 ps | 33.2 ps |
 | coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
-| power at TT on the workload (estimate) | recorded | 153.0 mW, 126.9 mW of it in the SRAMs | 155.9 mW | 155.9 mW | 174.0 mW, 142.4 mW in the SRAMs |
-| ECO: cells added, removed, resized, moved; nets rerouted | targets from the patch: 21, 0, 0, 0; 166 | | | 21, 0, 0, 0; 140 | |
+| power at TT on the workload (estimate) | recorded | 152.8 mW, 126.9 mW of it in the SRAMs | 155.2 mW | 155.2 mW | 174.8 mW |
+| synchronizer MTBF at SS | 2.4 x 10^11 years each (plan) | handshakes and main resets meet it at 1,067 and 1,200 MHz; the early reset output misses (7 x 10^7 years) | same RTL | same | same |
+| ECO: cells added, removed, resized, moved; nets rerouted | targets from the patch: 0, 0, 0, 0; 56 | | | 0, 0, 0, 0; 56 | |
 
-Placed cell counts leave out taps and fill, and the synthesized counts are
-sign-off's. `vfu_eco`'s utilization is that of its final layout without the
-clock tree and hold cells, since it has no placement of its own. Figures that
+Placed cell counts leave out taps, fill and decap, and the synthesized
+counts are sign-off's. `vfu_eco` has no placement of its own. Figures that
 pass through the SRAMs rest on typical-only views and are estimates, as are
-power and IR drop. Run records r13, r14, r16 and r20 give the worst paths,
-r16 and r18 what the two ECOs touched, and r19 the trial of revision 3 at
-0.833 ns.
+power and IR drop. Run records r23 and r24 give the spare and decap stage
+and the metal-only change, r22 the MTBF and decap measurements, and r13,
+r14, r16 and r20 the worst paths of earlier layouts.
 
-Closed in release 1.2:
+![Spares and decap](doc/images/spares.png)
 
-- The 1,200 MHz grade `vfu_1200`. The trial synthesized revision 3 unchanged
-  at 0.833 ns and met timing in every class of path at placement and after
-  routing (run r19), so the grade keeps the pipeline and the latency of 10.
-  Its only RTL change is the speed grade field of `ID`. It has its own bench
-  patch, design review rows, sign-off configuration with `[frozen]` pins and
-  outline, CI entry and hand-off views, and signed off with the release bars
-  (run r20).
-- The released layouts are unchanged by the grade's constraints, which set
-  the period through a variable of the common SDC.
-- Revision 3 is made by a rectification ECO (run r18): the patch finder gates
-  the layout's own counter events and read-back muxes with the freeze
-  registers, so the ECO adds 21 cells and reroutes 140 nets, where r16 added
-  795, removed 648 and rerouted 2,196. Its targets come from the patch, with
-  0 where the method makes no change (review item RV-11).
+The base's final layout with its 35 spare clusters (green) and decap (cyan)
+(`make spare-picture`, run r23).
 
-Closed in release 1.1:
+Closed in release 1.3:
 
-- Revision 3, the counter freeze, from its specification through the RTL,
-  model and tests as patches on the drop, a unit test of the saturated
-  counters, and a scripted ECO on the drop's routed database (run r16) with
-  its own sign-off, `[frozen]` table and targets.
-- Release runs apply the release bars (`make signoff SIGNOFF_FLAGS=--release`),
-  and the routed pictures show cells, macros and the top two routing layers.
+- Spare cells in every laid-out level: a cluster of 17 gates, a `clk` scan
+  flop and two ties in each tile of a 7 x 5 grid, doubled where the control
+  registers sit, with `ring_clk` flops in the ring node. The flops are
+  clocked and stitched from the start, and each level's hand-off carries a
+  generated spare map. Decap beside the clock drivers, the SRAM pins and the
+  fusion loops, inserted before detailed routing, sized from the measured
+  capacitance of the kit's decap cells (runs r22, r23).
+- Revision 3 as a metal-only change on the drop's spares: 18 gates and three
+  registers on 25 spares, no cell added, removed, resized or moved, and only
+  the 56 touched nets routed again, with every other net held (run r24).
+- Synchronizer MTBF computed (review item RV-12): the two handshake
+  synchronizers that `clk` receives take a third flop, and then meet the bar
+  at both grades (design review S-11, run r22).
+- The floorplan check holds spares and decap to the plan, and the scan shift
+  check runs through every chain of every level, `vfu_eco` included.
 
 Open:
 
+- The early output of the core's reset synchronizer misses the MTBF bar
+  (7 x 10^7 years at 1,067 MHz, 4 x 10^5 at 1,200 MHz). Its depth is fixed
+  by the reset edges of the interface specification, which the locked bench
+  checks (design review S-12).
+- The metal-only change takes off the touched nets' whole old wiring, which
+  reached M7, so no signal layer is held unchanged; keeping the wiring of
+  nets that only gain loads would hold M6 and M7. The flop with the least
+  margin at 1,200 MHz is 8 ps of resolution time above the MTBF bar.
+- Decap is placed by a rule on the switched capacitance; a dynamic drop
+  analysis, which would judge it, is not run (sign-off computes static drop
+  only).
 - The cell count is well below the specification's figure of about 48,000,
   because a lane maps to about 5,000 cells rather than the plan's 12,000.
   `LANES` = 4 is the nearest of the allowed lane counts (run record r01).
 - The specification's cell figure is locked for sign-off as 96,000 for the
-  base and 104,000 for the drop, revision 3 and the grade, twice the statement of work's
-  figures, so sign-off's size check allows more cells than the requirement
-  implies.
-- SRAM channels stand above the plan's 55% after the post-tree repair, six
-  of eight on the base (up to 72.8%), all eight on the drop (64.7 to
-  71.7%) and, at placement, all eight on the grade (61.9 to 70.7%). Routing
-  is clean on every level.
-- Sign-off counts 20 fewer synthesized cells than the synthesis report on
-  each level, and we have not traced which.
-- Four mutants survive on each level. Each changes nothing that the ports
-  can show (the verification notes, section Mutants). A second draw on
-  revision 3 left a write-clock mutant of one payload bank untraced.
-- The hold cells on register-to-register paths that the repair after global
-  routing adds (506 on the base, 866 on the drop, 797 on the grade) are not
-  traced.
-- Sign-off's RTL check leaves about 465 of its 23,420 compare points (the
+  base and 104,000 for the drop, revision 3 and the grade, twice the
+  statement of work's figures, so sign-off's size check allows more cells
+  than the requirement implies.
+- SRAM channels stand above the plan's 55% after the post-tree repair on
+  every level (up to about 72%). Routing is clean on every level.
+- Sign-off counts fewer synthesized cells than the synthesis report on each
+  level, and we have not traced which.
+- Four mutants survive on each level, redrawn from the changed RTL. Each
+  changes nothing that the ports can show (the verification notes, section
+  Mutants).
+- The hold cells that the repair after global routing adds are not traced.
+- Sign-off's RTL check leaves about 465 of its compare points (the
   partial-product registers of R3) to 20,000 random cycles on every level.
   The flow's own equivalence check proves each level's stitched netlist
   (revision 3's synthesized netlist) equal to its RTL in full.
-- Synchronizer MTBF is not computed on any level. The kit gives no
-  resolution time constant, and the grade's faster clock shortens it
-  (design review G-8).
-- The ECO's patch finder rests on random patterns, and sign-off's equivalence
-  check is its proof. The rectification has been tried on release 1.1's
-  drop layout only, and its rerouted-net target rests on one earlier run.
-  The patch places 18 gates and three flops, so it is not a metal-only ECO.
-- Revision 3's worst hold moved to `upd_data[114]` into lane 1's input
-  register (+12.3 ps), whose clock leaf the core's new `freeze_q` joined.
-  It is not traced further.
+- The patch finder rests on random patterns, and sign-off's equivalence
+  check is its proof; it has been tried on the drop's layouts of releases
+  1.1 and 1.3.
 
 ## Releases
 
@@ -159,12 +156,14 @@ synthesis, layout, simulation and equivalence tools. The tools notes in
 | `make ci` | the test command: for the base, the drop and the 1,200 MHz grade, sign-off's function checks with coverage and mutants, the flow through placement with its check, equivalence of the placed netlist, early sign-off and the floorplan check; for `vfu_eco`, the function checks, a synthesis of the patched RTL proved equal to it and early sign-off on that netlist |
 | `make backend` | the base's flow from synthesis to GDS, with the clock-tree check |
 | `make drop-backend` | the drop's flow on the base's floorplan |
-| `make LEVEL=vfu_eco backend` | revision 3's ECO on the drop's routed database and sign-off parasitics, then GDS |
+| `make LEVEL=vfu_eco backend` | revision 3 from the drop's spares on its routed database and sign-off parasitics, then GDS |
 | `make LEVEL=vfu_1200 backend` | the 1,200 MHz grade's flow on the base's floorplan (after `make grade-src`) |
 | `make LEVEL=... path-classes` | worst slack and failing ends by class of path at a stage (`PATH_CLASSES_STAGE`, placement by default) |
 | `make LEVEL=... vt-leakage` | cells and leakage at TT by threshold flavour on the final layout |
+| `make LEVEL=... spare-picture` | the final layout with free and used spares and decap |
+| `make mtbf`, `make decap-cap` | synchronizer MTBF and decap capacitance by circuit simulation of the kit's netlists (outside CI; `make mtbf` fails while a synchronizer misses the bar) |
 | `make signoff` | all four levels from a clean build, `signoff run`, and the project's checks with their bad inputs (`SIGNOFF_FLAGS=--release` for a release) |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of every signed-off level, each read back |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the spare map of every signed-off level, each read back |
 | `make` | every result: `make signoff`, then `make handoff` |
 
 `build/` holds every result and is never committed.
