@@ -23,8 +23,11 @@ $(FLOW_DIR)/equiv/report.json: $(FLOW_DIR)/1_synth_functional.v $(DIGEST_DIR)/eq
 	@echo "stage equivalence"
 	@$(EQUIV_RUN) $(FLOW_DIR) $< $(LANES) $(RTL_FILES) > $(FLOW_DIR)/equiv.log 2>&1 || { tail -30 $(FLOW_DIR)/equiv.log; exit 1; }
 
+# The synthesized netlist has no spares, so the spares' exceptions give way
+# to a file without any.
 ci-early-synth: $(FLOW_DIR)/1_synth.v
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $< --out $(SIGNOFF_DIR)/ci_early_$(LEVEL)
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $< -D spare_sdc=constraints/eco_spares_none.sdc \
+	  --out $(SIGNOFF_DIR)/ci_early_$(LEVEL)
 
 # LAYOUT
 ECO_START := build/drop/flow

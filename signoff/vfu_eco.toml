@@ -1,6 +1,12 @@
 include = ["signoff/vfu_eco.limits.toml", "signoff/vfu_eco_frozen.toml"]
 design = "build/eco/design.json"
 
+# The exceptions of the spare flops that became new registers. CI's early
+# check of the synthesized netlist, which has no spares, reads
+# constraints/eco_spares_none.sdc in their place.
+[vars]
+spare_sdc = "constraints/eco_spares.sdc"
+
 [files]
 synth = "build/eco/flow/1_synth.v"
 def = "build/eco/flow/6_final.def"
@@ -11,11 +17,11 @@ gds = "build/eco/flow/6_final.gds"
 # became, for the spares' own names (generated, make eco-frozen-config).
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc", "constraints/eco_spares.sdc"]
+sdc = ["constraints/func.sdc", "$spare_sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc", "constraints/eco_spares.sdc"]
+sdc = ["constraints/shift.sdc", "$spare_sdc"]
 
 # MACROS
 [[macro]]
