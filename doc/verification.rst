@@ -507,6 +507,14 @@ checked before the layout at two points:
 The scan shift check runs on every level, ``vfu_eco`` included. Revision 3's
 chains are the drop's, since its spare flops were stitched from the start.
 
+Release 1.3 has one RTL change: the handshake synchronizers that ``clk``
+receives take a third flop (design review S-11), so the core acts on a ring
+change one core cycle later. The bench judges the handshakes by their
+bounds in ring periods, not by the cycle, and all its runs passed on every
+level with the change (sign-off's bench in runs r23 to r25), as did the
+gate-level runs, coverage (99.8% of lines and 99.5% of branches) and the
+mutants, which are drawn anew from the changed RTL.
+
 Running
 -------
 
