@@ -15,6 +15,7 @@ set top [[ord::get_db_block] getName]
 write_abstract_lef -bloat_occupied_layers $out/$top.raw.lef
 
 # NETLISTS
-set physical [concat $tap_master $fill_cells]
+# Taps, fill and decap carry no logic and have no timing or simulation view.
+set physical [concat $tap_master $fill_cells $decap_masters]
 write_verilog -remove_cells $physical $out/$top.v
 write_verilog -include_pwr_gnd -remove_cells $physical $out/$top.pg.v
