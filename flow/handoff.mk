@@ -157,8 +157,9 @@ endef
 # MODE
 # $(1) level, $(2) mode
 # The 1,200 MHz grade reads its functional constraints through a file that
-# sets the clock and then reads the common one.
-handoff_sdc = constraints/$(2)$(if $(filter vfu_1200-func,$(1)-$(2)),_1200).sdc
+# sets the clock and then reads the common one, and revision 3 through files
+# that add its spare flops' exceptions.
+handoff_sdc = constraints/$(2)$(if $(filter vfu_1200-func,$(1)-$(2)),_1200)$(if $(filter vfu_eco,$(1)),_eco).sdc
 
 define handoff_mode
 # The models are written from the constraints without their driving cells,
