@@ -23,3 +23,4 @@ r21,3d0dd14,GDS and hand-off (four levels),+31.8 / +30.3 / +30.2 / +41.8 (sign-o
 r22,5e48f3a,circuit simulation (synchronizer flops and decap cells),,,,,,,,"tau 22.1 ps (SDFHx1) and 20.8 ps (DFFHQNx1) at SS; two-flop core-side handshake synchronizers 12 years at 1,067 MHz, made three flops (S-11) and then 2.1e23 s and 1.5e19 s against the 2.4e11-year bar; early reset output 7.4e7 years, open (S-12); DECAPx10 5.37 fF at TT"
 r23,5e48f3a + working tree (decap totals and ECO records in progress),GDS (vfu / vfu_drop / vfu_1200 with spares and decap),+40.1 / +29.5 / +34.7 (sign-off),0,+11.0 / +11.9 / +11.0 (sign-off),0,0,37686 / 40830 / 40828,5166 / 5622 / 5649,"spare clusters in 35 tiles (813 / 782 / 799 cells), decap 17.8 / 16.3 / 16.4 pF; utilization with spares 52.1 / 56.8 / 57.1%; SIGNOFF PASS with record on each; base floorplan check failed two corner port buffers at 32.7 um (reach then 32 um, now 35)"
 r24,5e48f3a + working tree (held-layer rule in progress),GDS (vfu_eco from spares),+29.5 (sign-off),0,+11.9 (sign-off),0,0,40830,5622,"revision 3 metal-only: 18 gates and 3 registers on 25 spares; 0 cells added, removed, resized, moved; 56 nets rerouted (target 56); masks M1-M7 and V1-V6, base layers held; SIGNOFF PASS with record"
+r25,880ac32 (sign-off) and d8a543a (hand-off),GDS and hand-off (four levels),+40.1 / +29.5 / +29.5 / +34.7 (sign-off),0,+11.0 / +11.9 / +11.9 / +11.0 (sign-off),0,0,37686 / 40830 / 40830 / 40828,5166 / 5622 / 5622 / 5649,"release 1.3 from a clean checkout: make signoff with --release 66 min 21 s (SIGNOFF PASS on all four levels; own checks pass; DEFs byte-identical to r23 and r24; vfu_eco 0/0/0/0 cells and 56 nets) and make handoff 14 min 17 s (last run) after two hand-off fixes (decap in its netlists, revision 3 constraints); CI passed in 18 min 17 s"

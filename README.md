@@ -32,10 +32,13 @@ that the metal-only change routed again and the spares that it used.
 ## Status
 
 All four levels are signed off with spare cells and decap in every layout,
-and revision 3 is made from the drop's spares as a metal-only change. The
-figures below are those of runs r23 and r24 (sign-off with `--record` on
-each level, from the sources of commit `140d861`'s tree); release 1.3 is
-being recorded from a clean checkout (run r25).
+and revision 3 is made from the drop's spares as a metal-only change.
+Release 1.3 (run r25) rebuilt them from a clean checkout of commit
+`880ac32` with `make signoff`, and `signoff run --release` gave SIGNOFF PASS
+on `vfu`, `vfu_drop`, `vfu_eco` and `vfu_1200`, with every project check
+passing on each and failing on its bad input. The final layouts are byte for
+byte those of runs r23 and r24, and the figures below are those of run r25,
+on the sources of that commit.
 
 | target | specification | `vfu` | `vfu_drop` | `vfu_eco` | `vfu_1200` |
 |---|---|---|---|---|---|
@@ -129,20 +132,27 @@ Open:
 
 ## Releases
 
-Release 1.2 is commit `3d0dd14` of the sources with the records of its run
-r21. `make signoff` took 67 min 52 s for the four levels, with the release
-bars, and `make handoff` 30 min 14 s, and every figure equalled the table
-above. It adds the 1,200 MHz grade `vfu_1200` and makes `vfu_eco` by the
-rectification ECO. The hand-off holds, for each level, the merged GDS, a LEF
-abstract, Liberty models of `func` at SS, TT and FF and of `shift` at SS and
-FF, the final netlist with and without supply pins, SPEF for each corner and
-a standalone SDC for each mode, all read back by the open tools. The
-integration notes describe how the block sits in the chip, and the interface
-specification holds the ring register map.
+Release 1.3 is commit `d8a543a` of the sources with the records of its run
+r25. `make signoff` ran on commit `880ac32`, which differs from it only in
+records, notes and two fixes of the hand-off (its netlists leave out decap,
+and revision 3's hand-off constraints read the spare flops' exceptions), and
+took 66 min 21 s for the four levels, with the release bars; `make handoff`
+then ran on `d8a543a` and read back all four levels in 14 min 17 s in its
+last run (run r25 gives the two runs that stopped). Every figure equalled
+the table above. It adds spare cells and decap to every layout, makes `vfu_eco` from
+the drop's spares as a metal-only change, and gives the core's handshake
+synchronizers a third flop for the MTBF bar. The hand-off holds, for each
+level, the merged GDS, a LEF abstract, Liberty models of `func` at SS, TT
+and FF and of `shift` at SS and FF, the final netlist with and without
+supply pins, SPEF for each corner, a standalone SDC for each mode and the
+spare map, all read back by the open tools. The integration notes describe
+how the block sits in the chip and how a metal-only change uses the spares,
+and the interface specification holds the ring register map.
 
-Release 1.1 was commit `08bef64`, with three levels and revision 3 by the
-cone-copy ECO (run r17). Release 1.0 was commit `9000c49`, with both earlier
-revisions (run r15).
+Release 1.2 was commit `3d0dd14`, with the 1,200 MHz grade and revision 3 by
+the rectification ECO (run r21). Release 1.1 was commit `08bef64`, with three
+levels and revision 3 by the cone-copy ECO (run r17). Release 1.0 was commit
+`9000c49`, with both earlier revisions (run r15).
 
 ## Using it
 
