@@ -33,8 +33,11 @@ TREELESS_STAGE := build/drop/flow/3_4_detail
 else ifeq ($(LEVEL),vfu_1200)
 DESIGN_JSON := build/grade/design.json
 LEVEL_BUILD := build/grade
+else ifeq ($(LEVEL),vfu_lp)
+DESIGN_JSON := build/lp/design.json
+LEVEL_BUILD := build/lp
 else
-$(error LEVEL is vfu, vfu_drop, vfu_eco or vfu_1200)
+$(error LEVEL is vfu, vfu_drop, vfu_eco, vfu_1200 or vfu_lp)
 endif
 export FLOW_LEVEL := $(LEVEL)
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -244,6 +247,7 @@ include eco/drop.mk
 include eco/freeze.mk
 include eco/freeze_flow.mk
 include grade/grade.mk
+include lp/lp.mk
 include flow/mtbf.mk
 
 # ---------------------------------------------------------------------------
