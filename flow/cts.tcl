@@ -14,7 +14,18 @@ set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $root_net} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    set on_tree [expr {$net eq $root_net}]
+    # A gated SRAM clock pin hangs on its gate, whose clock pin is a sink.
+    foreach driver [$net getITerms] {
+      set gate [$driver getInst]
+      if {[$driver isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]
+          && [[$gate findITerm CLK] getNet] eq $root_net} {
+        set on_tree 1
+      }
+    }
+    if {$on_tree} {
       lappend macro_clock_pins "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }

@@ -32,6 +32,11 @@ set classes [list \
   "core registers" {} [get_cells u_core_regs.*] \
   "input to output" [all_inputs] [all_outputs] \
   "all" {} {}]
+# Revision 4's SRAM clock gates, at their enables
+set macro_gates [get_cells -quiet -filter "ref_name == $macro_gate_master" *]
+if {[llength $macro_gates]} {
+  set classes [linsert $classes end-3 "SRAM clock gates" {} $macro_gates]
+}
 
 proc class_paths {from to args} {
   set options $args

@@ -46,6 +46,23 @@ foreach name $kept {
   puts "  kept $name"
 }
 
+# SRAM CLOCK GATES
+# A gate that drives an SRAM clock pin alone (revision 4) takes the strong
+# master, since the 25 fF pin is more than the small gate can drive within
+# the clock slew limit.
+set macro_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    $inst swapMaster [[ord::get_db] findMaster $macro_gate_master]
+    incr macro_gates
+  }
+}
+puts "scan swap: $macro_gates SRAM clock gates take $macro_gate_master"
+
 # SUPPLIES OF THE NEW CELLS
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground

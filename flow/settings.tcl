@@ -35,7 +35,7 @@ set aspect_ratio 1.5              ;# width over height
 set target_utilization 0.51       ;# placed cells over core area outside macros
 # The final RTL drop adds about 4,000 cells in the same outline, and its
 # ECO keeps the drop's placement.
-if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) in {vfu_drop vfu_eco vfu_1200}} {
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) in {vfu_drop vfu_eco vfu_1200 vfu_lp}} {
   set target_utilization 0.55
 }
 set placement_growth 1.06         ;# taps and placement repair over the swapped netlist
@@ -144,6 +144,9 @@ set clock_max_slew 50             ;# ps at SS, under sign-off's 60 ps at typical
 set clock_max_skew 25             ;# ps, inside the 30 ps port register window
 set clock_cluster_size 24
 set macro_lead 50                 ;# ps that the SRAM clock pins run ahead of the registers
+# Revision 4 gates each SRAM clock pin, and its gate drives the 25 fF pin
+# alone within the clock slew limit.
+set macro_gate_master ICGx8DC_ASAP7_75t_SL
 
 # CLOCK TREE CHECK
 set clock_skew_limit 40           ;# ps, register spread at any corner
