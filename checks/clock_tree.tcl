@@ -238,6 +238,25 @@ foreach clock {clk ring_clk} {
     lassign [summary $leads] lead_count lead_low lead_mean lead_high
     puts $report [format "%-6s %-10s %-40s %6d %8.1f %8.1f %8.1f" $corner $clock "macro lead" $lead_count $lead_low $lead_mean $lead_high]
     verdict "$clock macro lead" $faults [format "%d pins, lead %.1f to %.1f ps" $lead_count $lead_low $lead_high]
+
+    # The SRAM clock pins are held to the tree's own slew target, gated or not.
+    set faults {}
+    set macro_slews {}
+    foreach iterm $macro_sinks {
+      set slew [get_property [pin_of $iterm] slew_max_rise]
+      if {$slew eq ""} continue
+      lappend macro_slews $slew
+      if {$slew > $clock_max_slew} {
+        lappend faults [format "%s/%s %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew]
+      }
+    }
+    if {[llength $macro_slews] != [llength $macro_sinks]} {
+      lappend faults "[expr {[llength $macro_sinks] - [llength $macro_slews]}] SRAM clock pins without a slew"
+    }
+    set macro_slew_worst [expr {[llength $macro_slews] ? [tcl::mathfunc::max {*}$macro_slews] : 0.0}]
+    puts $report [format "%-6s %-10s %-40s %6d %8.1f %8s %8s" $corner $clock "largest SRAM clock slew" \
+      [llength $macro_slews] $macro_slew_worst - -]
+    verdict "$clock SRAM clock slew" $faults [format "%d pins, worst %.1f ps" [llength $macro_slews] $macro_slew_worst]
   }
 
   puts $report [format "%-6s %-10s %-40s %6d %8.1f %8s %8s" $corner $clock "largest register clock slew" \

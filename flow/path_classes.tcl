@@ -32,10 +32,17 @@ set classes [list \
   "core registers" {} [get_cells u_core_regs.*] \
   "input to output" [all_inputs] [all_outputs] \
   "all" {} {}]
-# Revision 4's SRAM clock gates, at their enables
-set macro_gates [get_cells -quiet -filter "ref_name == $macro_gate_master" *]
-if {[llength $macro_gates]} {
-  set classes [linsert $classes end-3 "SRAM clock gates" {} $macro_gates]
+# Revision 4's SRAM clock gates, at their functional enables
+set gate_enables {}
+foreach cell [get_cells -quiet -filter "ref_name == $macro_gate_master" *] {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "ENA"} {
+      lappend gate_enables $pin
+    }
+  }
+}
+if {[llength $gate_enables]} {
+  set classes [linsert $classes end-3 "SRAM clock gates" {} $gate_enables]
 }
 
 proc class_paths {from to args} {
