@@ -60,11 +60,16 @@ scan-shift-check-bad: $(FLOW_DIR)/6_final.odb $(CHECKS_DIR)/vt_cells.v checks/sc
 	  $(call scan_shift,scan_shift_bad,$(CHECKS_DIR)/scan_shift_bad/6_final.v),a netlist with two links swapped)
 
 # UNKNOWN CONTROL OUTPUTS AFTER RESET
-reset_x_netlist = $(call SIM_NETLIST_RUN,reset_x_tb,,+view=netlist $(NETLIST_MODELS) $(1) tests/cases/reset_x_tb.sv)
+# Revision 4's core reset synchronizer has four flops, so its outputs are
+# cleared one edge later than on the other levels.
+CORE_SYNC_STAGES := $(if $(filter vfu_lp,$(LEVEL)),4,3)
+reset_x_netlist = $(call SIM_NETLIST_RUN,reset_x_tb,,+view=netlist +core_sync_stages=$(CORE_SYNC_STAGES) \
+  $(NETLIST_MODELS) $(1) tests/cases/reset_x_tb.sv)
 
 reset-x-check: $(FLOW_DIR)/6_final.odb $(CHECKS_DIR)/vt_cells.v tests/cases/reset_x_tb.sv $(RTL_FILES)
 	$(call expect_pass,$(CHECKS_DIR)/reset_x_rtl.log,\
-	  $(call SIM_RUN,reset_x_tb,,+view=rtl $(wildcard tb/cells/*.v) $(MACRO_MODELS) $(RTL_FILES) tests/cases/reset_x_tb.sv))
+	  $(call SIM_RUN,reset_x_tb,,+view=rtl +core_sync_stages=$(CORE_SYNC_STAGES) $(wildcard tb/cells/*.v) $(MACRO_MODELS) \
+	    $(RTL_FILES) tests/cases/reset_x_tb.sv))
 	$(call expect_pass,$(CHECKS_DIR)/reset_x_netlist.log,$(call reset_x_netlist,$(FINAL_NETLIST)))
 
 # One cut leaves fill_ready unknown for two edges. The other leaves

@@ -7,9 +7,19 @@ module reset_x_tb;
   localparam int CYCLES = 600;          // core cycles checked after the release
   localparam bit [1:0] NODE = 2'd1;
 
-  // Edges of each clock after the pins fall at which the outputs are cleared
-  localparam int HANDSHAKE_CLEARED = 3;
-  localparam int LOGIC_CLEARED = 4;
+  // Edges of each clock after the pins fall at which the outputs are cleared.
+  // The ring synchronizer has three flops. The core's depth is given by
+  // +core_sync_stages, since revision 4 adds a fourth flop.
+  localparam int RING_LOGIC_CLEARED = 4;
+  int core_stages;
+  int core_handshake_cleared;
+  int core_logic_cleared;
+
+  initial begin
+    if (!$value$plusargs("core_sync_stages=%d", core_stages)) core_stages = 3;
+    core_handshake_cleared = core_stages;
+    core_logic_cleared = core_stages + 1;
+  end
 
   // DUT PORTS
   logic clk = 0;
@@ -93,12 +103,12 @@ module reset_x_tb;
   endtask
 
   always @(negedge clk) begin
-    check("fill_ready", fill_ready, 1, core_edges, HANDSHAKE_CLEARED, rst_n);
-    check("drain_valid", drain_valid, 1, core_edges, HANDSHAKE_CLEARED, rst_n);
-    check("out_valid", out_valid, LANES, core_edges, LOGIC_CLEARED, rst_n);
+    check("fill_ready", fill_ready, 1, core_edges, core_handshake_cleared, rst_n);
+    check("drain_valid", drain_valid, 1, core_edges, core_handshake_cleared, rst_n);
+    check("out_valid", out_valid, LANES, core_edges, core_logic_cleared, rst_n);
   end
   always @(negedge ring_clk)
-    check("ring_out_valid", ring_out_valid, 1, ring_edges, LOGIC_CLEARED, ring_rst_n);
+    check("ring_out_valid", ring_out_valid, 1, ring_edges, RING_LOGIC_CLEARED, ring_rst_n);
 
   // ACTIVITY
   int records = 0;
@@ -190,8 +200,8 @@ module reset_x_tb;
     repeat (CYCLES) @(posedge clk);
     @(negedge clk);
     if (!$value$plusargs("view=%s", view)) view = "design";
-    $display("reset x: %0d samples, %0d records, %0d fill beats, %0d drain beats, %0d ring frames",
-             checked, records, fill_beats, drain_beats, frames);
+    $display("reset x: core synchronizer of %0d flops, %0d samples, %0d records, %0d fill beats, %0d drain beats, %0d ring frames",
+             core_stages, checked, records, fill_beats, drain_beats, frames);
     if (checked < CYCLES)
       $error("only %0d samples were checked", checked);
     if (unknown || high || checked < CYCLES)
