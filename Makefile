@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-# Every result: all four levels to sign-off, then their hand-off views.
+# Every result: all five levels to sign-off, then their hand-off views.
 .DEFAULT_GOAL := all
 .PHONY: all
 all:
@@ -215,12 +215,13 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 DROP_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_drop
 ECO_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_eco
 GRADE_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_1200
+LP_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_lp
 
-.PHONY: ci ci-level ci-bench ci-flow ci-early ci-drop ci-eco ci-grade
+.PHONY: ci ci-level ci-bench ci-flow ci-early ci-drop ci-eco ci-grade ci-lp
 
 # The README's test command
-ci: ci-level ci-drop ci-eco ci-grade
-	@echo "ci: every check passed on all four levels"
+ci: ci-level ci-drop ci-eco ci-grade ci-lp
+	@echo "ci: every check passed on all five levels"
 
 ci-level: ci-bench ci-flow equiv-ci ci-early floorplan-check floorplan-check-bad
 
@@ -241,6 +242,9 @@ ci-eco: eco-src
 ci-grade: grade-src build/flow/2_5_power.odb
 	@$(GRADE_MAKE) ci-level
 
+ci-lp: lp-src build/flow/2_5_power.odb
+	@$(LP_MAKE) ci-level
+
 include checks/checks.mk
 include eco/drop_loop.mk
 include eco/drop.mk
@@ -258,7 +262,7 @@ include flow/mtbf.mk
 # The whole flow to GDS, the ECO stage, the sign-off command and the
 # project's own checks, each also seen to fail its bad input, for the base,
 # the drop, revision 3, whose ECO reads the drop's routed database and
-# sign-off parasitics, and the 1,200 MHz grade. From a clean checkout it rebuilds every result. A
+# sign-off parasitics, the 1,200 MHz grade and revision 4. From a clean checkout it rebuilds every result. A
 # failure of one level does not stop the next one that can run, so that all
 # are judged. A release sets SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
@@ -270,8 +274,9 @@ signoff:
 	  $(MAKE) --no-print-directory eco-src && $(ECO_MAKE) signoff-level || failed="$$failed vfu_eco"; \
 	else failed="$$failed vfu_drop vfu_eco"; fi; \
 	$(MAKE) --no-print-directory grade-src build/flow/2_5_power.odb && $(GRADE_MAKE) signoff-level || failed="$$failed vfu_1200"; \
+	$(MAKE) --no-print-directory lp-src build/flow/2_5_power.odb && $(LP_MAKE) signoff-level || failed="$$failed vfu_lp"; \
 	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
-	echo "PASS make signoff: all four levels"
+	echo "PASS make signoff: all five levels"
 
 signoff-level: backend $(LEVEL_PREPARE)
 	@$(MAKE) --no-print-directory eco
