@@ -462,23 +462,52 @@ WIRE = 10e-12
 ROUND_TRIP = 6 * RING_PERIOD
 RESET_RATE = 2 / 1e-3  # one assertion and one release per ms
 
+
+# RESET SYNCHRONIZER DEPTH
+# The level's top sets STAGES on each reset synchronizer, or leaves it at
+# three flops. The module knows three and four, and builds three for any
+# other value, so other values are refused.
+def reset_stages(design_path, instance):
+    design = json.load(open(design_path))
+    tops = [path for path in design["files"] if os.path.basename(path) == design["top"] + ".sv"]
+    if len(tops) != 1:
+        raise CheckError(f"{design_path} names {len(tops)} files {design['top']}.sv")
+    text = open(tops[0]).read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    match = re.search(rf"\bvfu_reset_sync\s*(?:#\s*\(([^;]*?)\))?\s*\b{re.escape(instance)}\s*\(", text, re.S)
+    if not match:
+        raise CheckError(f"no vfu_reset_sync {instance} in {tops[0]}")
+    stages = 3
+    if match.group(1):
+        setting = re.search(r"\.STAGES\s*\(\s*(\d+)\s*\)", match.group(1))
+        if setting:
+            stages = int(setting.group(1))
+    if stages not in (3, 4):
+        raise CheckError(f"{instance} in {tops[0]}: STAGES is {stages}, the synchronizer has 3 or 4 flops")
+    print(f"{instance}: {stages} flops in {tops[0]}")
+    return stages
+
+
 # name, flop, gate in front of the second stage, sampling clock, sender,
-# resolving stages up to the output that logic samples
-SYNCHRONIZERS = [
-    ("u_core_regs.u_config_req_sync", "SDFHx1", "NOR2x1", "clk", "ring", 2),
-    ("u_core_regs.u_counter_ack_sync", "SDFHx1", "NAND2x1", "clk", "ring", 2),
-    ("u_ring_node.u_config_ack_sync", "SDFHx1", "NAND2x1", "ring_clk", "core", 1),
-    ("u_ring_node.u_counter_req_sync", "SDFHx1", "NOR2x1", "ring_clk", "core", 1),
-    ("u_rst_sync.early_reset", "DFFHQNx1", "INVx1", "clk", "pin", 1),
-    ("u_rst_sync.reset", "DFFHQNx1", "INVx1", "clk", "pin", 2),
-    ("u_ring_rst_sync.reset", "DFFHQNx1", "INVx1", "ring_clk", "pin", 2),
-]
+# resolving stages up to the output that logic samples. The early reset
+# output is taken one flop before the main one.
+def synchronizers(core_stages, ring_stages):
+    return [
+        ("u_core_regs.u_config_req_sync", "SDFHx1", "NOR2x1", "clk", "ring", 2),
+        ("u_core_regs.u_counter_ack_sync", "SDFHx1", "NAND2x1", "clk", "ring", 2),
+        ("u_ring_node.u_config_ack_sync", "SDFHx1", "NAND2x1", "ring_clk", "core", 1),
+        ("u_ring_node.u_counter_req_sync", "SDFHx1", "NOR2x1", "ring_clk", "core", 1),
+        ("u_rst_sync.early_reset", "DFFHQNx1", "INVx1", "clk", "pin", core_stages - 2),
+        ("u_rst_sync.reset", "DFFHQNx1", "INVx1", "clk", "pin", core_stages - 1),
+        ("u_ring_rst_sync.reset", "DFFHQNx1", "INVx1", "ring_clk", "pin", ring_stages - 1),
+    ]
 
 
-def mtbf_table(fits, costs, tau_scale):
+def mtbf_table(fits, costs, tau_scale, listed):
     rows = []
     for grade, core_period in GRADES.items():
-        for name, flop, gate, clock, sender, stages in SYNCHRONIZERS:
+        for name, flop, gate, clock, sender, stages in listed:
             period = core_period if clock == "clk" else RING_PERIOD
             cost = costs[(flop, gate)]
             stage_time = period - cost["clock_to_q"] - cost["gate"] - cost["setup"] - SKEW - WIRE
@@ -547,9 +576,6 @@ def mtbf_report(rows, fits, costs, path):
 THREADS = 4
 
 
-THREADS = 4
-
-
 def measure_flops(build):
     folder = os.path.join(build, "sweep")
     os.makedirs(folder, exist_ok=True)
@@ -580,6 +606,7 @@ def main():
     global THREADS
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/mtbf")
+    parser.add_argument("--design", default="design.json")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--decap", action="store_true")
     parser.add_argument("--fits")
@@ -595,12 +622,14 @@ def main():
                                                      "DECAPx6", "DECAPx10"])
             decap_report(rows, os.path.join(args.build, "decap_report.txt"))
             return
+        listed = synchronizers(reset_stages(args.design, "u_rst_sync"),
+                               reset_stages(args.design, "u_ring_rst_sync"))
         if args.fits:
             fits = json.load(open(args.fits))
         else:
             fits = measure_flops(args.build)
         costs = overheads()
-        rows = mtbf_table(fits, costs, args.tau_scale)
+        rows = mtbf_table(fits, costs, args.tau_scale, listed)
         failed = mtbf_report(rows, fits, costs, os.path.join(args.build, "mtbf_report.txt"))
         if failed:
             print(f"FAIL {failed} synchronizer lines below the bar")

@@ -171,7 +171,7 @@ synthesis, layout, simulation and equivalence tools. The tools notes in
 | `make LEVEL=... path-classes` | worst slack and failing ends by class of path at a stage (`PATH_CLASSES_STAGE`, placement by default) |
 | `make LEVEL=... vt-leakage` | cells and leakage at TT by threshold flavour on the final layout |
 | `make LEVEL=... spare-picture` | the final layout with free and used spares and decap |
-| `make mtbf`, `make decap-cap` | synchronizer MTBF and decap capacitance by circuit simulation of the kit's netlists (outside CI; `make mtbf` fails while a synchronizer misses the bar) |
+| `make LEVEL=... mtbf`, `make decap-cap` | synchronizer MTBF of a level, with the reset synchronizers' depths read from its RTL, and decap capacitance, by circuit simulation of the kit's netlists (outside CI; `make mtbf` fails while a synchronizer misses the bar) |
 | `make signoff` | all four levels from a clean build, `signoff run`, and the project's checks with their bad inputs (`SIGNOFF_FLAGS=--release` for a release) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the spare map of every signed-off level, each read back |
 | `make` | every result: `make signoff`, then `make handoff` |
