@@ -95,6 +95,46 @@ slvt-check-bad: $(FLOW_DIR)/6_final.odb checks/slvt_share.py tests/cases/slvt_ba
 	$(call expect_fail,$(CHECKS_DIR)/slvt_share_limit.log,\
 	  $(CHECK_PYTHON) checks/slvt_share.py --def $(FINAL_DEF) --limit 1,the final layout against a 1% limit)
 
+# SRAM CLOCK GATES
+# Revision 4's bench runs with a second top that compares each SRAM clock
+# pin's edges with its port enable, and each lane's bank enables with one
+# bank a port. The bench's own outputs cannot show either fault.
+BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["bench"]["files"]))')
+BENCH_DIR = $(dir $(firstword $(BENCH_FILES)))
+MACRO_CLOCK_TESTS := fill workload
+macro_clock_run = $(call SIM_RUN,vfu_tb --top macro_clock_check,$(BENCH_DIR),$(wildcard $(BENCH_DIR)cells/*.v) \
+  $(MACRO_MODELS) $(1) $(BENCH_FILES) tests/cases/macro_clock_check.sv +test=$(2) +seed=2)
+
+macro-clock-check: $(DESIGN_JSON) tests/cases/macro_clock_check.sv
+	@for test in $(MACRO_CLOCK_TESTS); do \
+	  $(MAKE) --no-print-directory macro-clock-test MACRO_CLOCK_TEST=$$test || exit 1; done
+
+.PHONY: macro-clock-check macro-clock-check-bad macro-clock-test
+macro-clock-test:
+	$(call expect_pass,$(CHECKS_DIR)/macro_clock_$(MACRO_CLOCK_TEST).log,$(call macro_clock_run,$(RTL_FILES),$(MACRO_CLOCK_TEST)))
+	@grep -q "^BENCH PASS" $(CHECKS_DIR)/macro_clock_$(MACRO_CLOCK_TEST).log || { echo "FAIL the bench under the clock check"; exit 1; }
+
+# One copy holds every read gate open, the other reads every bank in every
+# cycle, as the bench's surviving mutants of each kind do.
+MACRO_CLOCK_BAD := $(CHECKS_DIR)/macro_clock_bad
+macro-clock-check-bad: $(DESIGN_JSON) tests/cases/macro_clock_check.sv
+	@rm -rf $(MACRO_CLOCK_BAD) && mkdir -p $(MACRO_CLOCK_BAD)/open $(MACRO_CLOCK_BAD)/crowded
+	@cp $(RTL_FILES) $(MACRO_CLOCK_BAD)/open/ && cp $(RTL_FILES) $(MACRO_CLOCK_BAD)/crowded/
+	@sed -i 's/\.enable(read_enable)/.enable(1'"'"'b1)/' $(MACRO_CLOCK_BAD)/open/vfu_voxel_ram.sv
+	@sed -i 's/r2_read_bank\[b\] <= r1_valid .*;/r2_read_bank[b] <= 1'"'"'b1;/' $(MACRO_CLOCK_BAD)/crowded/vfu_lane.sv
+	@for kind in open crowded; do ! cmp -s $(MACRO_CLOCK_BAD)/$$kind/vfu_voxel_ram.sv $(filter %/vfu_voxel_ram.sv,$(RTL_FILES)) \
+	  || ! cmp -s $(MACRO_CLOCK_BAD)/$$kind/vfu_lane.sv $(filter %/vfu_lane.sv,$(RTL_FILES)) \
+	  || { echo "FAIL the $$kind copy equals the RTL"; exit 1; }; done
+	$(call expect_fail,$(CHECKS_DIR)/macro_clock_bad_open.log,\
+	  $(call macro_clock_run,$(addprefix $(MACRO_CLOCK_BAD)/open/,$(notdir $(RTL_FILES))),fill),RTL with every read gate open)
+	$(call expect_fail,$(CHECKS_DIR)/macro_clock_bad_crowded.log,\
+	  $(call macro_clock_run,$(addprefix $(MACRO_CLOCK_BAD)/crowded/,$(notdir $(RTL_FILES))),fill),RTL that reads every bank in every cycle)
+
+ifeq ($(LEVEL),vfu_lp)
+OWN_CHECKS += macro-clock-check
+OWN_CHECKS_BAD += macro-clock-check-bad
+endif
+
 # DROP AND ECO AGAINST THE BASE
 # The macros and supply grid of the drop and of its ECO must be the base's
 # final layout.
