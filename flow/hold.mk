@@ -11,3 +11,19 @@ hold-report: flow/hold_cells.tcl flow/settings.tcl flow/load.tcl flow/corners.tc
 	@FLOW_BUILD=$(HOLD_FLOW) $(call PNR_STAGE,flow/hold_cells.tcl) > $(HOLD_FLOW)/hold_cells.log 2>&1 \
 	  || { tail -30 $(HOLD_FLOW)/hold_cells.log; exit 1; }
 	@cat $(HOLD_FLOW)/reports/hold_cells.txt
+
+# HOLD REPAIR TRACE
+# Traces the cells of each hold repair from the stage that it saves back to
+# the paths that it mended, and times those paths without the cells.
+.PHONY: hold-trace
+
+hold-trace: flow/hold_trace.tcl flow/settings.tcl flow/load.tcl flow/corners.tcl
+	@for stage in 4_1_cts.def 4_2_post_cts.odb 4_2_post_cts.def 5_1_grt.odb; do \
+	  test -f $(HOLD_FLOW)/$$stage || { echo "no $$stage in $(HOLD_FLOW)"; exit 1; }; \
+	done
+	@mkdir -p $(HOLD_FLOW)/reports
+	@for repair in post_cts global_route; do \
+	  FLOW_BUILD=$(HOLD_FLOW) HOLD_REPAIR=$$repair $(call PNR_STAGE,flow/hold_trace.tcl) > $(HOLD_FLOW)/hold_trace_$$repair.log 2>&1 \
+	    || { tail -30 $(HOLD_FLOW)/hold_trace_$$repair.log; exit 1; }; \
+	done
+	@cat $(HOLD_FLOW)/reports/hold_trace_post_cts.txt $(HOLD_FLOW)/reports/hold_trace_global_route.txt
