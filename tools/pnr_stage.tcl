@@ -68,6 +68,14 @@ switch [file rootname [file tail $::env(FLOW_STAGE)]] {
 # on the register tree.
 set clock_tree_options {-latency_as_skew}
 
+# Revision 4 pads hold only where it misses the margin. Without this the
+# repair also pads ends that meet it narrowly, and after global routing
+# those took nine in ten of its cells.
+set hold_repair_options {}
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_lp"} {
+  set hold_repair_options {-hold_missed_only}
+}
+
 # Repair in the functional ECO moves no cell of the layout and leaves the
 # clock tree alone, and pads hold only where it misses.
 set eco_setup_options {-skip_cell_moves -skip_last_gasp}
