@@ -33,6 +33,13 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] macro clock pins, [expr {-$macro_lead}] ps of latency each"
 set_clock_latency [expr {-$macro_lead}] [get_pins $macro_clock_pins]
 
+# EARLY PORT REGISTERS
+if {$port_register_lead > 0} {
+  set port_clock_pins [get_pins -of_objects [get_cells $port_registers] -filter "is_clock==1"]
+  puts "cts: [llength $port_clock_pins] port register clock pins, [expr {-$port_register_lead}] ps of latency each"
+  set_clock_latency [expr {-$port_register_lead}] $port_clock_pins
+}
+
 # TREES
 set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer
 clock_tree_synthesis -max_slew $clock_max_slew -max_skew $clock_max_skew \

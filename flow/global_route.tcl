@@ -18,7 +18,13 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+if {[llength $hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+}
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+if {[llength $hold_delay_cells]} {
+  set_dont_use $hold_delay_cells
+}
 puts "global_route: [expr {[llength [$block getInsts]] - $before}] hold cells"
 detailed_placement
 check_placement

@@ -15,7 +15,13 @@ repair_timing -setup -setup_margin $setup_margin
 # Shift paths behind the clock gates are timed here too, because the flow
 # leaves scan_en and scan_mode free.
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+if {[llength $hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+}
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+if {[llength $hold_delay_cells]} {
+  set_dont_use $hold_delay_cells
+}
 set hold_cells [expr {[llength [$block getInsts]] - $before}]
 puts "post_cts: $hold_cells hold cells"
 

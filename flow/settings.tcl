@@ -147,6 +147,14 @@ set macro_lead 50                 ;# ps that the SRAM clock pins run ahead of th
 # Revision 4 gates each SRAM clock pin, and its gate drives the 25 fF pin
 # alone within the clock slew limit.
 set macro_gate_master ICGx8DC_ASAP7_75t_SL
+# Revision 4 clocks the input port registers ahead of the mean, so that a
+# port's minimum delay of 0 ps is held without hold cells. The lead stays
+# well inside the port register window.
+set port_registers {g_lane*.u_lane.r1_* u_fill_drain.u_fill_skid.port_*}
+set port_register_lead 0          ;# ps at SS
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_lp"} {
+  set port_register_lead 20
+}
 
 # CLOCK TREE CHECK
 set clock_skew_limit 40           ;# ps, register spread at any corner
@@ -157,6 +165,12 @@ set macro_clock_pin_count 36      ;# rclk and wclk of 16 payload macros, clk of 
 # REPAIR AFTER THE TREE
 set setup_margin 10               ;# ps at SS, for extraction after routing
 set hold_margin 12                ;# ps at FF, for the extraction sign-off makes
+# Revision 4 lets hold repair use the delay cells, which the general bar on
+# fractional drive strengths keeps out of every other step.
+set hold_delay_cells {}
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_lp"} {
+  set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+}
 
 # FUNCTIONAL ECO
 # Repair after the change acts only below these slacks, which every
