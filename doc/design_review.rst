@@ -626,3 +626,171 @@ change alone. Ten faults were kept; the plan carries the fixes below.
        ``rst_n`` on ``clk``; a faster flop for the first stage is the other
        way out.
      - ``make mtbf`` lists the line as failing (r22).
+
+Review of revision 4
+--------------------
+
+Release 1.4 adds revision 4 (``vfu_lp``) and makes revision 3's metal-only
+change on fewer masks. Three findings came from a reading of release 1.3
+(RV-13, RV-14 and S-12). The plan's section Revision 4 was then reviewed
+against the requirements and that section alone, before the hold-cell fixes
+and the new wiring of revision 3 entered the flow, and after a first trial
+layout of ``vfu_lp`` (run r26). Its section on hold cells was still empty,
+so L-12 asks for what it must hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - RV-13
+     - ``vfu_eco`` takes off the whole old wiring of each of its 56 touched
+       nets, and that wiring reached M7, so revision 3 changes M1 to M7 and
+       V1 to V6 (13 masks), which a change from spares exists to avoid.
+     - high
+     - The wiring rule of plan section Wiring of the metal-only change:
+       keep each touched net's wiring, cut a moved load at its pin, branch
+       a new load from the net, and route new wiring on M2 to M4.
+     - ``vfu_eco`` sign-off with ``layers`` in ``[frozen]`` (r27).
+   * - RV-14
+     - The SRAM views charge 1.345 pJ on every edge of every clock pin, so
+       126.9 of revision 3's 155.2 mW at TT (r25, an estimate) is in the 20
+       macros, although a lane reads one bank of four and writes one bank
+       of four in a cycle.
+     - high
+     - A clock gate on each of the 36 macro clock pins, enabled by the
+       port's enable (plan section SRAM clock gating). The saving rests on
+       the abstract views and is marked as an estimate.
+     - ``vfu_lp`` sign-off power and its goal of 95.0 mW (r26, r28).
+   * - S-12
+     - RV-12: the early output of ``u_rst_sync`` (the second of three flops)
+       has one stage of resolution time: about 7 x 10^7 years at 1,067 MHz
+       against 2.4 x 10^11.
+     - medium
+     - Open on revision 3, whose RTL no longer changes. Revision 4 gives
+       the core's synchronizer four flops, so the early output has two
+       stages, and its reset edges move by one in the interface
+       specification (section Revision 4).
+     - ``make mtbf LEVEL=vfu_lp`` (r26); every bench of ``vfu_lp`` with the
+       moved edge counts and the four-state reset check (r28).
+   * - L-1
+     - The plan gives the strong gate 74 ps of slew into 28 fF at SS, over
+       the tree's 50 ps target, and nothing holds the gate near its pin.
+     - high
+     - Measured instead of taken from the table: the gated SRAM clock pins
+       read 30.0 ps at SS on the extracted layout (revision 3's ungated
+       pins 38.0 ps), and the placer put every gate within 4.2 um of its
+       pin (1.9 um on average). The clock tree check now holds every SRAM
+       clock pin to 50 ps at each corner, and fails the placed layout at
+       212 ps.
+     - Clock tree check on every level (r26, r28).
+   * - L-2
+     - A held-layer list written from what the change altered passes by
+       construction, and says nothing of which nets changed.
+     - high
+     - The held layers are fixed by the rule (M5 to M7 and V4 to V6) and
+       written before the run; the stage fails if the wiring it writes
+       touches one of them. ``base_layers`` holds the cells, sign-off's
+       ``nets_rerouted`` goal holds the changed nets to the 56 of the
+       patch, and LVS and equivalence hold the function.
+     - ``vfu_eco`` sign-off (r27).
+   * - L-3
+     - A new branch could leave a gate on an island of M2 to M4 with no
+       diffusion, an antenna fault that only a reroute mends once the upper
+       layers are frozen.
+     - low
+     - None needed: the kit has no antenna rules, and sign-off's antenna
+       check has none to apply on ASAP7.
+     - Sign-off antenna check (r27).
+   * - L-4
+     - The deeper synchronizer drops an update or fill beat that a
+       neighbour built to revision 3's counts sends at the fourth edge
+       after the reset.
+     - high
+     - Revision 4's reset edges are an interface change, listed in the
+       interface specification (section Revision 4) and the integration
+       notes, with the table of edges. The ring reset is unchanged.
+     - Benches ``core_reset``, ``resets`` and ``landing`` of ``vfu_lp`` with
+       the moved counts (r28).
+   * - L-5
+     - The power tool could propagate the clock at full rate through the
+       gates, or take a default rate, and show nothing of the duty.
+     - medium
+     - Sign-off simulates the workload on the final netlist, so each gated
+       pin toggles as simulated. The macros' instance power agrees with the
+       duty measured on the RTL within 2% (37.4 against 37.0 mW).
+     - ``vfu_lp`` sign-off power (r26, r28).
+   * - L-6
+     - If the tree balanced the gate's clock pin to the register mean, the
+       macros would be clocked late and lose the read paths' margin.
+     - medium
+     - The lead stays on the macro pin, and the tree builder builds it at
+       the gate, its delay included: 41.4 to 50.1 ps at SS on every pin.
+       A macro's read and write clocks are separate sinks, as they were in
+       revision 3, and the spread of all 36 leads is 8.7 ps at SS.
+     - Clock tree check (r26, r28).
+   * - L-7
+     - A stub left on an old net adds capacitance and coupling that the
+       frozen driver cannot outgrow.
+     - medium
+     - The extraction carries every stub, and sign-off times and checks
+       slew and capacitance on it. The change's run lists the stubs.
+     - ``vfu_eco`` sign-off timing and electrical checks (r27).
+   * - L-8
+     - A cut at a pin that the router used as a junction, a tap with no
+       free access, or a trimmed end beside a new via could open a net or
+       break spacing.
+     - medium
+     - The cut takes only what leads to the moved pin, and the router
+       checks every new wire against the held ones. Opens and shorts are
+       sign-off's routing check, and LVS its own.
+     - ``vfu_eco`` sign-off routing, DRC and LVS (r27).
+   * - L-9
+     - Gate enables from data registers that are unknown until the first
+       update would leave the macro clocks unknown after reset.
+     - medium
+     - None needed: ``r2_read_bank``, ``r5_write_bank`` and ``r2_valid`` are
+       reset, free-running flops, and the engine's requests are reset too.
+     - Four-state reset check on ``vfu_lp`` (r28).
+   * - L-10
+     - A mutant that holds a gate enable high leaves every output as it
+       was, and a regression that loses the saving would pass.
+     - medium
+     - Sign-off proves such a mutant changes no output and replaces it. The
+       power goal of 95.0 mW fails a layout in which the gates stay open
+       (about 155 mW).
+     - ``vfu_lp`` mutants and power goal (r28).
+   * - L-11
+     - A ring access that crosses into the core around a core reset alone
+       could be lost or acknowledged twice.
+     - medium
+     - None needed: the handshakes and their reset rule (section Resets)
+       are unchanged, and their core halves are cleared by the main output
+       as before.
+     - Benches ``resets`` and ``counter_reset`` of ``vfu_lp`` (r28).
+   * - L-12
+     - The plan credits hold-cell and repair-buffer recovery to a section
+       that is still empty, while the strong gates sit in the channels.
+     - medium
+     - Section Hold cells and channel density gives the classes by cause,
+       the fixes and the counts before and after.
+     - ``make hold-trace`` and the channel report (r28).
+   * - L-13
+     - The gate enable's budget was overstated, and a slow enable from the
+       engine reaches the farthest macros.
+     - low
+     - The budget is given with its terms, and the class is timed on its
+       own: +119.6 ps at SS at global routing, worst from the engine's
+       command register.
+     - Path classes at global routing (r26).
+   * - L-14
+     - Hold repair could put delay cells into the synchronizer chain.
+     - low
+     - None found: each stage's input is an inverter on the previous
+       flop's output, with no hold cell (final netlist of ``vfu_lp``). The
+       782 ps per stage are at SS (run r22).
+     - Final netlist of ``vfu_lp`` (r28).

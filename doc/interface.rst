@@ -570,6 +570,44 @@ Values 2 and 3 are reserved. The field gives the clock that the block was
 built for, not the clock that it runs at. The revision field reads 0x03 in
 both grades.
 
+Revision 4
+----------
+
+Revision 4, level ``vfu_lp``, is the stepping after revision 3 at 1,067 MHz.
+Its ports, function, latency, register map and port timing are revision 3's.
+It differs in three ways that the chip sees:
+
+- The revision field of ``ID`` reads 0x04, with the speed grade field at 0.
+- The core's reset synchronizer has four flops, so every core reset edge
+  count in section Resets is one edge later (table below). The ring reset is
+  unchanged.
+- The SRAM clocks run only in the cycles that use them, which lowers the
+  block's power on the workload from about 155 to about 87 mW (an estimate
+  from the macros' abstract views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - core reset, edges of ``clk`` after the pin changes
+     - revision 3 and earlier
+     - revision 4
+   * - ``fill_ready`` and the drain port cleared
+     - third after the pin falls
+     - fourth
+   * - all other core logic cleared
+     - fourth
+     - fifth
+   * - first update or fill beat taken after the pin rises
+     - fourth
+     - fifth
+   * - a synchronizer that resolves late
+     - adds one edge to each count
+     - adds one edge to each count
+
+An update or fill beat offered before the first edge that takes it is
+dropped as in section Resets, without a record or a counter event. The
+minimum low time of ``rst_n`` stays at 40 ns.
+
 Resets
 ------
 

@@ -262,7 +262,9 @@ about 1,250 ps, and reached only 12 years at 1,067 MHz and a month at
 time at 1,200 MHz. The receivers on ``ring_clk`` and the main reset outputs
 meet it by far with two. The early output of ``u_rst_sync`` misses it
 (7 x 10^7 years at 1,067 MHz); its depth is fixed by the reset edges that the
-interface specification gives, so it stays open (design review S-12).
+interface specification gives, so it stays open on revision 3 (design review
+S-12). Revision 4 gives that synchronizer a fourth flop (section Reset
+synchronizer).
 
 Clock gating
 ------------
@@ -388,7 +390,9 @@ half) and lane 1 (east half), and the south row lanes 2 and 3.
   R0), so that the pin edges of a pair face one channel. The channel carries
   the read capture, the fusion logic and the write data.
 - Each channel is sized from its contents at no more than 55% local density,
-  hold buffers included, which gives about 12 um. A lane group then takes
+  hold buffers included, which gives about 12 um. The placed layouts fill
+  the channels further, and the limit is now 80% (section Hold cells and
+  channel density). A lane group then takes
   4 x 8.36 + 2 x 12 = 57.4 um, and two groups take 115 um of the row.
 - The north row leaves a gap of about 14 um between its two groups. It holds
   the ring node and the fill and drain port registers under their pins. With
@@ -883,14 +887,13 @@ the same as in section Counter freeze ECO. A second step maps it onto spares:
   pins it joins. Inputs that the mapping leaves over go to the cluster's tie
   of the value that gives the patch's function.
 - Each new register becomes the nearest free spare flop of its clock.
-- Nets that the patch touches lose their wires and are routed again on M2
-  to M5, with the vias V1 to V4 that reach the spares' pins, while every
+- Nets that the patch touches keep their wiring and are changed by the
+  rule of section Wiring of the metal-only change, on M2 to M4, while every
   other net is held as it is. The sign-off configuration holds
   ``base_layers``, the clock tree, ports, pins and outline, and in
-  ``layers`` every layer that neither the old nor the new wiring of a
-  touched net uses. A touched net loses its old wiring on whatever layers it
-  ran, so which layers stay unchanged depends on the nets that the patch
-  touches; the change's run lists them.
+  ``layers`` M5 to M7 and V4 to V6. Until release 1.3 the touched nets lost
+  their whole wiring and were routed again, which changed every layer that
+  they ran on (run r24).
 - The targets are 0 cells added, removed, resized and moved, and the nets
   that the patch touches rerouted: the spares' tie nets, the patch's own
   nets and the nets whose loads it moves.
@@ -899,3 +902,224 @@ the same as in section Counter freeze ECO. A second step maps it onto spares:
 
 If a part of the patch can't be made from spares within reach, the run
 record says which part and why, and the spare rule changes, never the patch.
+
+
+Revision 4
+----------
+
+``vfu_lp`` is revision 4: revision 3's function (the drop and the counter
+freeze) with the SRAM clocks gated, power and area recovered, and the early
+reset output of the core made to meet the MTBF bar. It runs at 1,067 MHz
+(``clk`` 0.937 ns) and is synthesized and laid out anew on the base's
+floorplan, with the base's outline, pins, pin order, macro placement and
+supply grid held as the 1,200 MHz grade holds them. Its RTL is a patch of
+revision 3's. ``vfu_eco`` stays the tapeout revision, and ``vfu_lp`` is the
+stepping after it. Its power bound is 95.0 mW at TT on the workload, against
+155.2 mW for revision 3 (run r25, an estimate).
+
+SRAM clock gating
+~~~~~~~~~~~~~~~~~
+
+The macro views charge 1.345 pJ on every rising and every falling edge of
+each clock pin, with no condition on the enables. At 1,067 MHz a clock pin
+therefore costs 2 x 1.345 pJ x 1.067 GHz = 2.87 mW whether its port is used
+or not, 5.74 mW for a payload macro (read and write clocks) and 2.87 mW for
+a brick table. In revision 3 that is 103.5 of the 106.5 mW that the 20
+macros draw on the workload, and sign-off adds the specification's 1.2 and
+0.3 mW for each instance (20.4 mW), which gives the 126.9 mW of macro power
+in run r25.
+
+Each of the 36 macro clock pins gets its own gate behind ``vfu_clock_gate``:
+
+- ``u_read_gate`` and ``u_write_gate`` in ``vfu_voxel_ram``, enabled by the
+  bank's ``read_enable`` and ``write_enable``, and ``u_gate`` in
+  ``vfu_brick_ram``, enabled by the table's ``enable``. These are the
+  macro's own port enables, which already take the fill and drain engine's
+  accesses (``engine_voxel_read``, ``engine_voxel_write``,
+  ``engine_table_read``, ``engine_table_write``), so a gated port misses no
+  access. A macro that sees no edge does what it does with its enable low,
+  which is nothing, so the function is unchanged.
+- The test enable is ``scan_en``, as on the lane gates. In shift every
+  macro clock runs, as in revision 3, and in capture the macros are clocked
+  by their enables as in function. The macros are not in the chains, so
+  neither mode needs more.
+- The RTL instantiates the small gate of the wrapper. A 25 fF macro clock
+  pin is too much for it (about 200 ps of slew at TT against sign-off's
+  60 ps), so the layout flow gives the 36 gates that drive a macro pin
+  alone the kit's strongest one, ``ICGx8DC_ASAP7_75t_SL``, at the scan swap.
+  Its tables give 74 ps of slew and 46 ps of delay into 28 fF at SS, while
+  the extracted layout of the trial reads 30 ps at every gated pin at SS,
+  within the tree's 50 ps target. The clock tree check holds every SRAM
+  clock pin to that target at each corner.
+- The enable is launched by a reset register on a free-running branch
+  (``r2_read_bank``, ``r5_write_bank``, ``r2_valid`` or the engine's
+  request registers) through one or two gates. It must set up at the gate's
+  clock pin, which the tree reaches about 95 ps ahead of the register mean
+  (the 50 ps lead and the gate's delay). The lane's own enables therefore
+  have 937 ps less that 95 ps, the 28 ps of uncertainty, the launching
+  register's 50 ps and the gate's setup of about 35 ps, or about 730 ps.
+  The engine's enables come from the fill and drain engine across the
+  core and are the tightest. The enables are timed as their own path class.
+- Each gate has one net to its macro pin, so the placer puts it beside the
+  macro's pin edge (within 4.2 um of the pin in the trial).
+- The macro lead of 50 ps (section Clock gating) stays on the macro pin. The
+  tree builder sees the gate's clock pin as a sink and builds the lead there,
+  the gate's own delay included, so the gated pins keep the lead and its
+  tolerance at SS.
+
+The workload reads each payload bank in 24.7% of its cycles and writes it in
+24.3% (a simulation of the RTL workload: 742 reads and 728 writes a bank
+over the 3,000 cycles of the stretch, on average), and each brick table is
+enabled in every cycle, because R2 looks it up for every update. Gated, the
+payload clocks cost 16 x 2.87 mW x (0.247 + 0.243) = 22.5 mW in place of
+92.0 mW, and the brick tables stay at 11.5 mW. With the macros' leakage
+(2.6 mW) and the specification's 20.4 mW, macro power falls from 126.9 to
+about 57.0 mW. The gates themselves add a few tenths of a milliwatt, so
+revision 4 should come to about 86 mW against the bound of 95.0 mW.
+
+These figures rest on the abstract views and their typical corner, so they
+are estimates. A compiled SRAM that gates its own clock by its enable would
+draw less than its view says in revision 3, and the saving from our gates
+would then be smaller than the 69.5 mW given here.
+
+Logic power
+~~~~~~~~~~~
+
+Revision 3's power outside the macros is 28.3 mW (run r25, TT, workload,
+an estimate). By sign-off's groups it is 13.0 mW sequential, 9.4 mW
+combinational and 5.8 mW clock network. By kind of instance
+(``power/instances.tsv``):
+
+===========================  ========  ========  ======================================
+kind                         cells     mW        recovery in revision 4
+===========================  ========  ========  ======================================
+registers                    6,798     12.95     none (see below)
+combinational logic          23,622    7.38      none
+clock tree buffers           663       5.76      none
+repair buffers               1,238     0.88      follows the hold classes
+port buffers                 934       0.60      none
+hold cells                   1,754     0.57      classes fixed at their cause
+clock gates                  36        0.09      36 more, about +0.3 mW
+spares                       782       0.05      none
+===========================  ========  ========  ======================================
+
+The largest consumers are the lane pipeline registers (R7 with 916 flops
+draws 1.9 mW, R6 1.6 mW and R4 1.4 mW) and the clock tree that drives them.
+The data registers from R2 to R10 are already gated by the valid of the
+stage before, but the workload keeps every stage valid in every cycle, so
+their gates save nothing on it. The other candidates bring little:
+
+- Registers that no gate covers are the valid, hit and tag flops, the port
+  registers and the fill and drain entries (about 2,100 clock pins). The
+  port registers must stay on free-running branches (section Clock gating).
+  The largest other group, the 384 fill and drain entries (0.5 mW), could
+  be gated by their write enables for about 0.4 mW. That is an RTL change
+  for a gain inside the error of the estimate, so it is left out.
+- The tree's 5.8 mW is mostly the register clock pins that it drives. A
+  shallower tree with larger clusters would save a few percent of it and
+  raise the leaf slew toward the 50 ps target, so the tree is kept.
+- Sign-off takes power at TT, where the logic's leakage is 0.04 mW in all.
+  Moving cells with slack to a slower threshold flavour would not show in
+  the figure, although it matters at SS (about seven times TT).
+- The hold cells draw 0.3 uW each. Their classes are fixed at the cause
+  below for their area, and the power follows.
+
+The logic therefore stays near 28.5 mW, and the bound is met by the SRAM
+clocks.
+
+Hold cells and channel density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each hold cell of revision 3's layouts was traced (``make hold-trace``) to
+its start and end, its mode, the corners where its path missed the margin
+and the slack that the repair saw. The drop, as rebuilt in this release,
+holds 1,754 hold cells (145.3 um2): 1,229 from the repair after the tree
+and 525 from the repair at global routing. They fall into four causes.
+
+- Input ports into R1 and the fill port registers (802 and 193 cells after
+  the tree, median -32.3 and -24.9 ps before repair, at FF and SS). The
+  minimum input delay of 0 ps counts from the early, derated arrival of the
+  reference register and is captured at R1's late arrival. The derate
+  spread (24 ps at FF, 43 ps at SS), the 8 ps of uncertainty, the flop's
+  hold time and the 12 ps margin exceed the 10 to 19 ps through the input
+  buffer, although R1 sits within 5 ps of the mean. Revision 4 clocks these
+  341 registers 20 ps ahead of the mean (``port_register_lead``), which the
+  port register window of 46.9 ps allows.
+- Ends that already met the margin (about 90% of the cells at global
+  routing, 343 of 390 on register-to-register ends). The repair pads ends
+  with up to twice the margin. Revision 4's repairs act only on ends that
+  miss the margin, in both stages. The global-route estimate is not
+  pessimistic: against the final extraction its median error is +0.1 ps and
+  its worst -7.5 ps, so the margin of 12 ps stays.
+- One cell per end where the repair could only add buffers. Revision 4
+  opens the kit's delay cells ``HB1xp67`` to ``HB4xp67`` to the hold repair
+  alone, so that one cell gives the delay of several buffers.
+- Shift paths between neighbouring scan flops (100 to 156 cells a repair),
+  where QN drives SI directly and the two flops sit on branches that part
+  near the root, and scan-in ports into chain heads (28 to 45 cells, the
+  port effect above). Neither is fixed in revision 4. Stitching by clock
+  leaf after the tree would take the first to about 30 cells.
+
+On the drop's own database the first three fixes took the hold cells from
+1,754 to 191 (12.4 um2) with hold and setup unchanged at global routing.
+Revision 4 itself holds HOLD_LP hold cells.
+
+The channels between facing payload macros are not filled by hold cells.
+The placer packs them to 54 to 74% before the tree, because the channel
+logic sits between the macro pins that it serves and the placement target
+is 70%, and the tree and the repairs add 1 to 5 points. The 55% of section
+Macro placement was the sizing assumption for a 12 um channel, not a
+routing limit. Every level routes with no global-route overflow and no
+router violation at up to 79.5% (the drop's lane 0 banks 2 and 3), so we
+set the limit anew at 80%, the placement target and 10 points of tree and
+repair. A partial placement blockage of 55% over the channels was tried on
+revision 4. The placer treated it as a full blockage (8% in the channels)
+and setup at global routing fell to -178 ps, so it was dropped.
+
+Reset synchronizer
+~~~~~~~~~~~~~~~~~~
+
+The early output of ``u_rst_sync`` has one stage of resolution time
+(782 ps at 1,067 MHz) where the bar needs 950 ps (section Synchronizer
+MTBF). In revision 4 the core's synchronizer has four flops
+(``vfu_reset_sync`` with ``STAGES`` at 4). The early output is taken from
+the third flop and the main output from the fourth, so the early output has
+two stages (1,564 ps) and the main output three. The ring's synchronizer
+keeps three flops, since its early output is not used and its main output
+meets the bar by far.
+
+The core's reset edges move by one. The port handshakes are cleared at the
+fourth edge after the pin falls and all other logic at the fifth, and the
+first update or fill beat after the pin rises is taken at the fifth edge.
+The interface specification gives these counts for revision 4, and the
+minimum low time of 40 ns (about 42 core periods) is unchanged. Revision 4's
+``ID`` reads revision 0x04 with the speed grade field at 0.
+
+Wiring of the metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 revision 3 took off the whole wiring of each of its 56
+touched nets and routed them again on M2 to M5. That wiring reached M7, so
+the change altered every metal and via mask from M1 to M7 (13 masks), which
+is what a change from spares exists to avoid (design review RV-13). From
+release 1.4 the change keeps each touched net's wiring:
+
+- A net that gains a load (a spare's input) gets a new branch from its
+  existing wiring, at the net's pin nearest to the new load.
+- A load that moves to a spare's output is cut from its old net at the
+  lowest layer next to its pin: the via onto the pin and the metal that
+  only serves it. A via that would then stand alone with no wire on its
+  layer goes too, to avoid a minimum-area fault. The rest of that branch
+  stays on the old net as an open-ended stub, and the extracted parasitics
+  carry it.
+- Nets that the change makes (spare outputs and the nets between spares)
+  are routed whole.
+- New wiring goes on M2 to M4, with V1 to V3, while every other net and the
+  kept wiring are held as they are.
+
+The change then alters M1 to M4 and V1 to V3 at most. The held layers M5,
+M6, M7, V4, V5 and V6 are fixed by this rule and written into the frozen
+check's ``layers`` before the change is made, and the stage stops if the
+wiring that it writes reaches one of them. The cells stay under
+``base_layers``, and the changed nets are held to the patch's by the
+``nets_rerouted`` goal.

@@ -515,6 +515,107 @@ level with the change (sign-off's bench in runs r23 to r25), as did the
 gate-level runs, coverage (99.8% of lines and 99.5% of branches) and the
 mutants, which are drawn anew from the changed RTL.
 
+Revision 4
+----------
+
+Revision 4 is judged by revision 3's bench with one patch of its own
+(``lp/bench.patch``), applied after revision 3's patches and revision 4's RTL
+patch. ``REVISION`` stays 3, so the fusion, freeze and register rules are
+revision 3's. The patch changes only the ``ID`` lines and the core reset's
+edge counts, each count by one edge, because the core reset synchronizer
+has a fourth flop (interface specification, sections Resets and Revision
+4). The ring reset's counts stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - line
+     - revision 3
+     - revision 4
+     - section
+   * - ``tb/vfu_model.sv``
+     - ``ADDR_ID`` read data
+     - ``8'(REVISION)``
+     - ``8'h04``
+     - Register ring, Revision 4
+   * - ``tb/vfu_tb_tests.svh``
+     - ``ID`` in the ring test, under traffic, and in the freeze test
+     - ``8'(REVISION)``, ``8'(REVISION)``, ``8'h03``
+     - ``8'h04``
+     - Register ring, Revision 4
+   * - ``tb/vfu_tb.sv``
+     - start of judging after power-up (``core_low_edges``)
+     - 4
+     - 5
+     - Resets
+   * - ``tb/vfu_tb.sv``
+     - ``core_judge`` with the pin low: normal, free, reset
+     - up to 2, 3, from 4
+     - up to 3, 4, from 5
+     - Resets
+   * - ``tb/vfu_tb.sv``
+     - ``core_judge`` with the pin high: reset
+     - up to 2
+     - up to 3
+     - Resets
+   * - ``tb/vfu_tb.sv``
+     - ``core_sample_class``: dropped, free, taken
+     - up to 2, 3, from 4
+     - up to 3, 4, from 5
+     - Resets
+   * - ``tb/vfu_tb.sv``
+     - ``fill_ready`` low while the reset acts, after the fall and after the
+       rise
+     - from 3, up to 2
+     - from 4, up to 3
+     - Resets, Core reset alone
+   * - ``tb/vfu_tb.sv``
+     - end of the core reset (``core_high_edges``)
+     - 3
+     - 4
+     - Resets
+   * - ``tb/vfu_tb.sv``
+     - the comment above ``core_judge``, which states the counts
+     - second or third, third or fourth
+     - third or fourth, fourth or fifth
+     - Resets
+
+The fall and release cycles that the bench hands to the model count back
+from the onset and the end of the reset, so they move one edge later with
+them, and so do the counters' clear window, the mirror's allowance after a
+core reset and the landing deadline of the first copy after it. This is what
+the fourth flop does inside the core. The drain checks take their level from
+``core_judge`` and need no change.
+
+With the ``ID`` lines alone changed, five of the twelve runs fail on
+revision 4's RTL (the core reset, counter reset, resets and both random
+runs), with records lost at the old reset end and ``fill_ready`` high while
+the old counts say the reset acts. With the whole patch all twelve pass
+(run r28). The bench bounds a reset from one side only: revision 3's RTL with
+revision 4's counts also passes, so the bench does not show that the fourth
+flop is there, and neither does the four-state reset check. The depth rests
+on the RTL, on the equivalence of the netlists with it, and on
+``make mtbf``, which reads it from the RTL (run r26).
+
+The four-state reset check takes the core's depth from the level
+(``+core_sync_stages``): on revision 4 the port handshakes must be known and
+low from the fourth edge and the other outputs from the fifth, and revision
+4's RTL fails the check with revision 3's counts.
+
+The bench cannot see the SRAM clock gates, since a macro that gets an edge
+with its enables low does nothing. Three of the mutants that survive on
+revision 4 are of that kind: a read gate's enable held at 1, a lane's
+``r2_read_bank`` held at 1, and an engine read enable inverted in one bank.
+The locked bench cannot take a new test, so a check of our own runs the
+bench's fill and workload runs beside a probe (``make LEVEL=vfu_lp
+macro-clock-check``). In every cycle outside shift it compares each of the
+36 macro clock pins with its port enable at the rising edge of ``clk``, and
+holds each lane to one bank a port. It fails a copy of the RTL with every
+read gate open and a copy that reads every bank in every cycle. Sign-off
+still counts the three as survivors, since it judges mutants by the bench
+alone.
+
 Running
 -------
 
