@@ -575,6 +575,56 @@ most one each cycle, saturates after 3.6 s at the earliest. The chip's scan
 patterns for the grade must come from its own netlist and chain record.
 
 
+Revision 4
+----------
+
+``vfu_lp`` is the stepping after the tapeout revision. It takes the same slot
+with revision 3's ports, pins, outline, SRAM macros, power grid, function,
+latency, register map and port timing, and its own layout. What changes for
+the chip is given below, from sign-off run r28 (power and IR drop are
+estimates, since the SRAM views are typical only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``vfu_eco``
+     - ``vfu_lp``
+   * - power at TT on the workload
+     - 155.2 mW, 126.9 mW of it in the SRAMs
+     - 86.5 mW, 57.8 mW of it in the SRAMs
+   * - static IR drop, VDD / VSS
+     - 1.65% / 1.40%
+     - 1.65% / 1.00%
+   * - revision field, ``ID`` bits 15:8
+     - 0x03
+     - 0x04
+   * - core reset: port handshakes cleared, other logic cleared, first
+       transfer taken (edges of ``clk`` after the pin changes)
+     - third, fourth, fourth
+     - fourth, fifth, fifth
+   * - ring reset
+     - unchanged
+     - unchanged
+   * - port registers from the mean clock at SS
+     - within 10.0 ps
+     - within 22.7 ps (the input port registers run 20 ps early), inside
+       the 46.85 ps window
+   * - scan chains
+     - revision 3's stitch record
+     - its own record (17 chains)
+
+The chip's reset sequencer and the projection unit must allow for the later
+edges of revision 4: an update or fill beat offered at the fourth edge after
+``rst_n`` rises is dropped, and the first one taken is at the fifth. A
+neighbour that was timed to revision 3's counts loses one transfer after
+each core reset. The ring side is unchanged. The SRAM power falls because
+each macro clock pin runs only in the cycles that use its port, which the
+views charge on every edge. A compiled SRAM that gates its own clock would
+show less of this saving. The chip's scan patterns for revision 4 must come
+from its own netlist and chain record.
+
+
 Views
 -----
 

@@ -1062,7 +1062,9 @@ and 525 from the repair at global routing. They fall into four causes.
 
 On the drop's own database the first three fixes took the hold cells from
 1,754 to 191 (12.4 um2) with hold and setup unchanged at global routing.
-Revision 4 itself holds HOLD_LP hold cells.
+Revision 4 itself holds 224 hold cells (14.5 um2), 155 from the repair
+after the tree and 69 at global routing, and none on the update ports
+(run r28).
 
 The channels between facing payload macros are not filled by hold cells.
 The placer packs them to 54 to 74% before the tree, because the channel

@@ -71,3 +71,22 @@ vfu_eco,setup_slack_ns,0.029541
 vfu_eco,synth_cells,30264
 vfu_eco,timed_endpoints,31293
 vfu_eco,wire_length_um,284085
+vfu_lp,bench_latency_cycles,10
+vfu_lp,bench_updates_per_lane_cycle,1
+vfu_lp,bench_workload_end_ns,4224
+vfu_lp,bench_workload_start_ns,1413
+vfu_lp,cell_area_um2,5435.74
+vfu_lp,core_area_um2,13423.3
+vfu_lp,die_area_um2,13939.2
+vfu_lp,excepted_endpoints,3446
+vfu_lp,exceptions,26
+vfu_lp,hold_slack_ns,0.008809
+vfu_lp,latency_spread_cycles,0
+vfu_lp,logic_power_mw,28.6759
+vfu_lp,max_delays_ns,10.937
+vfu_lp,period_ns,0.937
+vfu_lp,power_mw,86.5132
+vfu_lp,setup_slack_ns,0.034937
+vfu_lp,synth_cells,30337
+vfu_lp,timed_endpoints,31371
+vfu_lp,wire_length_um,290801
