@@ -40,11 +40,15 @@ switch [file rootname [file tail $::env(FLOW_STAGE)]] {
     }
   }
   eco_route {
-    # The scratch route of a metal-only change: the touched nets alone,
-    # around the other nets held as special wiring. Its constraints only
-    # weigh the global router's nets, and the router holds no density rule
-    # (DRT-9890), as in the flow.
-    check_run -allow {STA-1122 STA-1556 DRT-9890} {route_violations}
+    # The scratch route of a metal-only change: new nets and branches,
+    # around every other net held as special wiring. A branch joins an old
+    # net's pin to its new loads, so most have no driver (STA-9702). The
+    # constraints only weigh the global router's nets, and the router holds
+    # no density rule (DRT-9890), as in the flow. The held copies are cut
+    # at the branch anchors in the scratch alone, so its violations are
+    # judged from the router's report by the flow (those of the new wiring)
+    # and by the final stage's router check (the rest).
+    check_run -allow {STA-1122 STA-1556 STA-9702 DRT-9890} {}
   }
   views {
     # The abstract and the netlists read no constraints.
