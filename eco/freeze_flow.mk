@@ -116,10 +116,10 @@ LEVEL_PREPARE := eco-frozen-config
 .PHONY: eco-frozen-config
 
 # Layers that the change leaves as the drop has them: those of the block's
-# stack that neither the old nor the new wiring of a touched net uses
-# (eco_layers.txt, from the splice). The change routes on M2 to M5 and lands
-# V1 vias on the spares' pins, and the old wiring that it takes off may
-# reach higher.
+# stack on which no touched net's wiring differs between the start and the
+# final DEF (eco_layers.txt). The new wiring runs on M2 to M4 and lands V1
+# vias on M1 pins, and the cut takes off V1 to V3 and M2 and M3 pieces
+# alone, so that V4 to M7 can be held.
 ECO_STACK_LAYERS := M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
 
 eco-frozen-config: $(FLOW_DIR)/6_final.odb flow/eco_frozen.py
@@ -135,33 +135,44 @@ eco-frozen-config: $(FLOW_DIR)/6_final.odb flow/eco_frozen.py
 	@echo "PASS $(ECO_FROZEN) and $(ECO_SPARE_SDC) match the layout"
 
 # The change is made on the drop's database and written as DEF with its
-# touched nets unrouted. Every other net is then held as special wiring in
-# a scratch DEF, the touched nets are routed there alone, and their wiring
+# touched nets unrouted, beside the shapes of their pins. Every routed net
+# is then held as special wiring in a scratch DEF, each touched net with
+# its old wiring but for the pieces on the pins that left it. The router
+# routes the new nets and a branch to each new load of an old net there,
+# from the old net's kept pin nearest to that load. The kept and new wiring
 # is spliced back, so that no other wire moves.
 export ECO_PATCHED_DEF := $(FLOW_DIR)/6_eco_patched.def
 export ECO_HELD_DEF := $(FLOW_DIR)/6_eco_held.def
 export ECO_ROUTED_DEF := $(FLOW_DIR)/6_eco_routed.def
 export ECO_SPLICED_DEF := $(FLOW_DIR)/6_eco_spliced.def
 ECO_HOLD = python3 -B flow/eco_hold.py
+ECO_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+ECO_PLAN := $(FLOW_DIR)/eco_plan.json
+ECO_TIE_MASTERS := $(shell sed -n 's/^set spare_tie_\(low\|high\) \([^ ]*\).*/\2/p' flow/settings.tcl)
 
 $(eval $(call digest_rule,6_final_odb,flow/eco_spares.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco_hold.py $(BACKEND_COMMON)))
 $(FLOW_DIR)/6_final.odb: $(ECO_SPARE_PATCH) $(ECO_START)/6_final.odb $(ECO_START_SPEF_DIR)/SS.spef $(DIGEST_DIR)/6_final_odb.sha256
 	$(call run_stage,6_eco_patch,eco_spares)
-	@$(ECO_HOLD) hold --def $(ECO_PATCHED_DEF) --touched $(FLOW_DIR)/eco_nets.txt \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $(ECO_HELD_DEF) > $(FLOW_DIR)/6_eco_hold.log 2>&1 \
-	  || { tail -5 $(FLOW_DIR)/6_eco_hold.log; exit 1; }
-	@grep -E "^(PASS|FAIL)" $(FLOW_DIR)/6_eco_hold.log
+	@$(ECO_HOLD) hold --def $(ECO_PATCHED_DEF) --touched $(FLOW_DIR)/eco_nets.txt --pins $(FLOW_DIR)/eco_pins.txt \
+	  --start $(ECO_START)/6_final.def --lef $(ECO_TECH_LEF) --tie-masters $(ECO_TIE_MASTERS) --plan $(ECO_PLAN) --out $(ECO_HELD_DEF) \
+	  > $(FLOW_DIR)/6_eco_hold.log 2>&1 || { tail -5 $(FLOW_DIR)/6_eco_hold.log; exit 1; }
+	@grep -E "^(PASS|FAIL|eco hold)" $(FLOW_DIR)/6_eco_hold.log
 	$(call run_stage,6_eco_route,eco_route)
-	@$(ECO_HOLD) splice --def $(ECO_PATCHED_DEF) --routed $(ECO_ROUTED_DEF) --touched $(FLOW_DIR)/eco_nets.txt \
-	  --start $(ECO_START)/6_final.def --layers-out $(FLOW_DIR)/eco_layers.txt --out $(ECO_SPLICED_DEF) \
-	  > $(FLOW_DIR)/6_eco_splice.log 2>&1 \
-	  || { tail -5 $(FLOW_DIR)/6_eco_splice.log; exit 1; }
-	@grep -E "^(PASS|FAIL|eco splice)" $(FLOW_DIR)/6_eco_splice.log
+	@$(ECO_HOLD) violations --drc $(FLOW_DIR)/reports/eco_held_route_drc.rpt --plan $(ECO_PLAN) \
+	  > $(FLOW_DIR)/6_eco_violations.log 2>&1 || { tail -12 $(FLOW_DIR)/6_eco_violations.log; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(FLOW_DIR)/6_eco_violations.log
+	@$(ECO_HOLD) splice --def $(ECO_PATCHED_DEF) --routed $(ECO_ROUTED_DEF) --plan $(ECO_PLAN) --out $(ECO_SPLICED_DEF) \
+	  > $(FLOW_DIR)/6_eco_splice.log 2>&1 || { tail -5 $(FLOW_DIR)/6_eco_splice.log; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(FLOW_DIR)/6_eco_splice.log
 	$(call run_stage,6_final,eco_final)
+	@$(ECO_HOLD) layers --start $(ECO_START)/6_final.def --final $(FLOW_DIR)/6_final.def --touched $(FLOW_DIR)/eco_nets.txt \
+	  --lef $(ECO_TECH_LEF) --out $(FLOW_DIR)/eco_layers.txt --report $(FLOW_DIR)/reports/eco_wiring.txt \
+	  > $(FLOW_DIR)/6_eco_layers.log 2>&1 || { tail -5 $(FLOW_DIR)/6_eco_layers.log; exit 1; }
+	@grep -E "^(FAIL|eco layers)" $(FLOW_DIR)/6_eco_layers.log
 endif
 
 # PICTURE OF THE CHANGE
-# The nets that the change routed again, with the spares that it used, over
+# The nets that the change touched, with the spares that it used, over
 # the drop's layout as the change left it, and the used spares alone.
 ifeq ($(LEVEL),vfu_eco)
 .PHONY: eco-change-picture

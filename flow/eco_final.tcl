@@ -2,9 +2,10 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 # FINAL LAYOUT OF A METAL-ONLY CHANGE
-# The changed DEF with the touched nets' new wiring spliced in
+# The changed DEF with the touched nets' kept and new wiring spliced in
 # (flow/eco_hold.py), read at every corner and checked, extracted and timed
-# like any final layout.
+# like any final layout. The extraction carries the stubs that the cut
+# leaves on the old nets.
 set corners {SS FF TT}
 define_corners {*}$corners
 foreach corner $corners {
@@ -36,6 +37,18 @@ check_antennas -report_file $reports/eco_antennas.txt
 save_stage 6_final
 write_verilog -remove_cells [concat $tap_master $fill_cells $decap_masters] $build_dir/6_final.v
 check_wiring
+
+# ROUTER CHECK
+# The kept wiring is cut beside the pins that left it, and the scratch
+# route saw the held copies cut at the branch anchors too, so the router's
+# checker reads the whole final layout.
+set block [ord::get_db_block]
+drt::check_drc -output_file $reports/eco_final_drc.rpt -marker_name eco_final
+set violations [[$block findMarkerCategory eco_final] getMarkerCount]
+puts "eco: $violations router violations in the final layout"
+if {$violations} {
+  error "eco: the final layout has $violations router violations ($reports/eco_final_drc.rpt)"
+}
 extract_corners $build_dir/6_final.spef
 
 set eco_registers {u_core_regs.*count_q* u_ring_node.config_hold_q* u_ring_node.ring_out_data_q* spare_*_sdf_*}

@@ -48,7 +48,7 @@ def main():
     parser.add_argument("--added", required=True)
     parser.add_argument("--start", required=True)
     parser.add_argument("--stack-layers", nargs="+", required=True, help="the block's routing and cut layers")
-    parser.add_argument("--layers", required=True, help="layers of the touched nets before and after the change")
+    parser.add_argument("--layers", required=True, help="layers on which the touched nets' wiring differs from the start")
     parser.add_argument("--spare-patch", required=True, help="the patch on spares, for the flops that become registers")
     parser.add_argument("--config", required=True, help="the level's sign-off configuration, for its crossings")
 
@@ -67,22 +67,21 @@ def main():
     text += "\n[frozen]\n"
     text += f'start = "{args.start}"\n'
     text += 'keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]\n'
-    touched = set()
+    altered = None
     try:
         for line in open(args.layers):
             fields = line.split()
-            if fields and fields[0] in ("before", "after"):
-                touched |= set(fields[1:])
+            if fields and fields[0] == "altered":
+                altered = set(fields[1:])
     except OSError as error:
         fail(f"cannot read {args.layers} ({error.strerror})")
-    if not touched:
-        fail(f"{args.layers} names no layer")
-    held = [layer for layer in args.stack_layers if layer not in touched]
+    if not altered:
+        fail(f"{args.layers} names no altered layer")
+    held = [layer for layer in args.stack_layers if layer not in altered]
     if held:
         text += "layers = [" + ", ".join(f'"{layer}"' for layer in held) + "]\n"
     else:
-        text += ("# No layer is held: the touched nets' old wiring, which the change takes off,\n"
-                 "# used every layer of the stack (eco_layers.txt).\n")
+        text += "# No layer is held: the change altered wiring on every layer of the stack.\n"
     renamed = []
     try:
         for line in open(args.spare_patch):

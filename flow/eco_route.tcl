@@ -1,10 +1,12 @@
 source [file join [file dirname [info script]] load.tcl]
 
 # ROUTE OF A METAL-ONLY CHANGE
-# A scratch session on the held DEF (flow/eco_hold.py): every net that the
-# change does not touch is special wiring there, so the router routes the
-# touched nets alone, on the change's layers, around wires that it cannot
-# move. Only the touched nets' wiring is taken back from it.
+# A scratch session on the held DEF (flow/eco_hold.py): every routed net,
+# the kept wiring of the touched nets too, is special wiring there, so the
+# router routes only the new nets and the branches to new loads, on the
+# change's layers, around wires that it cannot move. A branch comes with
+# its anchor's landing as its first wiring. Only the wiring of the new nets
+# and branches is taken back from it.
 read_libraries SS
 read_lef $tech_lef
 foreach file [concat $cell_lefs $macro_lefs] {
@@ -15,14 +17,7 @@ read_def $::env(ECO_HELD_DEF)
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  incr routed
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+set routed [llength [lsearch -all -not [lmap net [$block getNets] {$net isSpecial}] 1]]
 puts "eco route: $routed nets to route, [expr {[llength [$block getNets]] - $routed}] held"
 set_routing_layers -signal $eco_routing_layers
 global_route -critical_nets_percentage 0 -congestion_report_file $::env(FLOW_BUILD)/reports/eco_held_congestion.rpt

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] corners.tcl]
 # Revision 3 on the drop's routed database, read with the parasitics of the
 # drop's sign-off, made only by rewiring spare cells (the Tulameen-VFU plan,
 # section Revision 3 from spares). No cell is added, removed, sized or
-# moved, fill stays, and only the nets whose pins change are routed again,
+# moved, fill stays, and only the nets whose pins change get new wiring,
 # on the layers that the plan gives the change.
 set corners {SS FF TT}
 define_corners {*}$corners
@@ -139,11 +139,17 @@ proc reference_net {reference spare} {
 # Moves a pin to a net. The spares, their ties and tie nets are dont_touch
 # against repair; the change lifts that for what it rewires, and sets it
 # again after.
+set first_net [dict create]
 proc rewire {iterm net} {
+  global first_net
   set inst [$iterm getInst]
   set held_inst [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   set old [$iterm getNet]
+  set key [list [$inst getName] [[$iterm getMTerm] getName]]
+  if {![dict exists $first_net $key]} {
+    dict set first_net $key [expr {$old eq "NULL" ? "" : [$old getName]}]
+  }
   if {$old ne "NULL"} {
     if {[$iterm isOutputSignal]} {
       error "eco: [$inst getName] already drives [$old getName]"
@@ -217,8 +223,50 @@ if {[dict size $start] != [llength [$block getInsts]] || [llength $changed]} {
   error "eco: the change altered [llength $changed] cells, first [lindex $changed 0]"
 }
 
-# The touched nets lose their wires: flow/eco_hold.py and flow/eco_route.tcl
-# route them again with every other net held.
+# PIN SHAPES
+# Each pin of a touched net as it stands after the change (kept or joined)
+# and each pin that left it, with its shapes, for the cut and the branch
+# anchors of flow/eco_hold.py.
+proc pin_shapes {iterm} {
+  set inst [$iterm getInst]
+  set transform [$inst getTransform]
+  set shapes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set rect [$box getBox]
+      $transform apply $rect
+      lappend shapes [format "%s:%d,%d,%d,%d" [[$box getTechLayer] getName] \
+        [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $shapes
+}
+
+set handle [open $build_dir/eco_pins.txt w]
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set key [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    set state kept
+    if {[dict exists $first_net $key] && [dict get $first_net $key] ne $name} {
+      set state joined
+    }
+    puts $handle [join [concat [list $name] $key [list $state] [pin_shapes $iterm]] " "]
+  }
+}
+dict for {key name} $first_net {
+  if {$name eq ""} continue
+  set iterm [find_pin [find_inst [lindex $key 0]] [lindex $key 1]]
+  if {[[$iterm getNet] getName] ne $name} {
+    puts $handle [join [concat [list $name] $key [list left] [pin_shapes $iterm]] " "]
+  }
+}
+close $handle
+
+# The touched nets are written without wires. flow/eco_hold.py takes their
+# old wiring from the start DEF, cuts it at the pins that left them, and
+# flow/eco_route.tcl routes what is new with every other wire held.
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue

@@ -180,9 +180,10 @@ set eco_setup_margin 10           ;# ps at SS
 set eco_hold_margin 8             ;# ps at FF
 
 # METAL-ONLY CHANGE
-# The nets that a spare change touches are routed again on these layers;
-# M1, M6 and M7 and their vias stay as the start layout has them.
-set eco_routing_layers M2-M5
+# New wiring of a spare change: the nets that it makes and the branches to
+# the loads that old nets gain. It stays below V4, so that V4 to M7 keep
+# the start layout's wiring.
+set eco_routing_layers M2-M4
 
 # ROUTING
 set route_time_limit 2400         ;# s of detailed routing before it stops
