@@ -171,6 +171,36 @@ $(FLOW_DIR)/6_final.odb: $(ECO_SPARE_PATCH) $(ECO_START)/6_final.odb $(ECO_START
 	@grep -E "^(FAIL|eco layers)" $(FLOW_DIR)/6_eco_layers.log
 endif
 
+# CHECK OF THE WIRING RULE
+# Every other net keeps its wiring, each touched net that keeps its old
+# wiring loses only the cut pieces, and all new wiring lies on the routing
+# layers of the change, with V1 landing on the pins' M1. The bad input is
+# the final DEF with one M5 wire of a touched net's old wiring moved by a
+# track.
+ifeq ($(LEVEL),vfu_eco)
+.PHONY: eco-wiring-check eco-wiring-check-bad
+
+ECO_NEW_LAYERS := M1 V1 M2 V2 M3 V3 M4
+ECO_WIRING_CHECK = $(ECO_HOLD) check --start $(ECO_START)/6_final.def --touched $(FLOW_DIR)/eco_nets.txt \
+  --lef $(ECO_TECH_LEF) --plan $(ECO_PLAN) --new-layers $(ECO_NEW_LAYERS)
+
+eco-wiring-check: $(FLOW_DIR)/6_final.odb
+	$(call expect_pass,$(CHECKS_DIR)/eco_wiring.log,$(ECO_WIRING_CHECK) --final $(FLOW_DIR)/6_final.def)
+
+eco-wiring-check-bad: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(CHECKS_DIR)
+	@awk 'FNR == NR { touched[$$1] = 1; next } /^ +- / { net = $$2; gsub(/\\/, "", net) } \
+	  !done && (net in touched) && $$1 == "NEW" && $$2 == "M5" && $$3 == "(" && $$7 == "(" { \
+	  $$4 += 36; if ($$8 != "*") $$8 += 36; $$0 = "      " $$0; done = 1 } { print }' \
+	  $(FLOW_DIR)/eco_nets.txt $(FLOW_DIR)/6_final.def > $(CHECKS_DIR)/eco_final_bad.def
+	@! cmp -s $(FLOW_DIR)/6_final.def $(CHECKS_DIR)/eco_final_bad.def || { echo "FAIL the bad DEF equals the final one"; exit 1; }
+	$(call expect_fail,$(CHECKS_DIR)/eco_wiring_bad.log,$(ECO_WIRING_CHECK) --final $(CHECKS_DIR)/eco_final_bad.def,\
+	  a final DEF with one M5 wire of a touched net moved by a track)
+
+OWN_CHECKS += eco-wiring-check
+OWN_CHECKS_BAD += eco-wiring-check-bad
+endif
+
 # PICTURE OF THE CHANGE
 # The nets that the change touched, with the spares that it used, over
 # the drop's layout as the change left it, and the used spares alone.

@@ -11,6 +11,7 @@ splice:     puts the kept wiring and the routed branches and nets into the
 violations: fails on the scratch route's violations that touch new wiring.
 layers:     writes the layers on which the touched nets' wiring differs
             between the start and the final DEF.
+check:      holds a final DEF to the wiring rule.
 
 The DEF is the router's own writing: regular wiring of paths with the
 default width of each layer and half a width of extension at both ends,
@@ -727,6 +728,46 @@ def layers(args):
     print("eco layers: the touched nets' wiring differs on " + " ".join(order))
 
 
+def check(args):
+    """The wiring rule: old wiring kept but for the cut, new wiring low."""
+    tech, altered, *_ = compare(args)
+    try:
+        plan = json.load(open(args.plan))
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {args.plan} ({error})")
+    _, start = net_entries(args.start)
+    _, final = net_entries(args.final)
+    allowed = set(args.new_layers)
+    faults = []
+    moved = [name for name in sorted(start) if name not in plan and name in final
+             and Counter(wiring(start[name])) != Counter(wiring(final[name]))]
+    missing = sorted(set(start) - set(final))
+    if missing:
+        faults.append(f"{len(missing)} nets of the start are not in the final DEF, first {missing[0]}")
+    for name in moved:
+        faults.append(f"{name} is not touched and its wiring differs from the start")
+    for name, change in sorted(plan.items()):
+        before = Counter(wiring(start.get(name, "")))
+        after = Counter(wiring(final.get(name, "")))
+        if not change["whole"]:
+            gone = Counter(text_of(e) for e in (before - after).elements())
+            if gone != Counter(change["removed"]):
+                extra = sorted((gone - Counter(change["removed"])).elements()) or \
+                    sorted((Counter(change["removed"]) - gone).elements())
+                faults.append(f"{name} does not keep its old wiring but for the cut ({extra[0]})")
+        for element in (after - before).elements():
+            if not set(element_layers(element, tech)) <= allowed:
+                faults.append(f"{name} has new wiring off {'-'.join(args.new_layers)} ({text_of(element)})")
+                break
+    for fault in faults[:10]:
+        print(f"FAIL eco wiring: {fault}")
+    if faults:
+        sys.exit(f"FAIL eco wiring: {len(faults)} faults")
+    keeping = sum(1 for change in plan.values() if not change["whole"])
+    print(f"PASS eco wiring: {len(start) - len(plan)} other nets keep their wiring, {keeping} touched nets "
+          f"their old wiring but for the cut, and the new wiring of all {len(plan)} lies on {' '.join(args.new_layers)}")
+
+
 def violations(args):
     """The scratch route's violations that touch the wiring it made.
 
@@ -754,7 +795,7 @@ def violations(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mode", choices=("hold", "splice", "violations", "layers"))
+    parser.add_argument("mode", choices=("hold", "splice", "violations", "layers", "check"))
     parser.add_argument("--def", dest="def_file", help="the changed DEF, its touched nets unrouted (hold, splice)")
     parser.add_argument("--touched", help="names of the touched nets, one a line")
     parser.add_argument("--pins", help="pins of the touched nets with their shapes (hold)")
@@ -762,20 +803,22 @@ def main():
     parser.add_argument("--start", help="the DEF before the change")
     parser.add_argument("--plan", help="what each touched net keeps and where it branches (written by hold)")
     parser.add_argument("--routed", help="the routed scratch DEF (splice)")
-    parser.add_argument("--final", help="the final DEF (layers)")
+    parser.add_argument("--final", help="the final DEF (layers, check)")
     parser.add_argument("--drc", help="the scratch route's violation report (violations)")
     parser.add_argument("--report", help="wire and vias added and removed by layer (layers)")
+    parser.add_argument("--new-layers", nargs="+", help="layers that new wiring may use (check)")
     parser.add_argument("--tie-masters", nargs="+", default=[], help="the spare clusters' tie cells (hold)")
     parser.add_argument("--out", help="output file")
     args = parser.parse_args()
     needs = {"hold": ("def_file", "touched", "pins", "lef", "start", "plan", "out"),
              "splice": ("def_file", "routed", "plan", "out"),
              "violations": ("drc", "plan"),
-             "layers": ("start", "final", "touched", "lef", "out")}
+             "layers": ("start", "final", "touched", "lef", "out"),
+             "check": ("start", "final", "touched", "lef", "plan", "new_layers")}
     missing = [key for key in needs[args.mode] if not getattr(args, key)]
     if missing:
         fail(f"{args.mode} needs --{missing[0].replace('_', '-')}")
-    {"hold": hold, "splice": splice, "violations": violations, "layers": layers}[args.mode](args)
+    {"hold": hold, "splice": splice, "violations": violations, "layers": layers, "check": check}[args.mode](args)
 
 
 if __name__ == "__main__":
