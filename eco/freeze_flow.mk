@@ -161,7 +161,8 @@ $(FLOW_DIR)/6_final.odb: $(ECO_SPARE_PATCH) $(ECO_START)/6_final.odb $(ECO_START
 	@$(ECO_HOLD) violations --drc $(FLOW_DIR)/reports/eco_held_route_drc.rpt --plan $(ECO_PLAN) \
 	  > $(FLOW_DIR)/6_eco_violations.log 2>&1 || { tail -12 $(FLOW_DIR)/6_eco_violations.log; exit 1; }
 	@grep -E "^(PASS|FAIL)" $(FLOW_DIR)/6_eco_violations.log
-	@$(ECO_HOLD) splice --def $(ECO_PATCHED_DEF) --routed $(ECO_ROUTED_DEF) --plan $(ECO_PLAN) --out $(ECO_SPLICED_DEF) \
+	@$(ECO_HOLD) splice --def $(ECO_PATCHED_DEF) --routed $(ECO_ROUTED_DEF) --plan $(ECO_PLAN) --pins $(FLOW_DIR)/eco_pins.txt \
+	  --lef $(ECO_TECH_LEF) --out $(ECO_SPLICED_DEF) \
 	  > $(FLOW_DIR)/6_eco_splice.log 2>&1 || { tail -5 $(FLOW_DIR)/6_eco_splice.log; exit 1; }
 	@grep -E "^(PASS|FAIL)" $(FLOW_DIR)/6_eco_splice.log
 	$(call run_stage,6_final,eco_final)

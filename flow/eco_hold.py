@@ -236,6 +236,120 @@ def element_layers(element, tech):
     return [element[1]]
 
 
+def points_of(elements, tech):
+    """Wire ends and via points, by layer."""
+    found = defaultdict(set)
+    for element in elements:
+        if element[0] == "wire":
+            found[element[1]] |= {element[2:4], element[4:6]}
+        elif element[0] == "via":
+            bottom, _, top = tech.via_layers(element[2])
+            found[bottom].add(element[3:5])
+            found[top].add(element[3:5])
+    return found
+
+
+def split(elements, points):
+    """Wires cut into pieces at the given points that lie inside them."""
+    found = []
+    for element in elements:
+        if element[0] != "wire":
+            found.append(element)
+            continue
+        _, layer, x1, y1, x2, y2 = element
+        ends = sorted({(x1, y1), (x2, y2)} | {(x, y) for x, y in points.get(layer, ())
+                                              if x1 <= x <= x2 and y1 <= y <= y2})
+        found.extend(("wire", layer, *a, *b) for a, b in zip(ends, ends[1:]))
+    return found
+
+
+def runs(elements):
+    """Wires merged into maximal runs along each track, and the rest."""
+    tracks = defaultdict(list)
+    rest = Counter()
+    for element in elements:
+        if element[0] != "wire":
+            rest[element] += 1
+            continue
+        _, layer, x1, y1, x2, y2 = element
+        if y1 == y2:
+            tracks[(layer, "y", y1)].append((x1, x2))
+        else:
+            tracks[(layer, "x", x1)].append((y1, y2))
+    merged = {}
+    for track, spans in tracks.items():
+        spans.sort()
+        joined = [list(spans[0])]
+        for low, high in spans[1:]:
+            if low <= joined[-1][1]:
+                joined[-1][1] = max(joined[-1][1], high)
+            else:
+                joined.append([low, high])
+        merged[track] = [tuple(span) for span in joined]
+    return merged, rest
+
+
+def uncovered(spans, cover):
+    """Length of the spans outside the cover (both sorted, disjoint)."""
+    total = 0
+    for low, high in spans:
+        for cover_low, cover_high in cover:
+            if cover_high <= low or cover_low >= high:
+                continue
+            if cover_low > low:
+                total += cover_low - low
+            low = max(low, cover_high)
+            if low >= high:
+                break
+        total += max(0, high - low)
+    return total
+
+
+def overlaps(elements):
+    """Two wires of a net run along one track over a common length."""
+    tracks = defaultdict(list)
+    for element in elements:
+        if element[0] == "wire":
+            _, layer, x1, y1, x2, y2 = element
+            tracks[(layer, "y", y1) if y1 == y2 else (layer, "x", x1)].append((x1, x2) if y1 == y2 else (y1, y2))
+    for spans in tracks.values():
+        spans.sort()
+        if any(low < previous_high for (_, previous_high), (low, _) in zip(spans, spans[1:])):
+            return True
+    return False
+
+
+def metal_pieces(elements, pins, tech):
+    """Pieces of a net's wiring joined at wire ends and vias alone, as the
+    extraction joins them, with the pins that reach each point; and the
+    pins that no point reaches."""
+    parent = {}
+
+    def find(node):
+        parent.setdefault(node, node)
+        while parent[node] != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
+        return node
+
+    points = points_of(elements, tech)
+    for element in elements:
+        if element[0] == "wire":
+            parent[find((element[1], *element[2:4]))] = find((element[1], *element[4:6]))
+        elif element[0] == "via":
+            bottom, _, top = tech.via_layers(element[2])
+            parent[find((bottom, *element[3:5]))] = find((top, *element[3:5]))
+    unreached = []
+    for name, rects in pins.items():
+        reached = [(layer, x, y) for layer, x1, y1, x2, y2 in rects for x, y in points.get(layer, ())
+                   if x1 <= x <= x2 and y1 <= y <= y2]
+        if not reached:
+            unreached.append(name)
+        for node in reached:
+            parent[find(("pin", name))] = find(node)
+    return len({find(node) for node in list(parent) if node[0] != "pin"}), unreached
+
+
 # PINS
 def read_pins(path):
     """Pins of the touched nets: net -> list of (inst, pin, state, shapes)."""
@@ -638,6 +752,8 @@ def hold(args):
 
 def splice(args):
     lines = read(args.def_file)
+    tech = Tech(args.lef, lines)
+    pins = read_pins(args.pins)
     _, routed = net_entries(args.routed)
     try:
         plan = json.load(open(args.plan))
@@ -647,6 +763,7 @@ def splice(args):
     out = lines[:start + 1]
     replaced = 0
     bare = []
+    broken = []
     for entry in entries(lines, start, end):
         name = plain(NET_START.match(entry[0]).group(1))
         if name not in plan:
@@ -656,16 +773,28 @@ def splice(args):
         if change["whole"]:
             if name not in routed:
                 fail(f"{name} is not in the routed DEF")
-            elements = [text_of(e) for e in wiring(routed[name])]
+            elements = wiring(routed[name])
         else:
-            elements = list(change["kept"])
+            elements = wiring("+ ROUTED " + " NEW ".join(change["kept"])) if change["kept"] else []
             for branch in change["branches"]:
                 if branch not in routed:
                     fail(f"the branch {branch} of {name} is not in the routed DEF")
-                new = [text_of(e) for e in wiring(routed[branch])]
+                new = wiring(routed[branch])
                 if not new:
                     fail(f"the branch {branch} of {name} was not routed")
-                elements += [e for e in new if e not in elements]
+                # A branch that meets kept wiring inside a wire, or runs
+                # along it, must share its points, or the extraction parts
+                # the two. Both are cut at each other's points, and pieces
+                # that the kept wiring has already are dropped.
+                kept = split(elements, points_of(new, tech))
+                elements = kept + [e for e in dict.fromkeys(split(new, points_of(kept, tech))) if e not in set(kept)]
+        current = {f"{inst}/{pin}": rects for inst, pin, state, rects in pins.get(name, []) if state != "left"}
+        count, unreached = metal_pieces(elements, current, tech)
+        if elements and (count > 1 or unreached):
+            broken.append(f"{name} ({count} pieces{', ' + unreached[0] + ' not reached' if unreached else ''})")
+        if overlaps(elements):
+            broken.append(f"{name} (wires that overlap along a track)")
+        elements = [text_of(e) for e in elements]
         head = " ".join(line.strip() for line in entry).rstrip(" ;")
         if "+ ROUTED" in head:
             fail(f"{name} is routed in the changed DEF")
@@ -683,7 +812,10 @@ def splice(args):
         fail(f"{len(plan)} touched nets, {replaced} replaced")
     with open(args.out, "w") as handle:
         handle.write("\n".join(out))
-    print(f"PASS eco splice: {replaced} nets take their wiring, {len(bare)} of them without wires")
+    if broken:
+        fail(f"{len(broken)} nets are not one clean piece of metal, first {broken[0]}")
+    print(f"PASS eco splice: {replaced} nets take their wiring, each in one piece of metal with no overlap, "
+          f"{len(bare)} of them without wires")
 
 
 # LAYERS AND FIGURES
@@ -699,16 +831,22 @@ def compare(args):
     removed = Counter()
     vias_added = Counter()
     vias_removed = Counter()
+    # Wires are compared as runs along their tracks, so that a kept wire
+    # that the splice cut at a branch's point counts as unchanged.
     for name in sorted(touched):
-        before = Counter(wiring(start.get(name, "")))
-        after = Counter(wiring(final.get(name, "")))
+        before_tracks, before = runs(wiring(start.get(name, "")))
+        after_tracks, after = runs(wiring(final.get(name, "")))
+        for track in set(before_tracks) | set(after_tracks):
+            old = before_tracks.get(track, [])
+            new = after_tracks.get(track, [])
+            if old != new:
+                altered.add(track[0])
+                added[track[0]] += uncovered(new, old)
+                removed[track[0]] += uncovered(old, new)
         for sign, difference in ((1, after - before), (-1, before - after)):
             for element in difference.elements():
                 altered.update(element_layers(element, tech))
-                if element[0] == "wire":
-                    length = element[4] - element[2] + element[5] - element[3]
-                    (added if sign > 0 else removed)[element[1]] += length
-                elif element[0] == "via":
+                if element[0] == "via":
                     cut_layer = tech.via_layers(element[2])[1]
                     (vias_added if sign > 0 else vias_removed)[cut_layer] += 1
     return tech, altered, added, removed, vias_added, vias_removed
@@ -730,12 +868,12 @@ def layers(args):
 
 def check(args):
     """The wiring rule: old wiring kept but for the cut, new wiring low."""
-    tech, altered, *_ = compare(args)
     try:
         plan = json.load(open(args.plan))
     except (OSError, ValueError) as error:
         fail(f"cannot read {args.plan} ({error})")
-    _, start = net_entries(args.start)
+    lines, start = net_entries(args.start)
+    tech = Tech(args.lef, lines)
     _, final = net_entries(args.final)
     allowed = set(args.new_layers)
     faults = []
@@ -747,18 +885,28 @@ def check(args):
     for name in moved:
         faults.append(f"{name} is not touched and its wiring differs from the start")
     for name, change in sorted(plan.items()):
-        before = Counter(wiring(start.get(name, "")))
-        after = Counter(wiring(final.get(name, "")))
+        before = wiring(start.get(name, ""))
+        after_tracks, after = runs(wiring(final.get(name, "")))
         if not change["whole"]:
-            gone = Counter(text_of(e) for e in (before - after).elements())
-            if gone != Counter(change["removed"]):
-                extra = sorted((gone - Counter(change["removed"])).elements()) or \
-                    sorted((Counter(change["removed"]) - gone).elements())
-                faults.append(f"{name} does not keep its old wiring but for the cut ({extra[0]})")
-        for element in (after - before).elements():
-            if not set(element_layers(element, tech)) <= allowed:
-                faults.append(f"{name} has new wiring off {'-'.join(args.new_layers)} ({text_of(element)})")
-                break
+            cut_off = Counter(change["removed"])
+            kept = []
+            for element in before:
+                if cut_off[text_of(element)]:
+                    cut_off[text_of(element)] -= 1
+                else:
+                    kept.append(element)
+            kept_tracks, kept_rest = runs(kept)
+            lost = [f"{layer} wire at {axis} {place}" for (layer, axis, place), spans in kept_tracks.items()
+                    if uncovered(spans, after_tracks.get((layer, axis, place), []))]
+            lost += [text_of(e) for e in (kept_rest - after).elements()]
+            if lost:
+                faults.append(f"{name} does not keep its old wiring but for the cut ({lost[0]})")
+        before_tracks, before_rest = runs(before)
+        new = [track[0] for track, spans in after_tracks.items() if uncovered(spans, before_tracks.get(track, []))]
+        new += [layer for element in (after - before_rest).elements() for layer in element_layers(element, tech)]
+        off = sorted(set(new) - allowed, key=tech.rank)
+        if off:
+            faults.append(f"{name} has new wiring on {' '.join(off)}")
     for fault in faults[:10]:
         print(f"FAIL eco wiring: {fault}")
     if faults:
@@ -798,7 +946,7 @@ def main():
     parser.add_argument("mode", choices=("hold", "splice", "violations", "layers", "check"))
     parser.add_argument("--def", dest="def_file", help="the changed DEF, its touched nets unrouted (hold, splice)")
     parser.add_argument("--touched", help="names of the touched nets, one a line")
-    parser.add_argument("--pins", help="pins of the touched nets with their shapes (hold)")
+    parser.add_argument("--pins", help="pins of the touched nets with their shapes (hold, splice)")
     parser.add_argument("--lef", help="technology LEF, for widths and vias")
     parser.add_argument("--start", help="the DEF before the change")
     parser.add_argument("--plan", help="what each touched net keeps and where it branches (written by hold)")
@@ -811,7 +959,7 @@ def main():
     parser.add_argument("--out", help="output file")
     args = parser.parse_args()
     needs = {"hold": ("def_file", "touched", "pins", "lef", "start", "plan", "out"),
-             "splice": ("def_file", "routed", "plan", "out"),
+             "splice": ("def_file", "routed", "plan", "pins", "lef", "out"),
              "violations": ("drc", "plan"),
              "layers": ("start", "final", "touched", "lef", "out"),
              "check": ("start", "final", "touched", "lef", "plan", "new_layers")}
