@@ -692,11 +692,13 @@ so L-12 asks for what it must hold.
      - A held-layer list written from what the change altered passes by
        construction, and says nothing of which nets changed.
      - high
-     - The held layers are fixed by the rule (M5 to M7 and V4 to V6) and
-       written before the run; the stage fails if the wiring it writes
-       touches one of them. ``base_layers`` holds the cells, sign-off's
-       ``nets_rerouted`` goal holds the changed nets to the 56 of the
-       patch, and LVS and equivalence hold the function.
+     - The held layers (V4 to M7) stand in the committed configuration,
+       and ``make eco-frozen-config`` fails before sign-off if the layers
+       that the change alters are not exactly the rest. Our wiring check fails on new wiring off M1 to M4
+       and on any untouched net whose wiring moved, and fails a layout with
+       one M5 wire of a touched net moved by a track. ``base_layers`` holds
+       the cells, the ``nets_rerouted`` goal holds the changed nets to the
+       56 of the patch, and LVS and equivalence hold the function.
      - ``vfu_eco`` sign-off (r27).
    * - L-3
      - A new branch could leave a gate on an island of M2 to M4 with no

@@ -387,11 +387,12 @@ A metal-only change uses the map as revision 3 did (run r24):
   or a synchronous reset is made in front of D, as synthesis maps it.
 - The spare's inputs leave the cluster's tie cell; unused inputs stay on
   the tie of the value that gives the gate's function.
-- Only the touched nets are routed again, with every other net held, and a
-  timing repair uses spares or routing only. The layers that a change
-  touches are listed by its run: revision 3's new wiring runs on M2 to M5
-  with V1 to V4, and the old wiring that it took off reached M7, so its
-  masks are M1 to M7 and V1 to V6, with every cell, fill and decap in place.
+- The touched nets keep their wiring, with a cut at each pin that leaves a
+  net and a branch to each new load, on M2 to M4, and every other net is
+  held. A timing repair uses spares or routing only. Revision 3 so changes
+  the masks M1 to M4 and V1 to V3 and keeps V4 to M7, with every cell, fill
+  and decap in place (run r27). Until release 1.3 its touched nets were
+  routed again whole, which changed M1 to M7 and V1 to V6.
 - A spare flop keeps its own name. The constraints and crossing entries
   that name the register it becomes are repeated for the spare
   (``constraints/eco_spares.sdc``, generated), and the chip's constraints

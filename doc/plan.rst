@@ -1107,21 +1107,26 @@ is what a change from spares exists to avoid (design review RV-13). From
 release 1.4 the change keeps each touched net's wiring:
 
 - A net that gains a load (a spare's input) gets a new branch from its
-  existing wiring, at the net's pin nearest to the new load.
+  existing wiring, at the net's kept pin nearest to the new load. The
+  branch starts from that pin's own landing.
 - A load that moves to a spare's output is cut from its old net at the
-  lowest layer next to its pin: the via onto the pin and the metal that
-  only serves it. A via that would then stand alone with no wire on its
-  layer goes too, to avoid a minimum-area fault. The rest of that branch
-  stays on the old net as an open-ended stub, and the extracted parasitics
-  carry it.
+  lowest layers next to its pin: the via onto the pin, the M2 landing that
+  then ends free, and any via or short M3 jog that would then stand alone,
+  to avoid minimum-area and access faults. An M3 run goes too where its via
+  above sits inside a kept M4 wire. The rest of that branch stays on the
+  old net as an open-ended stub, and the extracted parasitics carry it.
 - Nets that the change makes (spare outputs and the nets between spares)
-  are routed whole.
+  are routed whole. So are the clusters' tie nets, which lie on M2 to M4
+  only and whose M2 trunks cross the spare pins that the change takes.
 - New wiring goes on M2 to M4, with V1 to V3, while every other net and the
   kept wiring are held as they are.
 
-The change then alters M1 to M4 and V1 to V3 at most. The held layers M5,
-M6, M7, V4, V5 and V6 are fixed by this rule and written into the frozen
-check's ``layers`` before the change is made, and the stage stops if the
-wiring that it writes reaches one of them. The cells stay under
-``base_layers``, and the changed nets are held to the patch's by the
-``nets_rerouted`` goal.
+The change then alters M1 to M4 and V1 to V3 at most. M1 changes because
+the V1 vias on the pins carry M1 enclosures. The held layers V4, M5, V5, M6,
+V6 and M7 stand in the committed sign-off configuration's ``layers``. Before
+sign-off, ``make eco-frozen-config`` compares the final wiring with the
+drop's and fails if the layers on which a touched net's wiring differs are
+not exactly the complement of that list, and a check of our own (``eco-wiring-check``) fails on any new wiring
+off M1 to M4 and V1 to V3 and on any untouched net whose wiring moved. The
+cells stay under ``base_layers``, and the changed nets are held to the
+patch's by the ``nets_rerouted`` goal.
