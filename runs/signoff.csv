@@ -66,11 +66,11 @@ vfu_eco,hold_slack_ns,0.011915
 vfu_eco,latency_spread_cycles,0
 vfu_eco,max_delays_ns,10.937
 vfu_eco,period_ns,0.937
-vfu_eco,power_mw,155.218
-vfu_eco,setup_slack_ns,0.029541
+vfu_eco,power_mw,155.223
+vfu_eco,setup_slack_ns,0.029546
 vfu_eco,synth_cells,30264
 vfu_eco,timed_endpoints,31293
-vfu_eco,wire_length_um,284085
+vfu_eco,wire_length_um,284295
 vfu_lp,bench_latency_cycles,10
 vfu_lp,bench_updates_per_lane_cycle,1
 vfu_lp,bench_workload_end_ns,4224
