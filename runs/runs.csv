@@ -27,3 +27,4 @@ r25,880ac32 (sign-off) and d8a543a (hand-off),GDS and hand-off (four levels),+40
 r26,82e2f2a and its working tree,GDS (vfu_lp trial),+36.3 (sign-off power and timing checks),0,+11.5 (sign-off),0,0,40929,5675,"revision 4 trial: 36 SRAM clock gates (ICGx8DC_SL, within 4.2 um of their pins, lead 41.4 to 50.1 ps at SS, slew 30.0 ps); global route setup +22.7 ps, hold cells 1023 + 704; sign-off power 86.85 mW (SRAMs 57.8); no placed-netlist power (extraction needs routes); make mtbf LEVEL=vfu_lp passes every line, early reset 1.6e24 years"
 r27,19d3af8 + the change's commits,GDS (vfu_eco on seven masks),+29.5 (sign-off),0,+11.9 (sign-off),0,0,40830,5622,"revision 3 keeps the touched nets' wiring: 24 cuts (106 pieces), 26 branches, 8 stubs of 253.9 um, new wiring on M2 to M4; 0/0/0/0 cells, 56 nets; layers V4 to M7 held, 7 masks changed against 13; SIGNOFF PASS; own wiring check fails its bad input"
 r28,e4e2000,GDS (vfu_lp with hold fixes),+34.9 (sign-off),0,+8.8 (sign-off),0,0,39466,5552,"revision 4 SIGNOFF PASS with record: 86.5 mW (SRAMs 57.8, logic 28.7) against 95.0; 224 hold cells against the drop's 1,754; channels 60.1 to 74.1%; own checks and the SRAM clock check pass and fail their bad inputs; a 55% channel blockage trial failed (setup -178 ps at global route)"
+r29,b1190e5,GDS and hand-off (five levels),+40.1 / +29.5 / +29.5 / +34.7 / +34.9 (sign-off),0,+11.0 / +11.9 / +11.9 / +11.0 / +8.8 (sign-off),0,0,37686 / 40830 / 40830 / 40828 / 39466,5166 / 5622 / 5622 / 5649 / 5552,"release 1.4 from a clean checkout: make signoff with --release 85 min 55 s (SIGNOFF PASS on all five levels; own checks pass and fail their bad inputs; vfu, vfu_drop, vfu_1200 DEFs byte-identical to r25, vfu_eco to r27's change, vfu_lp to r28); vfu_lp 86.5 mW against 95.0; vfu_eco holds V4 to M7; make handoff 30 min 44 s; CI passed in 1,247 s beside it"
