@@ -152,9 +152,10 @@ Open:
 ## Releases
 
 Release 1.4 is commit `b1190e5` of the sources; the commits after it add
-only notes, the tools table and the records of its run r29. `make signoff` took 85 min 55 s for the five levels, with the release bars,
-and `make handoff` read back all five levels in 30 min 44 s. Every figure
-equalled the table above. It adds revision 4 (`vfu_lp`) with its hand-off
+only notes, the tools table and the records of its run r29. `make signoff`
+took 85 min 55 s for the five levels, with the release bars, and `make
+handoff` read back all five levels in 30 min 44 s. Every figure equalled
+the table above. It adds revision 4 (`vfu_lp`) with its hand-off
 views, and makes revision 3's metal-only change on seven masks. The
 hand-off holds, for each level, the merged GDS, a LEF abstract, Liberty
 models of `func` at SS, TT and FF and of `shift` at SS and FF, the final
@@ -167,6 +168,7 @@ edges.
 
 Release 1.3 was commit `d8a543a`, with spares and decap in every layout and
 revision 3 from spares (run r25).
+
 Release 1.2 was commit `3d0dd14`, with the 1,200 MHz grade and revision 3 by
 the rectification ECO (run r21). Release 1.1 was commit `08bef64`, with three
 levels and revision 3 by the cone-copy ECO (run r17). Release 1.0 was commit
