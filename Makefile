@@ -36,8 +36,11 @@ LEVEL_BUILD := build/grade
 else ifeq ($(LEVEL),vfu_lp)
 DESIGN_JSON := build/lp/design.json
 LEVEL_BUILD := build/lp
+else ifeq ($(LEVEL),vfu_x2)
+DESIGN_JSON := build/x2/design.json
+LEVEL_BUILD := build/x2
 else
-$(error LEVEL is vfu, vfu_drop, vfu_eco, vfu_1200 or vfu_lp)
+$(error LEVEL is vfu, vfu_drop, vfu_eco, vfu_1200, vfu_lp or vfu_x2)
 endif
 export FLOW_LEVEL := $(LEVEL)
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -252,6 +255,7 @@ include eco/freeze.mk
 include eco/freeze_flow.mk
 include grade/grade.mk
 include lp/lp.mk
+include x2/x2.mk
 include flow/mtbf.mk
 
 # ---------------------------------------------------------------------------

@@ -608,6 +608,66 @@ An update or fill beat offered before the first edge that takes it is
 dropped as in section Resets, without a record or a counter event. The
 minimum low time of ``rst_n`` stays at 40 ns.
 
+
+Derivative with 64 bricks a lane
+--------------------------------
+
+Level ``vfu_x2`` is a derivative of revision 4 for chips with larger scenes.
+Each lane keeps twice as many bricks, 64, so that the brick manager swaps
+fewer with memory between depth frames. Everything in this document for
+revision 4 holds for it, including its reset edges, latency, port timing,
+register map and scan, apart from the rules below. Its ports have the same
+names, widths and edges; the outline and the pin positions along each edge
+are its own (see the integration notes, section Derivative with 64 bricks a
+lane).
+
+Lookup. An update's table index has six bits. The low five are revision 4's
+fold, and the top bit folds bit 5 of the three coordinates:
+
+``index = {x[5] ^ y[5] ^ z[5], x[4:0] ^ {y[2:0], y[4:3]} ^ {z[0], z[4:1]}}``
+
+The table is direct-mapped: an update hits when the brick at its index is
+valid and its tag equals its coordinate, and a miss writes nothing and is not
+retried. The voxel's payload address inside the lane is ``{index, offset[2]}``
+(seven bits, 128 words) in bank ``offset[1:0]``, so a lane holds 512 voxel
+words. Two bricks whose indices differ only in the top bit are both held, and
+neither disturbs the other.
+
+Header. The index's top bit takes bit 8 of the fill and drain header, which
+is 0 in the earlier revisions; the other fields keep their places.
+
+=========  =====  ==========================================================
+bits       width  field
+=========  =====  ==========================================================
+63:62      2      opcode: 01 install, 10 evict, 00 and 11 ignored
+61:60      2      lane
+59:55      5      brick table index, bits 4:0
+54:22      33     brick coordinate ``{x, y, z}``
+21:10      12     DRAM handle
+9          1      valid flag (drain header only, 0 in a fill header)
+8          1      brick table index, bit 5
+7:1        7      0
+0          1      marker, 1
+=========  =====  ==========================================================
+
+A manager written for revision 4 sends bit 8 at 0 and so reaches the lower
+32 entries of every lane, which behave as revision 4's table. Install,
+evict, the drain header and the rules for updates that meet a command hold as
+in section Fill and drain, for the six-bit index; an update to an index other
+than the command's, including the index that differs only in its top bit, is
+unaffected apart from the delay.
+
+``ID``. The revision field (bits 15:8) reads 0x84: bit 15 marks the 64-brick
+derivative, and bits 14:8 give the stepping that it derives from, 4. The
+speed grade field reads 0. Revisions 1 to 4 read 0x01 to 0x04, so software
+that compares the whole field tells all of them apart.
+
+Power. The derivative's SRAMs are larger and it has 24 of them (16 payload
+banks of 128 words and two 32-entry table memories a lane). Each is clocked
+only in cycles that use it, as in revision 4. Its power on the workload is
+held to 95 mW at the typical corner; the figure comes from the macros'
+abstract views and is an estimate.
+
 Resets
 ------
 

@@ -1,0 +1,69 @@
+include = "signoff/vfu_x2.limits.toml"
+design = "build/x2/design.json"
+
+[files]
+synth = "build/x2/flow/1_synth.v"
+def = "build/x2/flow/6_final.def"
+gds = "build/x2/flow/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_32x46"
+model = ["models/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after the floorplan"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift the resets pass the synchronizer bypass and are held steady by the tester"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous pins synchronized on both edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.config_req_q", "u_core_regs.config_ack_q", "u_core_regs.counter_req_q", "u_ring_node.counter_ack_q"]
+reason = "four-phase request and acknowledge of the configuration copy and the counter round robin"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.config_hold_q", "u_core_regs.counter_hold_q"]
+reason = "held stable while the request is high and sampled after the synchronized request"
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# FROZEN
+# The derivative has an outline of its own. Its ports keep the base's
+# edges and their order along each edge.
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["ports", "pin_order"]
+reason = "the derivative keeps the base's ports, each on the base's edge in the base's order, on a larger outline"
