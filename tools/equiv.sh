@@ -20,7 +20,10 @@ for vt in RVT LVT SLVT; do
     libs+=($lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*)
   done
 done
-libs+=("$lib_dir/fakeram_32x46.lib" "$lib_dir/fakeregfile_64x64.lib")
+# The derivative's payload banks hold 128 words.
+payload_lib=fakeregfile_64x64
+[ "${FLOW_LEVEL:-}" = vfu_x2 ] && payload_lib=fakeregfile_128x64
+libs+=("$lib_dir/fakeram_32x46.lib" "$lib_dir/$payload_lib.lib")
 
 # REFERENCE
 lib_flags=()

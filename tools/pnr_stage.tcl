@@ -76,7 +76,7 @@ set clock_tree_options {-latency_as_skew}
 # repair also pads ends that meet it narrowly, and after global routing
 # those took nine in ten of its cells.
 set hold_repair_options {}
-if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_lp"} {
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) in {vfu_lp vfu_x2}} {
   set hold_repair_options {-hold_missed_only}
 }
 

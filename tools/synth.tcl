@@ -15,7 +15,12 @@ foreach vt {RVT LVT SLVT} {
     lappend libraries {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]]
   }
 }
-lappend libraries $lib_dir/fakeram_32x46.lib $lib_dir/fakeregfile_64x64.lib
+# The derivative's payload banks hold 128 words.
+set payload_lib fakeregfile_64x64
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
+  set payload_lib fakeregfile_128x64
+}
+lappend libraries $lib_dir/fakeram_32x46.lib $lib_dir/$payload_lib.lib
 read_liberty $libraries
 
 # CELL CHOICE
