@@ -43,6 +43,8 @@ else
 $(error LEVEL is vfu, vfu_drop, vfu_eco, vfu_1200, vfu_lp or vfu_x2)
 endif
 export FLOW_LEVEL := $(LEVEL)
+# The derivative's payload banks hold 128 words.
+PAYLOAD_MASTER := $(if $(filter vfu_x2,$(LEVEL)),fakeregfile_128x64,fakeregfile_64x64)
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # CONTENT DIGESTS
@@ -95,7 +97,7 @@ $(FLOW_DIR)/1_synth.v: $(DIGEST_DIR)/1_synth_v.sha256
 	@$(SYNTH_RUN) $(FLOW_DIR) $(LANES) "$(SYNTH_SDC)" $(RTL_FILES) > $(FLOW_DIR)/1_synth.log 2>&1 || { tail -30 $(FLOW_DIR)/1_synth.log; exit 1; }
 	@$(SYNTH_LOG_CHECK) $(FLOW_DIR)/1_synth.log || { rm $@; exit 1; }
 
-ifeq ($(LEVEL),vfu)
+ifneq ($(filter $(LEVEL),vfu vfu_x2),)
 $(eval $(call digest_rule,2_1_floorplan_odb,flow/floorplan.tcl $(FLOW_COMMON)))
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/1_synth.v $(DIGEST_DIR)/2_1_floorplan_odb.sha256
 	$(call run_stage,2_1_floorplan,floorplan)

@@ -8,7 +8,7 @@ FINAL_NETLIST := $(FLOW_DIR)/6_final.v
 FINAL_DEF := $(FLOW_DIR)/6_final.def
 SCAN_RECORD := $(FLOW_DIR)/scan_chains.txt
 KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
-MACRO_MODELS := models/fakeram_32x46.v models/fakeregfile_64x64.v
+MACRO_MODELS := models/fakeram_32x46.v models/$(PAYLOAD_MASTER).v
 NETLIST_MODELS = $(KIT_MODELS) $(CHECKS_DIR)/vt_cells.v $(MACRO_MODELS)
 OWN_CHECKS := scan-shift-check reset-x-check slvt-check floorplan-check clock-tree-check
 OWN_CHECKS_BAD := scan-shift-check-bad reset-x-check-bad slvt-check-bad floorplan-check-bad clock-tree-check-bad
@@ -60,9 +60,9 @@ scan-shift-check-bad: $(FLOW_DIR)/6_final.odb $(CHECKS_DIR)/vt_cells.v checks/sc
 	  $(call scan_shift,scan_shift_bad,$(CHECKS_DIR)/scan_shift_bad/6_final.v),a netlist with two links swapped)
 
 # UNKNOWN CONTROL OUTPUTS AFTER RESET
-# Revision 4's core reset synchronizer has four flops, so its outputs are
+# Revision 4's and the derivative's core reset synchronizer has four flops, so its outputs are
 # cleared one edge later than on the other levels.
-CORE_SYNC_STAGES := $(if $(filter vfu_lp,$(LEVEL)),4,3)
+CORE_SYNC_STAGES := $(if $(filter vfu_lp vfu_x2,$(LEVEL)),4,3)
 reset_x_netlist = $(call SIM_NETLIST_RUN,reset_x_tb,,+view=netlist +core_sync_stages=$(CORE_SYNC_STAGES) \
   $(NETLIST_MODELS) $(1) tests/cases/reset_x_tb.sv)
 
@@ -130,7 +130,7 @@ macro-clock-check-bad: $(DESIGN_JSON) tests/cases/macro_clock_check.sv
 	$(call expect_fail,$(CHECKS_DIR)/macro_clock_bad_crowded.log,\
 	  $(call macro_clock_run,$(addprefix $(MACRO_CLOCK_BAD)/crowded/,$(notdir $(RTL_FILES))),fill),RTL that reads every bank in every cycle)
 
-ifeq ($(LEVEL),vfu_lp)
+ifneq ($(filter $(LEVEL),vfu_lp vfu_x2),)
 OWN_CHECKS += macro-clock-check
 OWN_CHECKS_BAD += macro-clock-check-bad
 endif
@@ -151,7 +151,7 @@ frozen-floorplan-check-bad: $(FLOW_DIR)/6_final.odb checks/frozen_floorplan.py c
 	  $(CHECK_PYTHON) checks/frozen_floorplan.py --base $(BASE_FINAL_DEF) --def $(CHECKS_DIR)/frozen_bad.def,\
 	  a layout with one macro moved and one strap missing)
 
-ifneq ($(LEVEL),vfu)
+ifeq ($(filter $(LEVEL),vfu vfu_x2),)
 OWN_CHECKS += frozen-floorplan-check
 OWN_CHECKS_BAD += frozen-floorplan-check-bad
 endif

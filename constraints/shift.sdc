@@ -60,8 +60,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # The SRAM views are typical only, so their arcs carry 10% each way in
 # place of the 5% that covers on-chip variation elsewhere.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_32x46 */fakeregfile_64x64}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_32x46 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_32x46 */fakeregfile_*x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_32x46 */fakeregfile_*x64}]
 
 # RING TO CORE CROSSINGS
 # The two shift clocks are not related, and the handshake registers keep

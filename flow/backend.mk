@@ -7,7 +7,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeram_32x46.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+  $(PLATFORM_DIR)/lef/fakeram_32x46.lef $(PLATFORM_DIR)/lef/$(PAYLOAD_MASTER).lef
 GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CLOCK_CORNERS := SS FF TT
 

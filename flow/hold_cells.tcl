@@ -31,7 +31,8 @@ dict for {lane banks} $payload {
 }
 set north [lindex [dict get $row_edges 0] 1]
 set south [lindex [dict get $row_edges 2] 3]
-dict for {lane brick} [dict get $macros brick] {
+foreach brick [concat {*}[dict values [dict get $macros brick]]] {
+  regexp {g_lane\\?\[(\d+)\\?\]} [$brick getName] -> lane
   set box [$brick getBBox]
   set grow [expr {$channel_width / 2}]
   lappend regions "lane $lane brick table" [list [expr {[um [$box xMin]] - $grow}] \

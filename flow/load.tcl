@@ -39,6 +39,11 @@ proc dbu {microns} {
 
 # MACROS
 # Lane and bank of each SRAM macro, from the generate indices in its name.
+# A lane's brick tables come as a list in name order.
+proc compare_names {a b} {
+  string compare [$a getName] [$b getName]
+}
+
 proc find_macros {} {
   global payload_master brick_master
   set found {payload {} brick {}}
@@ -48,8 +53,15 @@ proc find_macros {} {
     if {$master eq $payload_master && [regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} {
       dict set found payload $lane $bank $inst
     } elseif {$master eq $brick_master} {
-      dict set found brick $lane $inst
+      set tables {}
+      if {[dict exists $found brick $lane]} {
+        set tables [dict get $found brick $lane]
+      }
+      dict set found brick $lane [concat $tables [list $inst]]
     }
+  }
+  dict for {lane tables} [dict get $found brick] {
+    dict set found brick $lane [lsort -command compare_names $tables]
   }
   return $found
 }

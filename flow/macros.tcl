@@ -28,7 +28,7 @@ set macros [find_macros]
 set payload [dict get $macros payload]
 set brick [dict get $macros brick]
 set lanes [lsort -integer [dict keys $payload]]
-puts "macros: [llength $lanes] lanes, [dict size $brick] brick tables"
+puts "macros: [llength $lanes] lanes, [llength [concat {*}[dict values $brick]]] brick tables"
 
 # ROW GEOMETRY
 # Each lane owns a group of four payload macros in two facing pairs. The
@@ -78,16 +78,27 @@ foreach lane $lanes {
 # BRICK TABLES
 # Each brick table stands in the central band under the back-to-back pair
 # of its own group, next to the R2 registers that drive it and the payload.
+# A lane with two tables stands them side by side about the pair's joint,
+# the west one with its pins west and the east one mirrored.
 foreach lane $lanes {
   if {![dict exists $brick $lane]} continue
   lassign [group_origin $lane] group_x group_y
-  set x [snap_down [expr {[lindex [bank_positions $group_x] 2] - $brick_width / 2}]]
+  set joint [lindex [bank_positions $group_x] 2]
   if {$lane < 2} {
     set y [snap_down [expr {$north_y - $brick_spacing - $brick_height}]]
   } else {
     set y [snap_up [expr {$south_y + $payload_height + $brick_spacing}]]
   }
-  place_macro -macro_name [[dict get $brick $lane] getName] -location [list $x $y] -orientation R0
+  set tables [dict get $brick $lane]
+  if {[llength $tables] == 1} {
+    set x [snap_down [expr {$joint - $brick_width / 2}]]
+    place_macro -macro_name [[lindex $tables 0] getName] -location [list $x $y] -orientation R0
+  } else {
+    set west_x [snap_down [expr {$joint - $brick_pair_gap / 2 - $brick_width}]]
+    set east_x [snap_up [expr {$joint + $brick_pair_gap / 2}]]
+    place_macro -macro_name [[lindex $tables 0] getName] -location [list $west_x $y] -orientation R0
+    place_macro -macro_name [[lindex $tables 1] getName] -location [list $east_x $y] -orientation MY
+  }
 }
 
 # FIX AND REPORT

@@ -9,6 +9,12 @@ set cell_lefs [list \
 set macro_lefs [list $platform_dir/lef/fakeram_32x46.lef $platform_dir/lef/fakeregfile_64x64.lef]
 set macro_libs [list $lib_dir/fakeram_32x46.lib $lib_dir/fakeregfile_64x64.lib]
 set macro_masters {fakeram_32x46 fakeregfile_64x64}
+# The derivative's payload banks hold 128 words.
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
+  set macro_lefs [list $platform_dir/lef/fakeram_32x46.lef $platform_dir/lef/fakeregfile_128x64.lef]
+  set macro_libs [list $lib_dir/fakeram_32x46.lib $lib_dir/fakeregfile_128x64.lib]
+  set macro_masters {fakeram_32x46 fakeregfile_128x64}
+}
 set site asap7sc7p5t
 set thread_count 8
 
@@ -38,6 +44,14 @@ set target_utilization 0.51       ;# placed cells over core area outside macros
 if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) in {vfu_drop vfu_eco vfu_1200 vfu_lp}} {
   set target_utilization 0.55
 }
+# The derivative has an outline of its own, sized for 51% of the rows at
+# its RTL freeze (the Tulameen-VFU plan, section Derivative with 64 bricks
+# a lane).
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
+  set core_width 159.408
+  set core_height 105.570
+  set target_utilization 0.51
+}
 set placement_growth 1.06         ;# taps and placement repair over the swapped netlist
 set core_margin 1.08              ;# die edge to core, four rows
 set row_height 0.27
@@ -51,6 +65,12 @@ set channel_width 12.0            ;# between the pin edges of a facing pair
 set north_gap 14.0                ;# between the lane 0 and lane 1 groups
 set brick_spacing 2.0             ;# payload row to brick table
 set macro_grid 0.048              ;# M4 and M5 track pitch
+# The derivative has two brick tables a lane, side by side this far apart
+# under the back-to-back pair of the lane's group, pins facing outwards.
+set brick_pair_gap 4.0
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
+  set payload_master fakeregfile_128x64
+}
 
 # PINS
 set pin_layer_horizontal M4       ;# west and east edges
@@ -152,7 +172,7 @@ set macro_gate_master ICGx8DC_ASAP7_75t_SL
 # well inside the port register window.
 set port_registers {g_lane*.u_lane.r1_* u_fill_drain.u_fill_skid.port_*}
 set port_register_lead 0          ;# ps at SS
-if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_lp"} {
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) in {vfu_lp vfu_x2}} {
   set port_register_lead 20
 }
 
@@ -161,6 +181,9 @@ set clock_skew_limit 40           ;# ps, register spread at any corner
 set port_register_window 30       ;# ps from the mean, or 5% of the period if wider
 set macro_lead_tolerance 20       ;# ps around macro_lead at SS
 set macro_clock_pin_count 36      ;# rclk and wclk of 16 payload macros, clk of 4 brick tables
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
+  set macro_clock_pin_count 40    ;# and clk of 8 brick tables
+}
 
 # REPAIR AFTER THE TREE
 set setup_margin 10               ;# ps at SS, for extraction after routing
@@ -168,7 +191,7 @@ set hold_margin 12                ;# ps at FF, for the extraction sign-off makes
 # Revision 4 lets hold repair use the delay cells, which the general bar on
 # fractional drive strengths keeps out of every other step.
 set hold_delay_cells {}
-if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_lp"} {
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) in {vfu_lp vfu_x2}} {
   set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 }
 
