@@ -54,10 +54,29 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
+set measure "of the core outside macros"
+# The derivative's outline was sized without the spares, over the rows,
+# which leave out the macros and their keep-outs.
+if {$utilization_over_rows} {
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+  }
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      set master [$inst getMaster]
+      set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  set utilization [expr {($cell_area - $spare_area) / $row_area}]
+  set measure "of the rows, without spares"
+}
 if {abs($utilization - $target_utilization) > 0.03} {
   lappend faults "utilization [format %.3f $utilization]"
 }
-verdict outline $faults [format "ratio %.3f, utilization %.1f%% of the core outside macros" $ratio [expr {100 * $utilization}]]
+verdict outline $faults [format "ratio %.3f, utilization %.1f%% %s" $ratio [expr {100 * $utilization}] $measure]
 
 # MACROS
 set faults {}

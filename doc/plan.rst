@@ -1130,3 +1130,161 @@ not exactly the complement of that list, and a check of our own (``eco-wiring-ch
 off M1 to M4 and V1 to V3 and on any untouched net whose wiring moved. The
 cells stay under ``base_layers``, and the changed nets are held to the
 patch's by the ``nets_rerouted`` goal.
+
+
+Derivative with 64 bricks a lane
+---------------------------------
+
+``vfu_x2`` is revision 4 with twice the brick capacity: 64 bricks a lane in a
+direct-mapped table of two ``fakeram_32x46`` macros, and four
+``fakeregfile_128x64`` payload banks a lane (512 voxel words). It keeps
+revision 4's function, clocking, resets, SRAM clock gating, latency, ports,
+port timing and power bound (95.0 mW at TT on the workload), at 1,067 MHz.
+The interface specification, section Derivative with 64 bricks a lane, gives
+what the chip sees. The RTL is a patch of revision 4's, and the layout is
+made anew on an outline of its own.
+
+Memories
+~~~~~~~~
+
+- Table: the index's top bit picks the macro, the low five bits address it.
+  Each macro keeps revision 4's wrapper and clock gate, and only the picked
+  one is enabled, for an update's lookup at R2 and for the engine's table
+  accesses. A 2:1 mux by R3's copy of the top bit chooses the read word
+  ahead of the tag compare at R4, and the engine's read data is chosen by
+  the engine's own registered bit.
+- Payload: the bank address grows to seven bits, ``{index, offset[2]}``.
+  The 128-word view has the 64-word one's pins with one more address bit,
+  the same clock-to-output (218 ps at its only corner) and the same energy
+  per clock edge (1.345 pJ).
+- Valid flops: 64 a lane. The engine's index has six bits; the header's
+  bit 8 carries the top one.
+- 24 macros: 16 payload banks and 8 tables.
+
+Outline
+~~~~~~~
+
+The outline is a 1.5:1 rectangle with the long side running west to east,
+sized for 51% utilization at the derivative's RTL freeze by the measure that
+sized the base's outline: the cells placed after placement repair, taps
+included and spares, fill and decap left out, over the core outside the
+macros and their 1 um keep-outs, which is the area of the rows. The
+floorplan check uses the same measure on this level, within 3 points.
+
+==================================================  =============
+item                                                estimate
+==================================================  =============
+placed cells, revision 4 after placement repair      5,320 um2
+table select, 128 more valid flops, wider indices    + about 200 um2
+cells of the derivative                              about 5,520 um2
+rows at 51%                                          10,820 um2
+keep-outs inside the core (rings of 1 um)            about 1,500 um2
+payload macros, 16 x (8.36 x 33.6) = 16 x 280.9      4,495 um2
+tables, 8 x (6.08 x 11.2) = 8 x 68.1                 545 um2
+core                                                 about 17,360 um2
+==================================================  =============
+
+At 1.5:1 that is a core of about 159 x 106 um. The macro footprint rises
+from 4,018 to 5,040 um2 (LEF sizes). The first layout runs on this estimate;
+the outline is then computed again from its placement so that the measure
+reads 51%, and fixed with the RTL (section Derivative RTL freeze below).
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The data flow is the base's (updates in from the west, records out to the
+east, the fill and drain engine and the ring at the north edge), so the
+base's arrangement is kept:
+
+- Payload rows flush with the north and south core edges, lanes 0 and 1 in
+  the north row (west, east), lanes 2 and 3 in the south row. Each lane's
+  four banks stand in two facing pairs (MY, channel, R0), back to back.
+- Channels stay 12 um wide. A pair's channel holds the read capture, the
+  fusion logic and the write data of two banks, whose pin sets are the
+  64-word macros' with one more address bit, so its contents barely change
+  while the channel is 33.6 um long instead of 28. The density there falls
+  by about a sixth against revision 4, whose channels read 60 to 74% after
+  the tree's repair (run r28). The limit stays revision 4's 80% (section
+  Hold cells and channel density).
+- A group takes 4 x 8.36 + 2 x 12 = 57.4 um and a row with the 14 um north
+  gap 129 um of about 159, leaving about 15 um at each end.
+- The two tables of a lane stand side by side in the central band under the
+  back-to-back pair of the lane's group, 4 um apart, next to the R2
+  registers that drive them. The lower table (top index bit 0) stands west
+  with its pins on its west edge, the upper one mirrored with its pins east,
+  so that their pins face away from each other and reach the group's
+  channels. Each stands 2 um off its payload row. With 33.6 um rows the band
+  is about 106 - 67.2 = 38.8 um tall, and the north and south tables leave
+  about 12 um between them for the lanes' middle stages.
+- Macros are mirrored but never rotated, as in the base.
+
+Pins, supply grid and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Pins: each port on the base's edge and in the base's order along it, by
+  the base's rules (section Pins), spread over the longer edges. Sign-off
+  holds ``ports`` and ``pin_order`` against the base's final layout.
+- Supply grid: the base's rules (section Power grid): M1 and M2 rails, M5
+  and M6 straps at 5.4 um, M7 straps at 10.8 um as the block's supply pins,
+  M5 straps at 2.16 um over each macro across its M4 bars. The macros count
+  16 x 1.2 + 8 x 0.3 = 21.6 mW in the static drop (20.4 mW in the base), on
+  a 29% larger core, so the drop should stay near the base's 1.7%.
+- Clock: 40 SRAM clock pins (32 payload, 8 table), each behind its own gate
+  with the strong gate master from the scan swap, with the 50 ps macro lead
+  through the gate and the 50 ps slew bound at each corner, as revision 4.
+  Revision 4's port register lead (20 ps) and hold repair settings hold.
+- Scan: the base's chain rules, and the chains are ordered again after the
+  tree by clock leaf (design review RV-15; section Scan chains after the
+  tree below).
+
+Timing of the table read
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table read is the one path class that the derivative lengthens. The
+picked macro is clocked 50 ps ahead of the registers, its word comes out
+218 ps later (240 ps with the 10% derate on the typical view), and passes a
+2:1 mux selected by R3's copy of the top index bit, which has been stable
+since the previous edge. The tag compare (33 bits) and the valid flop,
+now chosen from 64 by R3's index, then meet at ``r4_hit``:
+
+===================================  ===========
+step                                 SS, ps
+===================================  ===========
+macro lead                           -50
+clock to output, derated             240
+wire from the table to the mux       about 20
+2:1 mux                              about 20
+33-bit compare and the hit AND       about 90
+setup and uncertainty                about 50
+sum                                  about 370
+period                               937
+===================================  ===========
+
+The path keeps more than half the period, so the table needs no stage of
+its own and the latency stays 10 edges. The valid flop choice (a 64:1 mux
+from R3's index, a flop launched at the edge) runs beside it with about one
+level more than in revision 4. The payload read is unchanged apart from the
+seventh address bit. The trial reports setup by path class, the table read
+and the SRAM clock gate enables among them.
+
+Power
+~~~~~
+
+The views charge 1.345 pJ on each clock edge of every macro, as the 64-word
+ones. Gated, a payload bank is clocked in the cycles that read or write it
+(24.7% and 24.3% on revision 4's workload), which does not change with the
+depth. A table macro is clocked only for the lookups and engine accesses of
+its half, so the two macros of a lane together see what revision 4's one
+did, whichever way the workload spreads over them. The four macros more add
+their leakage (4 x 0.129 mW) and the specification's 4 x 0.3 mW in the
+sign-off sum. From revision 4's 57.8 mW of macro power (run r28) that gives
+about 59.5 mW, and with about 0.5 mW more logic (128 valid flops a
+lane and the table mux) about 89 mW in all, against 95.0 mW. The
+workload is spread over all 64 bricks of each lane, so both tables of each
+lane are clocked. The figures rest on the abstract views (estimate).
+
+Derivative RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+Filled in from the trial: the placed cells, the fixed outline and the
+utilization by the measure above.

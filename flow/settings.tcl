@@ -47,7 +47,9 @@ if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) in {vfu_drop vfu_eco v
 # The derivative has an outline of its own, sized for 51% of the rows at
 # its RTL freeze (the Tulameen-VFU plan, section Derivative with 64 bricks
 # a lane).
+set utilization_over_rows 0
 if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
+  set utilization_over_rows 1
   set core_width 159.408
   set core_height 105.570
   set target_utilization 0.51
