@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-# Every result: all five levels to sign-off, then their hand-off views.
+# Every result: all six levels to sign-off, then their hand-off views.
 .DEFAULT_GOAL := all
 .PHONY: all
 all:
@@ -221,12 +221,13 @@ DROP_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_drop
 ECO_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_eco
 GRADE_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_1200
 LP_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_lp
+X2_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_x2
 
-.PHONY: ci ci-level ci-bench ci-flow ci-early ci-drop ci-eco ci-grade ci-lp
+.PHONY: ci ci-level ci-bench ci-flow ci-early ci-drop ci-eco ci-grade ci-lp ci-x2
 
 # The README's test command
-ci: ci-level ci-drop ci-eco ci-grade ci-lp
-	@echo "ci: every check passed on all five levels"
+ci: ci-level ci-drop ci-eco ci-grade ci-lp ci-x2
+	@echo "ci: every check passed on all six levels"
 
 ci-level: ci-bench ci-flow equiv-ci ci-early floorplan-check floorplan-check-bad
 
@@ -250,6 +251,9 @@ ci-grade: grade-src build/flow/2_5_power.odb
 ci-lp: lp-src build/flow/2_5_power.odb
 	@$(LP_MAKE) ci-level
 
+ci-x2: x2-src
+	@$(X2_MAKE) ci-level
+
 include checks/checks.mk
 include eco/drop_loop.mk
 include eco/drop.mk
@@ -268,7 +272,8 @@ include flow/mtbf.mk
 # The whole flow to GDS, the ECO stage, the sign-off command and the
 # project's own checks, each also seen to fail its bad input, for the base,
 # the drop, revision 3, whose ECO reads the drop's routed database and
-# sign-off parasitics, the 1,200 MHz grade and revision 4. From a clean checkout it rebuilds every result. A
+# sign-off parasitics, the 1,200 MHz grade, revision 4 and the derivative
+# with 64 bricks a lane. From a clean checkout it rebuilds every result. A
 # failure of one level does not stop the next one that can run, so that all
 # are judged. A release sets SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
@@ -281,8 +286,9 @@ signoff:
 	else failed="$$failed vfu_drop vfu_eco"; fi; \
 	$(MAKE) --no-print-directory grade-src build/flow/2_5_power.odb && $(GRADE_MAKE) signoff-level || failed="$$failed vfu_1200"; \
 	$(MAKE) --no-print-directory lp-src build/flow/2_5_power.odb && $(LP_MAKE) signoff-level || failed="$$failed vfu_lp"; \
+	$(MAKE) --no-print-directory x2-src && $(X2_MAKE) signoff-level || failed="$$failed vfu_x2"; \
 	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
-	echo "PASS make signoff: all five levels"
+	echo "PASS make signoff: all six levels"
 
 signoff-level: backend $(LEVEL_PREPARE)
 	@$(MAKE) --no-print-directory eco

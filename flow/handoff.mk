@@ -242,3 +242,6 @@ $(call handoff_rules,vfu_drop,build/drop/flow)
 $(call handoff_rules,vfu_eco,build/eco/flow)
 $(call handoff_rules,vfu_1200,build/grade/flow)
 $(call handoff_rules,vfu_lp,build/lp/flow)
+# The derivative's views read its own macro views.
+$(HANDOFF_DIR)/vfu_x2/%: FLOW_LEVEL = vfu_x2
+$(call handoff_rules,vfu_x2,build/x2/flow)
