@@ -67,9 +67,11 @@ set channel_width 12.0            ;# between the pin edges of a facing pair
 set north_gap 14.0                ;# between the lane 0 and lane 1 groups
 set brick_spacing 2.0             ;# payload row to brick table
 set macro_grid 0.048              ;# M4 and M5 track pitch
-# The derivative has two brick tables a lane, side by side this far apart
-# under the back-to-back pair of the lane's group, pins facing outwards.
-set brick_pair_gap 4.0
+# The derivative has two brick tables a lane, side by side under the
+# back-to-back pair of the lane's group, pins facing outwards. They abut,
+# since a narrower strip of rows between their keep-outs than a strap
+# pitch could miss the M5 straps and be left without supply.
+set brick_pair_gap 0.0
 if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
   set payload_master fakeregfile_128x64
 }
