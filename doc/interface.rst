@@ -622,9 +622,14 @@ are its own (see the integration notes, section Derivative with 64 bricks a
 lane).
 
 Lookup. An update's table index has six bits. The low five are revision 4's
-fold, and the top bit folds bit 5 of the three coordinates:
+fold, and the top bit folds bits 5 and 0 of the three coordinates:
 
-``index = {x[5] ^ y[5] ^ z[5], x[4:0] ^ {y[2:0], y[4:3]} ^ {z[0], z[4:1]}}``
+``index = {x[5] ^ y[5] ^ z[5] ^ x[0] ^ y[0] ^ z[0], x[4:0] ^ {y[2:0], y[4:3]} ^ {z[0], z[4:1]}}``
+
+Bit 0 enters the top bit so that bricks inside one cube of 32 bricks a
+side, where bit 5 is the same for all, still spread over both halves of the
+table: of two such bricks that share the low five bits, about half land in
+different halves.
 
 The table is direct-mapped: an update hits when the brick at its index is
 valid and its tag equals its coordinate, and a miss writes nothing and is not
@@ -650,12 +655,25 @@ bits       width  field
 0          1      marker, 1
 =========  =====  ==========================================================
 
-A manager written for revision 4 sends bit 8 at 0 and so reaches the lower
-32 entries of every lane, which behave as revision 4's table. Install,
-evict, the drain header and the rules for updates that meet a command hold as
-in section Fill and drain, for the six-bit index; an update to an index other
-than the command's, including the index that differs only in its top bit, is
-unaffected apart from the delay.
+The manager must send the whole six-bit index. A brick's index is the hash
+of its coordinate above, and a brick installed at any other index, for
+example by a manager that leaves bit 8 at 0 for a brick whose hash has the
+top bit set, is never hit, as in section Fill and drain. Install, evict, the
+drain header and the rules for updates that meet a command hold as there,
+for the six-bit index:
+
+- The updates own the memory ports of their lane, both table memories
+  included. The engine waits, as in revision 4, for a cycle in which the
+  lane holds no valid update in the stages before the payload write,
+  whichever table memory the update or the command uses; an update is never
+  delayed and its latency never changes.
+- An update to the index of a command in progress is a hit or a miss as in
+  section Fill and drain. An update to any other index, including the index
+  that differs from the command's only in its top bit, sees the table as if
+  the command were not there; only the command is delayed.
+- The core reset clears all 64 valid flops of every lane at once, so a
+  brick is lost from either half by a reset, and the minimum low time is
+  revision 4's.
 
 ``ID``. The revision field (bits 15:8) reads 0x84: bit 15 marks the 64-brick
 derivative, and bits 14:8 give the stepping that it derives from, 4. The

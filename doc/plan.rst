@@ -1184,8 +1184,15 @@ tables, 8 x (6.08 x 11.2) = 8 x 68.1                 545 um2
 core                                                 about 17,360 um2
 ==================================================  =============
 
-At 1.5:1 that is a core of about 159 x 106 um. The macro footprint rises
-from 4,018 to 5,040 um2 (LEF sizes). The first layout runs on this estimate;
+The 1.5:1 ratio is the die's, margins included: a core of about 17,360 um2
+is about 161 x 108 um. The first layout runs on a core of 159.4 x 105.6 um
+(16,834 um2, die 161.6 x 107.7 um), which gives 51% if the keep-outs take
+about 1,000 um2 (the tables of a lane abut and the payload rows stand flush
+with the core edges, so much of each ring lies outside the core or is
+shared). Revision 4's core is 13,423 um2, with placed cells at about 57%
+of it outside the macros, so the derivative's is about 25% larger for about
+4% more cells and 25% more macro area. The macro footprint rises from 4,018
+to 5,040 um2 (LEF sizes). The first layout runs on this estimate;
 the outline is then computed again from its placement so that the measure
 reads 51%, and fixed with the RTL (section Derivative RTL freeze below).
 
@@ -1201,29 +1208,41 @@ base's arrangement is kept:
   four banks stand in two facing pairs (MY, channel, R0), back to back.
 - Channels stay 12 um wide. A pair's channel holds the read capture, the
   fusion logic and the write data of two banks, whose pin sets are the
-  64-word macros' with one more address bit, so its contents barely change
-  while the channel is 33.6 um long instead of 28. The density there falls
-  by about a sixth against revision 4, whose channels read 60 to 74% after
-  the tree's repair (run r28). The limit stays revision 4's 80% (section
-  Hold cells and channel density).
+  64-word macros' with one more address bit, so its contents barely change.
+  The 128-word view spreads its pins over 31.8 um of its 33.6 um edge
+  (25.7 of 28 um for the 64-word one), so the cells at the pins spread over
+  a channel a sixth longer, and the density there should fall by about a
+  sixth against revision 4, whose channels read 60 to 74% after the tree's
+  repair (run r28), while the fusion loop's wires grow by up to 6 um. The
+  trial reports both. The limit stays revision 4's 80% (section Hold cells
+  and channel density).
 - A group takes 4 x 8.36 + 2 x 12 = 57.4 um and a row with the 14 um north
   gap 129 um of about 159, leaving about 15 um at each end.
 - The two tables of a lane stand side by side in the central band under the
-  back-to-back pair of the lane's group, 4 um apart, next to the R2
-  registers that drive them. The lower table (top index bit 0) stands west
-  with its pins on its west edge, the upper one mirrored with its pins east,
-  so that their pins face away from each other and reach the group's
-  channels. Each stands 2 um off its payload row. With 33.6 um rows the band
-  is about 106 - 67.2 = 38.8 um tall, and the north and south tables leave
-  about 12 um between them for the lanes' middle stages.
+  back-to-back pair of the lane's group, abutting, next to the R2 registers
+  that drive them. The first table in name order (top index bit 0) stands
+  west with its pins on its west edge, the other mirrored with its pins
+  east, so that their pins face away from each other towards the group's
+  channels. They abut because a strip of rows between two keep-outs that is
+  narrower than the 5.4 um strap pitch can miss every M5 strap and be left
+  without supply. Each stands 2 um off its payload row. With 33.6 um rows
+  the band is 105.6 - 67.2 = 38.4 um tall, as tall as the base's
+  (94.2 - 56 = 38.2 um), and the north and south tables leave about 11.9 um
+  between them for the lanes' middle stages and the west-to-east wiring of
+  lanes 1 and 3's updates and lanes 0 and 2's records (the base had 15.8 um
+  between its single tables).
 - Macros are mirrored but never rotated, as in the base.
 
 Pins, supply grid and clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Pins: each port on the base's edge and in the base's order along it, by
-  the base's rules (section Pins), spread over the longer edges. Sign-off
-  holds ``ports`` and ``pin_order`` against the base's final layout.
+  the base's rules (section Pins): updates and records spread over the
+  west and east edges (the short ones, about 106 um of core), one band a
+  lane; the fill, drain and ring pins at 0.144 um over the north gap between
+  the two payload groups, where the engine and ring node are placed; clock,
+  reset and scan on the south edge. Sign-off holds ``ports`` and
+  ``pin_order`` against the base's final layout.
 - Supply grid: the base's rules (section Power grid): M1 and M2 rails, M5
   and M6 straps at 5.4 um, M7 straps at 10.8 um as the block's supply pins,
   M5 straps at 2.16 um over each macro across its M4 bars. The macros count
@@ -1243,8 +1262,9 @@ Timing of the table read
 The table read is the one path class that the derivative lengthens. The
 picked macro is clocked 50 ps ahead of the registers, its word comes out
 218 ps later (240 ps with the 10% derate on the typical view), and passes a
-2:1 mux selected by R3's copy of the top index bit, which has been stable
-since the previous edge. The tag compare (33 bits) and the valid flop,
+2:1 mux selected by R3's copy of the top index bit. That register is
+launched by the same edge, but its output settles well before the word, so
+it fans out to the 46 mux selects off the critical input. The tag compare (33 bits) and the valid flop,
 now chosen from 64 by R3's index, then meet at ``r4_hit``:
 
 ===================================  ===========
@@ -1261,7 +1281,11 @@ period                               937
 ===================================  ===========
 
 The path keeps more than half the period, so the table needs no stage of
-its own and the latency stays 10 edges. The valid flop choice (a 64:1 mux
+its own and the latency stays 10 edges. Each table's clock gate is enabled
+by a register of its own at R2 (the decoded top bit of the update's index,
+as the payload banks' read enables), or by the engine's request decoded by
+the index's top bit, so the gate enables keep revision 4's budget of about
+730 ps. The figures rest on the typical-only views and are estimates. The valid flop choice (a 64:1 mux
 from R3's index, a flop launched at the edge) runs beside it with about one
 level more than in revision 4. The payload read is unchanged apart from the
 seventh address bit. The trial reports setup by path class, the table read
@@ -1278,8 +1302,11 @@ its half, so the two macros of a lane together see what revision 4's one
 did, whichever way the workload spreads over them. The four macros more add
 their leakage (4 x 0.129 mW) and the specification's 4 x 0.3 mW in the
 sign-off sum. From revision 4's 57.8 mW of macro power (run r28) that gives
-about 59.5 mW, and with about 0.5 mW more logic (128 valid flops a
-lane and the table mux) about 89 mW in all, against 95.0 mW. The
+about 59.5 mW, and with about 0.5 mW more logic (32 more valid flops a
+lane, 128 in all, and the table mux) about 89 mW in all, against 95.0 mW.
+The clock tree reaches four more gates on a larger core, and the wires
+between the west and east edges grow with the outline, so the logic share
+may grow by more; the trial's power figure settles it. The
 workload is spread over all 64 bricks of each lane, so both tables of each
 lane are clocked. The figures rest on the abstract views (estimate).
 
