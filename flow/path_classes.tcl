@@ -25,6 +25,7 @@ set classes [list \
   "fusion loop" [get_cells $lanes.r5_word*] [get_cells $lanes.r5_word*] \
   "R6 to R7 products" [get_cells $lanes.r6_*] [get_cells $lanes.r7_*] \
   "SRAM reads" $macros {} \
+  "table read to hit" [get_cells -filter "ref_name == $brick_master" *] [get_cells $lanes.r4_hit*] \
   "SRAM writes" {} $macros \
   "west inputs" [get_ports {upd_valid* upd_data*}] {} \
   "east outputs" {} [get_ports {out_valid* out_data*}] \
