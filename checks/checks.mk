@@ -102,10 +102,12 @@ slvt-check-bad: $(FLOW_DIR)/6_final.odb checks/slvt_share.py tests/cases/slvt_ba
 BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["bench"]["files"]))')
 BENCH_DIR = $(dir $(firstword $(BENCH_FILES)))
 MACRO_CLOCK_TESTS := fill workload
+# The derivative's probe watches both table memories of each lane.
+MACRO_CLOCK_PROBE := tests/cases/macro_clock_check$(if $(filter vfu_x2,$(LEVEL)),_x2).sv
 macro_clock_run = $(call SIM_RUN,vfu_tb --top macro_clock_check,$(BENCH_DIR),$(wildcard $(BENCH_DIR)cells/*.v) \
-  $(MACRO_MODELS) $(1) $(BENCH_FILES) tests/cases/macro_clock_check.sv +test=$(2) +seed=2)
+  $(MACRO_MODELS) $(1) $(BENCH_FILES) $(MACRO_CLOCK_PROBE) +test=$(2) +seed=2)
 
-macro-clock-check: $(DESIGN_JSON) tests/cases/macro_clock_check.sv
+macro-clock-check: $(DESIGN_JSON) $(MACRO_CLOCK_PROBE)
 	@for test in $(MACRO_CLOCK_TESTS); do \
 	  $(MAKE) --no-print-directory macro-clock-test MACRO_CLOCK_TEST=$$test || exit 1; done
 
@@ -117,7 +119,7 @@ macro-clock-test:
 # One copy holds every read gate open, the other reads every bank in every
 # cycle, as the bench's surviving mutants of each kind do.
 MACRO_CLOCK_BAD := $(CHECKS_DIR)/macro_clock_bad
-macro-clock-check-bad: $(DESIGN_JSON) tests/cases/macro_clock_check.sv
+macro-clock-check-bad: $(DESIGN_JSON) $(MACRO_CLOCK_PROBE)
 	@rm -rf $(MACRO_CLOCK_BAD) && mkdir -p $(MACRO_CLOCK_BAD)/open $(MACRO_CLOCK_BAD)/crowded
 	@cp $(RTL_FILES) $(MACRO_CLOCK_BAD)/open/ && cp $(RTL_FILES) $(MACRO_CLOCK_BAD)/crowded/
 	@sed -i 's/\.enable(read_enable)/.enable(1'"'"'b1)/' $(MACRO_CLOCK_BAD)/open/vfu_voxel_ram.sv
@@ -129,6 +131,13 @@ macro-clock-check-bad: $(DESIGN_JSON) tests/cases/macro_clock_check.sv
 	  $(call macro_clock_run,$(addprefix $(MACRO_CLOCK_BAD)/open/,$(notdir $(RTL_FILES))),fill),RTL with every read gate open)
 	$(call expect_fail,$(CHECKS_DIR)/macro_clock_bad_crowded.log,\
 	  $(call macro_clock_run,$(addprefix $(MACRO_CLOCK_BAD)/crowded/,$(notdir $(RTL_FILES))),fill),RTL that reads every bank in every cycle)
+ifeq ($(LEVEL),vfu_x2)
+	@mkdir -p $(MACRO_CLOCK_BAD)/tables && cp $(RTL_FILES) $(MACRO_CLOCK_BAD)/tables/
+	@sed -i 's/(hash_index\[5\] == t\[0\])/1'"'"'b1/' $(MACRO_CLOCK_BAD)/tables/vfu_lane.sv
+	@! cmp -s $(MACRO_CLOCK_BAD)/tables/vfu_lane.sv $(filter %/vfu_lane.sv,$(RTL_FILES)) || { echo "FAIL the tables copy equals the RTL"; exit 1; }
+	$(call expect_fail,$(CHECKS_DIR)/macro_clock_bad_tables.log,\
+	  $(call macro_clock_run,$(addprefix $(MACRO_CLOCK_BAD)/tables/,$(notdir $(RTL_FILES))),workload),RTL that reads both table memories for every update)
+endif
 
 ifneq ($(filter $(LEVEL),vfu_lp vfu_x2),)
 OWN_CHECKS += macro-clock-check

@@ -101,6 +101,26 @@ foreach lane $lanes {
   }
 }
 
+# PIN STRIPS
+if {[llength $pin_strip_obstruction]} {
+  lassign $pin_strip_obstruction layer_name strip
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  dict for {lane banks} $payload {
+    dict for {bank inst} $banks {
+      set box [$inst getBBox]
+      if {[$inst getOrient] eq "MY"} {
+        set x1 [expr {[$box xMax] - [dbu $strip]}]
+        set x2 [$box xMax]
+      } else {
+        set x1 [$box xMin]
+        set x2 [expr {[$box xMin] + [dbu $strip]}]
+      }
+      odb::dbObstruction_create $block $layer $x1 [$box yMin] $x2 [$box yMax]
+    }
+  }
+  puts "macros: $layer_name kept off [format %.3f $strip] um along [dict size $payload] x 4 payload pin edges"
+}
+
 # FIX AND REPORT
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

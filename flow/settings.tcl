@@ -50,8 +50,8 @@ if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) in {vfu_drop vfu_eco v
 set utilization_over_rows 0
 if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
   set utilization_over_rows 1
-  set core_width 159.408
-  set core_height 105.570
+  set core_width 160.272
+  set core_height 106.110
   set target_utilization 0.51
 }
 set placement_growth 1.06         ;# taps and placement repair over the swapped netlist
@@ -68,12 +68,20 @@ set north_gap 14.0                ;# between the lane 0 and lane 1 groups
 set brick_spacing 2.0             ;# payload row to brick table
 set macro_grid 0.048              ;# M4 and M5 track pitch
 # The derivative has two brick tables a lane, side by side under the
-# back-to-back pair of the lane's group, pins facing outwards. They abut,
-# since a narrower strip of rows between their keep-outs than a strap
-# pitch could miss the M5 straps and be left without supply.
-set brick_pair_gap 0.0
+# back-to-back pair of the lane's group, pins facing outwards. They all but
+# abut, since a narrower strip of rows between their keep-outs than a strap
+# pitch could miss the M5 straps and be left without supply; the gap, after
+# the snap to the track grid, keeps their obstructions apart by M1 to M4
+# spacing.
+set brick_pair_gap 0.1
+# The 128-word view's M4 supply bars end 48 nm from its pin edge, so a V4
+# dropped onto a pin from an M5 track breaks M4 spacing to them. On the
+# derivative, M5 is kept off a strip this wide along each payload macro's
+# pin edge, and its pins are reached on M4 from the channel.
+set pin_strip_obstruction {}
 if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
   set payload_master fakeregfile_128x64
+  set pin_strip_obstruction {M5 0.144}
 }
 
 # PINS
