@@ -16,8 +16,14 @@ global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
 set before [llength [$block getInsts]]
+if {$setup_repair_delay_cells && [llength $hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+}
+repair_timing -setup -setup_margin $setup_margin
+if {!$setup_repair_delay_cells} {
+  set before [llength [$block getInsts]]
+}
 if {[llength $hold_delay_cells]} {
   unset_dont_use $hold_delay_cells
 }

@@ -203,8 +203,16 @@ set sink_pins {}
 dict for {name chain} $chains {
   dict set sink_pins $name [sta_pins [dict get $chain sinks]]
 }
-remove_buffers [get_cells [dict keys $new]]
-estimate_wires
+if {$repair eq "global_route" && $hold_trace_keeps_routes} {
+  set_routing_layers -signal $routing_layers
+  global_route -start_incremental
+  remove_buffers [get_cells [dict keys $new]]
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+} else {
+  remove_buffers [get_cells [dict keys $new]]
+  estimate_wires
+}
 
 proc worst_through {pins scene} {
   set worst {}

@@ -206,6 +206,14 @@ set hold_delay_cells {}
 if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) in {vfu_lp vfu_x2}} {
   set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 }
+# Setup repair on global routes pads hold as well, to the margin that the
+# hold repair after the tree used, and on revision 4 it added every hold
+# cell of that stage. The derivative opens the delay cells to it too and
+# counts its cells with those of the hold repair.
+set setup_repair_delay_cells 0
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
+  set setup_repair_delay_cells 1
+}
 
 # FUNCTIONAL ECO
 # Repair after the change acts only below these slacks, which every
@@ -238,3 +246,11 @@ if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_1200"} {
 # fusion loop.
 set product_registers {g_lane*.u_lane.r3_product_* g_lane*.u_lane.r4_product*}
 set fusion_registers {g_lane*.u_lane.r5_word*}
+# The hold trace times the global route stage on the routes that the stage
+# saved, with only the nets that lose a hold cell routed again. A new route
+# of the whole block moves clock nets of the gated branches and reads hold
+# slack up to 3.4 ps higher than the repair saw.
+set hold_trace_keeps_routes 0
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
+  set hold_trace_keeps_routes 1
+}
