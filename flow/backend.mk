@@ -29,7 +29,7 @@ $(eval $(call digest_rule,4_1_cts_odb,flow/cts.tcl $(BACKEND_COMMON)))
 $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_4_detail.odb $(DIGEST_DIR)/4_1_cts_odb.sha256
 	$(call run_stage,4_1_cts,cts)
 
-$(eval $(call digest_rule,4_2_post_cts_odb,flow/post_cts.tcl $(BACKEND_COMMON)))
+$(eval $(call digest_rule,4_2_post_cts_odb,flow/post_cts.tcl flow/scan_order.tcl $(BACKEND_COMMON)))
 $(FLOW_DIR)/4_2_post_cts.odb: $(FLOW_DIR)/4_1_cts.odb $(DIGEST_DIR)/4_2_post_cts_odb.sha256
 	$(call run_stage,4_2_post_cts,post_cts)
 

@@ -5,6 +5,9 @@ open_corners 4_1_cts
 set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
+if {$scan_order_by_leaf} {
+  source [file join [file dirname [info script]] scan_order.tcl]
+}
 estimate_parasitics -placement
 
 # SETUP AT SS

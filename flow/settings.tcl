@@ -109,6 +109,12 @@ set tap_distance 25
 set core_chain_count 16
 set ring_chain 16
 set reset_sync_pattern {u_rst_sync.* u_ring_rst_sync.*}
+# The derivative orders each chain again on the built tree, so that
+# neighbours in a chain share a clock leaf where they can.
+set scan_order_by_leaf 0
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
+  set scan_order_by_leaf 1
+}
 
 # PLACEMENT
 set routing_layers M2-M7
