@@ -24,6 +24,12 @@ model = ["models/fakeram_32x46.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# Not placed at this level: its views let the frozen check read the base's
+# final layout.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -67,3 +73,12 @@ to_ns = "workload_end_ns"
 start = "build/flow/6_final.def"
 keep = ["ports", "pin_order"]
 reason = "the derivative keeps the base's ports, each on the base's edge in the base's order, on a larger outline"
+
+# OUTLINE
+# Fixed at the derivative's RTL freeze: die 162.432 x 108.270 um, sized for
+# 51% of the rows without spares (the Tulameen-VFU plan, section Derivative
+# RTL freeze).
+[[goal]]
+figure = "die_area_um2"
+min = 17586
+max = 17587

@@ -24,5 +24,6 @@ $(X2_DESIGN): $(X2_PATCHES) x2/x2.mk design.json $(shell find $(filter-out desig
 	  d["bench"]["files"] = [prefix + f for f in d["bench"]["files"]]; \
 	  d["bench"]["inc"] = [prefix + f for f in d["bench"]["inc"]]; \
 	  d["model"] = prefix + d["model"]; \
-	  d["macros"] = ["fakeram_32x46", "fakeregfile_128x64"]; \
+	  d["macros"] = ["fakeram_32x46", "fakeregfile_128x64", "fakeregfile_64x64"]; \
 	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(X2_SRC) $@
+
