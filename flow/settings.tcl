@@ -134,6 +134,12 @@ set spare_control_registers {u_core_regs.* u_ring_node.*}
 set spare_control_count 10
 set spare_ring_count 10
 set spare_reach 35.0              ;# um, Manhattan, from any logic cell to each spare type
+# The derivative's ring registers spread further, over tiles of 7 and 9
+# beside the lanes' west ends, which a threshold of 10 left 45 to 48 um
+# from a ring_clk spare flop.
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
+  set spare_ring_count 5
+}
 set spare_gates {
   INVx2_ASAP7_75t_L   2 low
   BUFx2_ASAP7_75t_L   1 low
@@ -169,6 +175,11 @@ set decap_share {clock 15.0 sram 15.0 loop 10.0}
 set decap_radius {clock 4.0 sram 6.0 loop 6.0}
 # pF of decap that each kind must hold in all (the plan's totals)
 set decap_target {clock 11.0 sram 3.2 loop 1.4}
+# The derivative's 24 macros switch about 41.6 pF, and the rule's 10% of it
+# fits in the free sites beside their pins.
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
+  set decap_target {clock 11.0 sram 4.1 loop 1.4}
+}
 set decap_sram_pin_step 8
 # Physical cells that the netlists leave out
 set decap_masters [lmap name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1} {
