@@ -796,3 +796,201 @@ so L-12 asks for what it must hold.
        flop's output, with no hold cell (final netlist of ``vfu_lp``). The
        782 ps per stage are at SS (run r22).
      - Final netlist of ``vfu_lp`` (r28).
+
+Review of the derivative with 64 bricks a lane
+----------------------------------------------
+
+Release 1.5 adds the derivative ``vfu_x2``. Three findings came from a
+reading of release 1.4 (RV-15 to RV-17). The plan's section Derivative with
+64 bricks a lane and the interface specification's section of the same name
+were then reviewed against the requirements and those two sections alone
+(D-1 to D-17). Honest ordering: the review came after the flow's floorplan
+code for the derivative was written and while its RTL patch was being
+written, and before the RTL patch, the bench patch or any layout of the
+derivative; its findings changed the specification (D-1, D-2, D-4), the
+plan and the floorplan (D-5, D-7) before the first layout ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - RV-15
+     - On revision 4, 75 of the 155 hold cells after the tree and 15 of the
+       69 at global routing sit between neighbouring scan flops, because
+       the chains are stitched before the tree and neighbours hang on
+       branches that part near the root.
+     - medium
+     - The derivative orders each chain again after the tree by clock leaf,
+       within its own flops and the chain rules (plan section Scan chains
+       after the tree). On the final layout, against the same layout with
+       the chains as stitched: links between clock leaves 2,293 to 806;
+       shift hold cells (register to SI and scan-in port to SI) 181 to 50
+       after the tree and 45 to 18 at global routing, 226 to 68 in all;
+       every hold cell 317 to 239. The functional classes move by chance
+       with any change of the netlist (the update ports took 11 cells
+       without the new order and 88 with it, at global routing), so the
+       shift classes are the figures that show the fix.
+     - ``make LEVEL=vfu_x2 hold-trace`` with and without the new order,
+       and the scan shift check through every chain (r31).
+   * - RV-16
+     - On revision 4, 38 of the 69 hold cells at global routing went to ends
+       that the trace read above the margin, so neither the trace nor
+       ``-hold_missed_only`` could be relied on.
+     - medium
+     - Cause found (plan section Hold repair at global routing): the trace
+       routed the whole block again and read up to 3.4 ps more slack on
+       gated branches whose clock nets took other routes; every end was
+       under the margin in the repair's own view. All 69 cells came from the
+       setup repair's own hold pass, which ignores ``-hold_missed_only`` and
+       used two-input buffers while the delay cells were barred, so the
+       stage counted none. On the derivative the trace keeps the stage's
+       routes, the setup repair may use the delay cells, and its cells are
+       counted. On revision 4 this puts every traced cell under the margin.
+     - Replay on revision 4's databases (r31); the derivative's
+       ``hold-trace`` (r31).
+   * - RV-17
+     - Release 1.4 did not run ``make handoff-bad``.
+     - low
+     - Release 1.5 runs ``make handoff``, then ``make handoff-bad``.
+     - Release run (r32).
+   * - D-1
+     - The first draft said that a manager written for revision 4 (bit 8 at
+       0) reaches the lower 32 entries, which behave as revision 4's table;
+       but about half of all bricks hash to the upper half, so such a
+       manager installs them where no update looks.
+     - high
+     - The claim is gone. The specification says that the manager sends the
+       whole six-bit index and that a brick installed elsewhere is never
+       hit. The integration notes list the header bit as an interface
+       change.
+     - ``x2_collide`` installs an upper brick with bit 8 at 0 and sees it
+       never hit and drain from the lower index (r31).
+   * - D-2
+     - Who waits when the engine and an update want the two table memories
+       was not written; "unaffected apart from the delay" could be read as
+       delaying the update.
+     - high
+     - The specification says the engine waits for the lane as in
+       revision 4, whichever table memory it or the update uses, and that
+       only the command is delayed. The RTL keeps revision 4's lane-wide
+       rule.
+     - ``x2_fill_traffic`` (commands against traffic on the other table
+       memory, no miss, exact drains); latency 10 on every run (r31).
+   * - D-3
+     - The list of changes does not name the index comparators; a bypass
+       that compares five index bits would merge updates to indices 3 and
+       35.
+     - medium
+     - The bypass, the engine's index and every index register carry six
+       bits (RTL patch).
+     - ``x2_collide`` updates both of a pair at distances 1 to 4; a copy
+       with a five-bit bypass compare fails it and the workload (r31).
+   * - D-4
+     - Bit 5 of the coordinates is the same for every brick inside one cube
+       of 32 bricks a side, so a lane working in such a region uses half
+       the table.
+     - medium
+     - The top bit folds bits 0 and 5 of the coordinates, so about half of
+       the pairs that share the low five bits part. A replay of a scene's
+       brick trace to count conflict misses was not made.
+     - Fold self-tests and ``x2_collide`` with pairs parted by bit 0
+       (r31).
+   * - D-5
+     - The outline arithmetic mixed core and die: 159 x 106 is 16,854, not
+       17,360 um2, and the 1.5:1 is the die's.
+     - medium
+     - Corrected; the outline was computed again from the first placement
+       and fixed at 51.0% (die 162.432 x 108.270 um, 1.5003:1).
+     - Floorplan check and the die area goal (r30, r31).
+   * - D-6
+     - The central band holds eight tables, 32 more valid flops a lane and
+       the west-to-east wiring, and the plan's comparison with the base was
+       loose.
+     - medium
+     - The band is as tall as the base's (38.4 against 38.2 um), with
+       11.9 um between the north and south tables against 15.8.
+     - Global route with no overflow, detailed route with no violation,
+       and the layout picture (r30, r31).
+   * - D-7
+     - A 4 um gap between a lane's two tables leaves a strip of rows that
+       may miss every M5 strap.
+     - medium
+     - The tables stand 0.1 um apart before the snap to the track grid,
+       inside each other's keep-outs, so no row lies between them.
+     - Sign-off grid check (r31).
+   * - D-8
+     - The channel and fusion loop claims assume a pin span.
+     - medium
+     - The 128-word view spreads its pins over 31.8 um (25.7 on the 64-word
+       view). Channels read 58.5 to 76.8% after the tree, under 80%, and
+       the fusion loop kept 106.8 ps at global routing, as on revision 4.
+     - Channel report and path classes (r30).
+   * - D-9
+     - The bank select beyond the read mux is not budgeted: the tables'
+       gate enables, R2's fan-out to two macros, R3's select fan-out.
+     - medium
+     - Each table's gate enable is a register of its own at R2
+       (``r2_read_table``), or the engine's request decoded by its index.
+       Path classes: table read +226.9 ps and SRAM clock gates +135.9 ps at
+       global routing, no class failing.
+     - Path classes (r30); sign-off slack (r31).
+   * - D-10
+     - Power leaves 6 mW of room and omits the tree, the wires and the
+       derivative's own activity.
+     - medium
+     - Measured on the routed layout with the derivative's workload spread
+       over 64 bricks: 88.68 mW, 59.47 mW of it in the macros (plan 59.5)
+       and 29.21 mW of logic (revision 4: 28.7). The view charges the same
+       energy per edge for both depths; a compiled SRAM may not (estimate).
+     - Sign-off power (r31).
+   * - D-11
+     - The pin plan spoke of pins over the long edges.
+     - low
+     - Corrected: updates and records on the short west and east edges,
+       fill, drain and ring pins over the north gap, as in the base.
+     - Sign-off frozen check of ports and pin order against the base's
+       final layout (r31).
+   * - D-12
+     - Static drop is local; the new spots are the table pairs and the
+       back-to-back banks.
+     - low
+     - Sign-off's static drop with 1.2 and 0.3 mW per macro at their
+       places.
+     - Sign-off IR check (r31).
+   * - D-13
+     - Decap is not planned for the derivative.
+     - low
+     - The base's rule, with the SRAM share taken to 10% of the 24 macros'
+       switched capacitance (4.1 pF).
+     - Floorplan check (r31).
+   * - D-14
+     - Chains and the new gates' test enable are not given.
+     - low
+     - 17 chains of 413 to 414 flops by the base's rule; the table gates
+       take ``scan_en`` as revision 4's gates.
+     - Scan shift check and the SRAM clock gate check (r31).
+   * - D-15
+     - Reset of the 64 valid flops is not stated.
+     - low
+     - They clear together on the core reset; the minimum low time is
+       revision 4's.
+     - ``x2_table`` (misses after evicts) and the reset benches (r31).
+   * - D-16
+     - It is not said which freeze fixes the outline, nor whether a later
+       drop must fit.
+     - low
+     - Plan section Derivative RTL freeze: fixed from the first placement
+       of this RTL; a later drop would fill it to about 55%.
+     - Floorplan check (r31).
+   * - D-17
+     - The 128-word view has the 64-word view's figures, so it likely does
+       not model depth; timing on it is an estimate.
+     - low
+     - Marked as estimates; the views carry 10% derates each way, and hold
+       at FF is checked on the same views.
+     - Sign-off slack at every corner (r31).

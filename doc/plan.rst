@@ -1310,8 +1310,66 @@ may grow by more; the trial's power figure settles it. The
 workload is spread over all 64 bricks of each lane, so both tables of each
 lane are clocked. The figures rest on the abstract views (estimate).
 
+Scan chains after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched by location after placement, before the tree
+exists, so neighbours in a chain often hang on branches that part near the
+root, and their shift paths take hold cells (design review RV-15). On this
+level the chains are ordered again once the tree is built
+(``flow/scan_order.tcl``, run at the start of the repair after the tree):
+
+- Each chain keeps its own flops, its scan-in and scan-out ports and its
+  length; the ``ring_clk`` chain stays separate, and a synchronizer's flops
+  stay together in their order, so that no chain ends on a first stage.
+- The chain walks the built ``clk`` tree depth first, starting from its
+  scan input, so that every branch is passed once, and takes at each step
+  the nearest branch, then the nearest leaf, and within a leaf the nearest
+  flop.
+- Only the SI pins and the net to the scan-out port move. Each link runs
+  from a flop's QN to the next flop's SI, as the stitch makes them;
+  repeaters left without loads are removed, and the stitch record is
+  written again for the shift check, which reads each chain's polarity
+  from the final netlist.
+
+On the derivative's final layout this cut the links between two clock
+leaves from 2,293 to 806 and its shift hold cells from 226 to 68 (run r31).
+
+Hold repair at global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The setup repair on global routes repairs hold as well, after its own cell
+moves, to the margin that the repair after the tree stored (12 ps), and
+with the delay cells barred. On revision 4 it made all 69 hold cells of that
+stage, as two-input buffers, and the hold repair that followed found
+nothing; the stage counted none. The trace of those cells then routed the
+whole block again and read up to 3.4 ps more slack than the repair saw,
+because the gated branches' clock nets took other routes (design review
+RV-16). The derivative counts the setup repair's cells in the stage's hold
+cells and opens the delay cells to it, and the trace keeps the stage's
+routes and routes again only the nets that lose a hold cell. On revision 4
+that puts every traced cell under the margin (38 read above it before) and
+makes them delay cells (4.02 um2 against 5.03).
+
 Derivative RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-Filled in from the trial: the placed cells, the fixed outline and the
-utilization by the measure above.
+The outline was fixed from the first placement of the derivative's RTL
+(run r30), which the bench patch then passed unchanged:
+
+====================  ====================================================
+item                  value
+====================  ====================================================
+die                   162.432 x 108.270 um (17,586.5 um2), 1.50:1
+core                  160.272 x 106.110 um (17,006.5 um2), 1.08 um margin
+macros                5,039 um2 (24)
+rows                  10,731 um2 (core outside macros and keep-outs)
+placed cells          5,472 um2 with taps, without spares, after
+                      placement repair
+utilization           51.0% by the measure above
+====================  ====================================================
+
+The first layout, on the estimate of section Outline (159.4 x 105.6 um),
+read 51.9%: the keep-outs inside the core took 1,236 um2 against the
+estimate's 1,000. A later drop of RTL into this outline would fill it as
+the drop filled the base's, to about 55%.

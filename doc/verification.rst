@@ -616,6 +616,94 @@ read gate open and a copy that reads every bank in every cycle. Sign-off
 still counts the three as survivors, since it judges mutants by the bench
 alone.
 
+Derivative with 64 bricks a lane
+--------------------------------
+
+``vfu_x2`` is judged by revision 4's bench with one patch of its own
+(``x2/bench.patch``), applied after revision 4's patches and the
+derivative's RTL patch. It was written from the interface specification,
+section Derivative with 64 bricks a lane, by an engineer who did not write
+the RTL patch, first against the specification's first draft of the top
+index bit (bit 5 of the three coordinates) and then brought to the final
+one (bits 5 and 0), again without reading the RTL. The model changes where
+the derivative changes: 64 bricks, the six-bit fold (``brick_index``, and
+``coord_at_index``, which now sets ``x[5]`` after ``x[0]``), the header's
+bit 8 on fill and drain, and ``ID`` revision 0x84. Eight fold self-tests
+cover the new top bit, four of them with bit 0 deciding it. The 128-word
+banks need no line of their own: 64 bricks of eight words are 128 words in
+each bank. Every locked test runs unchanged apart from the ``ID`` lines.
+The new tests join existing runs, since sign-off allows twelve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - run
+     - what it checks
+     - section
+   * - ``x2_table``
+     - ``fusion``
+     - indices 0 to 63 of every lane installed, hit once and evicted; each
+       drained header field by field (bit 8 included) and each word; exact
+       miss counts after the evicts; a second evict drains the valid flag
+       at 0
+     - Derivative (Lookup, Header), Fill and drain
+   * - ``x2_banks``
+     - ``ring``
+     - words 64 to 127 of every bank of every lane installed, hit twice in
+       a row at a weight cap of 100, read back by evict; the lower half
+       drains unchanged
+     - Derivative (payload address), Fusion, Repeated voxels
+   * - ``x2_collide``
+     - ``directed``
+     - in each lane two bricks whose indices differ only in the top bit,
+       first by bit 5 and then by bit 0 of a coordinate; alternating
+       updates to one voxel of each at distances 1 to 4 through the
+       bypass; other tags miss; a third tag replaces one of the pair and
+       the other keeps hitting; a brick installed at its index less 32
+       (bit 8 left at 0) never hits and drains from there
+     - Derivative (Lookup, Header), Repeated voxels
+   * - ``x2_fill_traffic``
+     - ``fill``
+     - eight rounds of evict and install on one index a lane under
+       back-pressure, while 160 updates a lane hit the brick at the index
+       that differs only in the top bit and others in the other half; no
+       miss, exact drains, new bricks hit
+     - Derivative (updates and commands), Fill and drain
+   * - ``workload``
+     - ``workload``
+     - spread over all 64 bricks of each lane at the same length (3,000
+       cycles) and rate; fails if either table memory of a lane takes
+       under a quarter of the hits (about 1,430 to 1,510 each)
+     - Latency and throughput, Derivative (Power)
+
+Each new test also checks records and drained beats against values that it
+computes from the words it installed, beside the model. Each was seen to
+fail on a broken copy of the RTL: index bit 5 forced to 0, fill header
+bit 8 ignored, drain header bit 8 sent as 0, the payload address without
+its seventh bit, and the engine writing both table memories fail all five;
+a bypass that compares five index bits fails ``x2_collide`` and the
+workload; a valid flag never cleared in the upper half fails ``x2_table``
+and ``x2_collide``. The RTL with the first draft's top bit fails all twelve
+runs, and revision 4's RTL fails all twelve.
+
+Coverage on ``vfu_x2`` is 549 of 550 lines and 213 of 214 branches (the
+case default of ``vfu_fill_drain.sv`` line 184, as on revision 3). Mutants:
+29 of 30 in all and 17 of 20 in the control logic (sign-off's first draw);
+a second draw (``--seed 2``) gave 29 of 30 and 20 of 20. Every mutant in the
+derivative's new logic was caught in both draws (table address and write
+enable, the engine's table select, ``r3_index``, ``match_r4``, the engine's
+bank). The survivors of the first draw are kinds listed before: a read
+gate's enable held at 1 (seen by ``macro-clock-check``), the reset of
+``r4_valid`` held off, an engine read enable inverted in one bank, and
+``counter_take`` held at 1 in the miss mirror.
+
+``make LEVEL=vfu_x2 macro-clock-check`` runs with a probe of its own
+(``tests/cases/macro_clock_check_x2.sv``), which watches 40 macro clock pins,
+both table memories of each lane among them, and holds each lane to one
+bank a port and one table memory a cycle. Beside revision 4's two bad
+copies it fails a copy that enables both table memories for every update.
+
 Running
 -------
 
