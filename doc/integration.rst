@@ -626,12 +626,82 @@ show less of this saving. The chip's scan patterns for revision 4 must come
 from its own netlist and chain record.
 
 
+Derivative with 64 bricks a lane
+--------------------------------
+
+``vfu_x2`` keeps twice as many bricks a lane on chip, for chips with larger
+scenes. It has revision 4's ports (names, widths, edges and order along each
+edge), function, latency, register map, resets and port timing, and a
+larger outline of its own. What changes for the chip is given below, from
+sign-off run r31 (power and IR drop are estimates, since the SRAM views are
+typical only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``vfu_lp``
+     - ``vfu_x2``
+   * - die
+     - 144.612 x 96.390 um
+     - 162.432 x 108.270 um (17,586.5 um2)
+   * - ``upd_`` pins, west edge (x = 0.042 um)
+     - y 1.260 to 95.148 um
+     - y 1.260 to 107.004 um
+   * - ``out_`` pins, east edge
+     - x 144.570, y 1.212 to 95.196 um
+     - x 162.390, y 1.212 to 107.052 um
+   * - ``fill_``, ``ring_``, ``drain_`` pins, north edge
+     - y 96.348, x 55.548 to 89.100 um
+     - y 108.228, x 64.428 to 97.980 um
+   * - ``clk``, ``rst_n``, ``scan_`` pins, south edge (y = 0.042 um)
+     - ``clk`` at x 72.156, chains from 5.388 to 139.212 um
+     - ``clk`` at x 81.084, chains from 5.964 to 156.492 um
+   * - bricks a lane, table index
+     - 32, five bits
+     - 64, six bits (interface specification, section Derivative with 64
+       bricks a lane)
+   * - fill and drain header bit 8
+     - 0
+     - index bit 5; the manager must send the whole index
+   * - revision field, ``ID`` bits 15:8
+     - 0x04
+     - 0x84
+   * - SRAM macros
+     - 16 x ``fakeregfile_64x64``, 4 x ``fakeram_32x46``
+     - 16 x ``fakeregfile_128x64``, 8 x ``fakeram_32x46``
+   * - power at TT on the workload
+     - 86.5 mW, 57.8 mW of it in the SRAMs
+     - 88.7 mW, 59.5 mW of it in the SRAMs
+   * - static IR drop, VDD / VSS
+     - 1.65% / 1.00%
+     - 1.04% / 0.93%
+   * - supply pins
+     - M7 straps at 10.8 um
+     - M7 straps at 10.8 um over the larger core (15 a rail)
+   * - scan chains
+     - 17, its own record
+     - 17 of 413 to 414 flops, ordered by clock leaf, its own record
+
+Pins keep their edges and their order along each edge, and spread with the
+edges as the base's rule places them: each lane's band on the west and east
+edges is 26.5 um tall rather than 23.6 um, and the north and south pin
+groups stay centred. The neighbouring blocks' channels must follow these
+positions. A brick manager written for revision 4 must be changed: it must
+put the index's top bit into bit 8 of every header, or the bricks whose hash
+has that bit set are installed where no update looks. Software tells the
+derivative apart by bit 15 of the revision field. The reset edges are
+revision 4's. The chip's scan patterns must come from the derivative's own
+netlist and chain record.
+
+
 Views
 -----
 
 ``make handoff`` builds the views of every level into
-``build/handoff/LEVEL/`` (``vfu``, ``vfu_drop``, ``vfu_eco`` and
-``vfu_1200``), each from that level's own signed-off layout.
+``build/handoff/LEVEL/`` (``vfu``, ``vfu_drop``, ``vfu_eco``,
+``vfu_1200``, ``vfu_lp`` and ``vfu_x2``), each from that level's own
+signed-off layout.
 
 .. list-table::
    :header-rows: 1

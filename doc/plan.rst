@@ -1351,6 +1351,24 @@ routes and routes again only the nets that lose a hold cell. On revision 4
 that puts every traced cell under the margin (38 read above it before) and
 makes them delay cells (4.02 um2 against 5.03).
 
+Spares and decap
+~~~~~~~~~~~~~~~~
+
+The base's rules (section Spare cells and decoupling capacitance) with two
+values of the derivative's own:
+
+- A tile with five ring registers, not ten, gets a ``ring_clk`` spare flop.
+  On the derivative the placer puts some of the ring node's configuration
+  hold registers, which the lanes read, beside the lanes' west ends, in
+  tiles of seven and nine ring registers, which the
+  threshold of ten left 45 to 48 um from a ``ring_clk`` spare against the
+  rule's reach of 35 um. With five, 7 tiles hold one and the worst reach is
+  28.0 um (run r31).
+- The SRAM decap target is the rule's 10% of the macros' switched
+  capacitance, 16 x 0.23 + 8 x 0.06 = 4.1 pF (the base's 3.2 pF was what
+  the densest levels could hold beside their pins). The derivative holds
+  4.78 pF there.
+
 Derivative RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 

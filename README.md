@@ -18,7 +18,10 @@ that goes to tapeout. Every layout carries spare cells and decap. Revision 3 als
 the chip variant with LPDDR5X-9600 memory. Revision 4, `vfu_lp`, is the
 stepping after tapeout: revision 3's function with each SRAM clock gated by
 its port's enable, fewer hold cells and a four-flop core reset
-synchronizer, laid out anew on the same floorplan.
+synchronizer, laid out anew on the same floorplan. `vfu_x2` is a
+derivative of revision 4 for chips with larger scenes: 64 bricks a lane in
+two gated table SRAMs, 128-word payload banks and 24 SRAM macros, on an
+outline of its own with the base's ports in the base's order.
 
 ![Floorplan](doc/images/overview.png)
 
@@ -28,7 +31,8 @@ updates entering on the west edge and records leaving on the east edge
 (`make overview-picture`). The routed layouts, drawn with cells, macros and
 the signal wires of M6 and M7, are `doc/images/final.png`,
 `doc/images/final_drop.png`, `doc/images/final_eco.png`,
-`doc/images/final_1200.png` and `doc/images/final_lp.png`, and
+`doc/images/final_1200.png`, `doc/images/final_lp.png` and
+`doc/images/final_x2.png`, and
 `doc/images/eco_change.png` and `doc/images/eco_cells.png` draw the wiring
 that the metal-only change added and cut and the spares that it used.
 
@@ -45,30 +49,30 @@ input. The final layouts of `vfu`, `vfu_drop` and `vfu_1200` are byte for
 byte those of release 1.3, and the figures below are those of run r29, on
 the sources of that commit.
 
-| target | specification | `vfu` | `vfu_drop` | `vfu_eco` | `vfu_1200` | `vfu_lp` |
-|---|---|---|---|---|---|---|
-| `clk` period | 0.937 ns, 0.833 ns for the 1,200 MHz grade | 0.937 ns | 0.937 ns | 0.937 ns | 0.833 ns | 0.937 ns |
-| setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0 ps or more | +40.1 ps (func), shift +538 ps | +29.5 ps, shift +561 ps | +29.5 ps, shift +515 ps | +34.7 ps, shift +509 ps | +34.9 ps, shift +432 ps |
-| hold at FF and SS, 8 ps uncertainty | 0 ps or more | +11.0 ps (FF) | +11.9 ps | +11.9 ps | +11.0 ps | +8.8 ps |
-| ring clock, 10 ns, 300 ps uncertainty | met | met in every mode and corner | met | met | met | met |
-| port budgets: west 330, east 375, fill/drain 420 ps, ring 5 ns | met | met, port registers within 8.1 ps of the mean clock | met, within 10.1 ps | met, within 10.0 ps | met, within 9.5 ps | met, within 22.7 ps (input port registers 20 ps early) |
-| latency | fixed, 14 cycles at most | 10 cycles for every record, spread 0 | 10, spread 0 | 10, spread 0 | 10, spread 0 | 10, spread 0 |
-| throughput | 1 update per lane per cycle | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 |
-| SLVT share | 35% of cells at most | 3.7% | 5.4% | 5.4% | 5.1% | 6.4% |
-| utilization (placed cells, spares and taps over the core outside macros) | 51% base, about 55% after the drop | 52.1% (51.2% without spares) | 56.8% (56.0%) | the drop's | 57.1% (56.2%) | 57.4% at the decap stage (the drop 57.0% there) |
-| spare cells | by the plan's rule | 813 in 35 clusters | 782 | 782, 25 used | 799 | 797 |
-| decap (clock, SRAM, loop) | 11.0, 3.2, 1.4 pF | 12.3, 3.8, 1.7 pF | 11.15, 3.69, 1.46 pF | the drop's | 11.62, 3.26, 1.52 pF | 14.21, 3.57, 1.80 pF |
-| outline | rectangle 1.5:1, long side west to east | die 144.612 x 96.390 um | the base's, held by `[frozen]` | the drop's, held by `[frozen]` | the base's, held by `[frozen]` | the base's, held by `[frozen]` |
-| pins, macros, power grid | later levels keep the base's | | equal to the base's final layout | equal to the base's final layout | equal to the base's final layout | equal to the base's final layout |
-| static IR drop (estimate) | 3% per rail | VDD 1.63% | VDD 1.65% | VDD 1.65% | VDD 1.85% | VDD 1.65% |
-| cells | about 48,000, about 4,000 more after the drop | 27,756 synthesized, 33,711 placed | 30,584, 36,855 | 30,264, 36,855 | 30,454, 36,853 | 30,337, 35,491 |
-| hold cells in the final layout | | 1,287 | 1,754 | the drop's | 1,648 | 224 |
-| clock-pin slew | 60 ps at TT | 33.1 ps | 32.7 ps | 32.7 ps | 33.2 ps | 27.1 ps |
-| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 17 of 20 |
-| power at TT on the workload (estimate) | recorded; `vfu_lp` 95.0 mW at most | 152.8 mW, 126.9 mW of it in the SRAMs | 155.2 mW | 155.2 mW | 174.8 mW | 86.5 mW, 57.8 mW in the SRAMs, 28.7 mW of logic |
-| synchronizer MTBF at SS | 2.4 x 10^11 years each (plan) | handshakes and main resets meet it at 1,067 and 1,200 MHz; the early reset output misses (7 x 10^7 years) | same RTL | same | same | every synchronizer meets it; the early reset output 1.6 x 10^24 years |
-| ECO: cells added, removed, resized, moved; nets rerouted; layers held | targets from the patch: 0, 0, 0, 0; 56 | | | 0, 0, 0, 0; 56; V4 to M7 (7 masks changed, 13 before) | | |
+| target | specification | `vfu` | `vfu_drop` | `vfu_eco` | `vfu_1200` | `vfu_lp` | `vfu_x2` |
+|---|---|---|---|---|---|---|---|
+| `clk` period | 0.937 ns, 0.833 ns for the 1,200 MHz grade | 0.937 ns | 0.937 ns | 0.937 ns | 0.833 ns | 0.937 ns | 0.937 ns |
+| setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0 ps or more | +40.1 ps (func), shift +538 ps | +29.5 ps, shift +561 ps | +29.5 ps, shift +515 ps | +34.7 ps, shift +509 ps | +34.9 ps, shift +432 ps | +35.6 ps, shift +416 ps |
+| hold at FF and SS, 8 ps uncertainty | 0 ps or more | +11.0 ps (FF) | +11.9 ps | +11.9 ps | +11.0 ps | +8.8 ps | +7.7 ps |
+| ring clock, 10 ns, 300 ps uncertainty | met | met in every mode and corner | met | met | met | met | met |
+| port budgets: west 330, east 375, fill/drain 420 ps, ring 5 ns | met | met, port registers within 8.1 ps of the mean clock | met, within 10.1 ps | met, within 10.0 ps | met, within 9.5 ps | met, within 22.7 ps (input port registers 20 ps early) | met, within 28.7 ps (input port registers 20 ps early) |
+| latency | fixed, 14 cycles at most | 10 cycles for every record, spread 0 | 10, spread 0 | 10, spread 0 | 10, spread 0 | 10, spread 0 | 10, spread 0 |
+| throughput | 1 update per lane per cycle | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 |
+| SLVT share | 35% of cells at most | 3.7% | 5.4% | 5.4% | 5.1% | 6.4% | 4.4% |
+| utilization (placed cells, spares and taps over the core outside macros) | 51% base, about 55% after the drop | 52.1% (51.2% without spares) | 56.8% (56.0%) | the drop's | 57.1% (56.2%) | 57.4% at the decap stage (the drop 57.0% there) | 51.1% of the rows without spares, its own outline sized for 51% |
+| spare cells | by the plan's rule | 813 in 35 clusters | 782 | 782, 25 used | 799 | 797 | 895 in 40 clusters |
+| decap (clock, SRAM, loop) | 11.0, 3.2, 1.4 pF | 12.3, 3.8, 1.7 pF | 11.15, 3.69, 1.46 pF | the drop's | 11.62, 3.26, 1.52 pF | 14.21, 3.57, 1.80 pF | 13.32, 4.78, 1.77 pF (SRAM target 4.1 pF) |
+| outline | rectangle 1.5:1, long side west to east | die 144.612 x 96.390 um | the base's, held by `[frozen]` | the drop's, held by `[frozen]` | the base's, held by `[frozen]` | the base's, held by `[frozen]` | die 162.432 x 108.270 um, its own, held by a goal on die area |
+| pins, macros, power grid | later levels keep the base's | | equal to the base's final layout | equal to the base's final layout | equal to the base's final layout | equal to the base's final layout | ports and their order along each edge equal to the base's final layout; 24 macros; the base's grid rules |
+| static IR drop (estimate) | 3% per rail | VDD 1.63% | VDD 1.65% | VDD 1.65% | VDD 1.85% | VDD 1.65% | VDD 1.04% |
+| cells | about 48,000, about 4,000 more after the drop | 27,756 synthesized, 33,711 placed | 30,584, 36,855 | 30,264, 36,855 | 30,454, 36,853 | 30,337, 35,491 | 31,433, 36,630 |
+| hold cells in the final layout | | 1,287 | 1,754 | the drop's | 1,648 | 224 | 239 |
+| clock-pin slew | 60 ps at TT | 33.1 ps | 32.7 ps | 32.7 ps | 33.2 ps | 27.1 ps | 28.9 ps |
+| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| power at TT on the workload (estimate) | recorded; `vfu_lp` and `vfu_x2` 95.0 mW at most | 152.8 mW, 126.9 mW of it in the SRAMs | 155.2 mW | 155.2 mW | 174.8 mW | 86.5 mW, 57.8 mW in the SRAMs, 28.7 mW of logic | 88.7 mW, 59.5 mW in the SRAMs, 29.3 mW of logic |
+| synchronizer MTBF at SS | 2.4 x 10^11 years each (plan) | handshakes and main resets meet it at 1,067 and 1,200 MHz; the early reset output misses (7 x 10^7 years) | same RTL | same | same | every synchronizer meets it; the early reset output 1.6 x 10^24 years | as revision 4 |
+| ECO: cells added, removed, resized, moved; nets rerouted; layers held | targets from the patch: 0, 0, 0, 0; 56 | | | 0, 0, 0, 0; 56; V4 to M7 (7 masks changed, 13 before) | | | |
 
 Placed cell counts leave out taps, fill and decap, and the synthesized
 counts are sign-off's. `vfu_eco` has no placement of its own. Figures that
