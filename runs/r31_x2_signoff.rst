@@ -57,26 +57,28 @@ Hold cells by class
 
 ``make LEVEL=vfu_x2 hold-trace`` on the final layout, and on the same layout
 with the chains as stitched (a scratch build with ``scan_order_by_leaf`` at
-0 and nothing else changed; design review RV-15):
+0 and nothing else changed; design review RV-15), with revision 4's trace
+of run r28 beside them (its old trace method, which routed the block again):
 
-===================================  ===========  ===========
-class                                as stitched  by leaf
-===================================  ===========  ===========
-after the tree: register to SI       180          47
-after the tree: scan-in port to SI   1            3
-after the tree: functional           37           54
-after the tree, all                  218          104
-global routing: register to SI       45           17
-global routing: scan-in port to SI   0            1
-global routing: update ports         11           88
-global routing: other functional     43           31
-global routing, all                  99           137
-shift classes, both repairs          226          68
-every hold cell                      317          241
-===================================  ===========  ===========
+===================================  ===========  ===========  ===========
+class                                ``vfu_lp``   ``vfu_x2``   ``vfu_x2``
+                                     (r28)        as stitched  by leaf
+===================================  ===========  ===========  ===========
+after the tree: register to SI       75           180          47
+after the tree: scan-in port to SI   7            1            3
+after the tree: functional           73           37           54
+after the tree, all                  155          218          104
+global routing: register to SI       15           45           17
+global routing: scan-in port to SI   0            0            1
+global routing: update ports         0            11           88
+global routing: other functional     54           43           31
+global routing, all                  69           99           137
+shift classes, both repairs          97           226          68
+every hold cell                      224          317          241
+===================================  ===========  ===========  ===========
 
-(The trace counts 104 and 241 where the stage logs count 102 and 239: two
-cells that a repair placed and sized again are traced as two.) Links between
+The trace counts 104 cells after the tree where the stage's log counts 102
+(239 in all by the logs); we have not looked into the two. Links between
 clock leaves fell from 2,293 to 806. The update ports' 88 cells at global
 routing are the repair's choice: on the stitched layout the repair after
 the tree resized the ports' input buffers into delay cells, and on the
