@@ -186,17 +186,17 @@ kit's transistor netlists of ``SDFHx1`` (tau 22.1 ps, T_w 6.8 ps) and
 synchronizers on ``clk`` of release 1.3. ``make mtbf`` repeats the check
 and fails while any line is below the bar.
 
-==================================  =====  ========  =======  =====================  =====================  ======
-synchronizer                        flops  clock     f_data   MTBF at 1,067 MHz      MTBF at 1,200 MHz      result
-==================================  =====  ========  =======  =====================  =====================  ======
-``u_core_regs.u_config_req_sync``   3      clk       50 MHz   2.1e23 s               1.5e19 s (4.7e11 y)    meets
-``u_core_regs.u_counter_ack_sync``  3      clk       50 MHz   1.5e23 s               1.1e19 s (3.5e11 y)    meets
-``u_ring_node.u_config_ack_sync``   2      ring_clk  f(clk)/3 1.5e187 s              1.3e187 s              meets
-``u_ring_node.u_counter_req_sync``  2      ring_clk  f(clk)/3 1.8e187 s              1.6e187 s              meets
-``u_rst_sync``, early output        3      clk       2 kHz    2.3e15 s (7.4e7 y)     1.4e13 s (4.4e5 y)     misses
-``u_rst_sync``, main output         3      clk       2 kHz    5.1e31 s               2.0e27 s               meets
-``u_ring_rst_sync``                 3      ring_clk  2 kHz    above 1e300 s          above 1e300 s          meets
-==================================  =====  ========  =======  =====================  =====================  ======
+==================================  =====  ========  ========  =====================  =====================  ======
+synchronizer                        flops  clock     f_data    MTBF at 1,067 MHz      MTBF at 1,200 MHz      result
+==================================  =====  ========  ========  =====================  =====================  ======
+``u_core_regs.u_config_req_sync``   3      clk       50 MHz    2.1e23 s               1.5e19 s (4.7e11 y)    meets
+``u_core_regs.u_counter_ack_sync``  3      clk       50 MHz    1.5e23 s               1.1e19 s (3.5e11 y)    meets
+``u_ring_node.u_config_ack_sync``   2      ring_clk  f(clk)/3  1.5e187 s              1.3e187 s              meets
+``u_ring_node.u_counter_req_sync``  2      ring_clk  f(clk)/3  1.8e187 s              1.6e187 s              meets
+``u_rst_sync``, early output        3      clk       2 kHz     2.3e15 s (7.4e7 y)     1.4e13 s (4.4e5 y)     misses
+``u_rst_sync``, main output         3      clk       2 kHz     5.1e31 s               2.0e27 s               meets
+``u_ring_rst_sync``                 3      ring_clk  2 kHz     above 1e300 s          above 1e300 s          meets
+==================================  =====  ========  ========  =====================  =====================  ======
 
 f_data bounds a handshake signal by one change per two ring periods or three
 core periods, since it changes again only after the partner's answer, and a

@@ -750,19 +750,19 @@ already taken:
 
 A spare cluster holds these cells:
 
-==============================  =====  ========  ==================================
-cell                            count  inputs    use
-==============================  =====  ========  ==================================
-``INVx2``                       2      low       complements, select inverters
-``BUFx2``                       1      low       a repeater for a timing repair
-``NAND2x1``, ``NOR2x1``         2, 2   high, low any function, in two levels
-``AND2x2``, ``OR2x2``           2, 2   high, low enables and qualifiers
-``AO21x1``, ``OA21x2``          1, 1   low, high AND-OR terms; AND2 or OR2 with a tie
-``AO22x1``, ``OAI22x1``         1, 1   low, high 2:1 selects, read-back mux bits
-``XOR2x1``                      1      low       sum and parity bits
-``SDFHx1`` on ``clk``           1      D low     a new register
-``TIELOx1``, ``TIEHIx1``        1, 1   --        the cluster's constants
-==============================  =====  ========  ==================================
+==============================  =====  =========  ==================================
+cell                            count  inputs     use
+==============================  =====  =========  ==================================
+``INVx2``                       2      low        complements, select inverters
+``BUFx2``                       1      low        a repeater for a timing repair
+``NAND2x1``, ``NOR2x1``         2, 2   high, low  any function, in two levels
+``AND2x2``, ``OR2x2``           2, 2   high, low  enables and qualifiers
+``AO21x1``, ``OA21x2``          1, 1   low, high  AND-OR terms; AND2 or OR2 with a tie
+``AO22x1``, ``OAI22x1``         1, 1   low, high  2:1 selects, read-back mux bits
+``XOR2x1``                      1      low        sum and parity bits
+``SDFHx1`` on ``clk``           1      D low      a new register
+``TIELOx1``, ``TIEHIx1``        1, 1   --         the cluster's constants
+==============================  =====  =========  ==================================
 
 The gates are LVT, so that a spare is no slower than the logic it joins; the
 flops are the RVT scan flop of the rest of the design. Gates that no list
@@ -1166,10 +1166,12 @@ Outline
 
 The outline is a 1.5:1 rectangle with the long side running west to east,
 sized for 51% utilization at the derivative's RTL freeze by the measure that
-sized the base's outline: the cells placed after placement repair, taps
-included and spares, fill and decap left out, over the core outside the
-macros and their 1 um keep-outs, which is the area of the rows. The
-floorplan check uses the same measure on this level, within 3 points.
+sized the base's outline, the cells placed after placement repair, taps
+included and spares, fill and decap left out, with the macros' 1 um
+keep-outs taken out of the area as well as the macros: the area is that of
+the rows. The base counted the keep-outs as free area, which reads about
+five points lower here (45.7%). The floorplan check uses the same measure on this
+level, within 3 points.
 
 ==================================================  =============
 item                                                estimate

@@ -11,38 +11,38 @@ rest on the typical-only SRAM views and are estimates.
 Against revision 4
 ------------------
 
-==================================  ===================  ===================
-figure                              ``vfu_lp`` (r28/r29)  ``vfu_x2`` (r31)
-==================================  ===================  ===================
-cells after synthesis               30,337               31,433
-placed cells (sign-off)             35,491               36,630
-registers                           6,802                6,963
-cell area (sign-off)                5,435.7 um2          5,588.4 um2
-macros, macro area                  20, 4,017.7 um2      24, 5,039.1 um2
-die                                 144.612 x 96.390 um  162.432 x 108.270 um
-                                    (13,939.2 um2)       (17,586.5 um2)
-utilization, our measure            57.4% of the core    51.1% of the rows,
-                                    outside macros       without spares
-utilization, sign-off's             71.3%                63.3%
-power at TT on the workload         86.51 mW             88.73 mW (goal 95.0)
-macros                              57.84 mW             59.47 mW
-logic (power less macros)           28.68 mW             29.26 mW
-clock network                       6.74 mW              6.76 mW
-sequential / combinational          13.01 / 8.92 mW      13.30 / 9.21 mW
-leakage (all)                       2.62 mW              3.14 mW
-hold cells after the tree           155                  102
-hold cells at global routing        69                   137
-setup at SS (func)                  +34.9 ps             +35.6 ps
-hold at FF (func and shift)         +8.8 ps              +7.7 ps
-setup at SS (shift)                 +432 ps              +416 ps
-static IR drop VDD / VSS            1.65% / 1.00%        1.04% / 0.93%
-channels after the tree's repair    60.1 to 74.1%        58.0 to 76.1%
-wire length                         290,801 um           305,893 um
-clock skew / latency / SRAM slew    34.5 / 272 ps /      35.2 / 252 ps /
-                                    27.1 ps              28.9 ps
-coverage lines / branches           99.8 / 99.5%         99.8 / 99.5%
-mutants all / control               28 of 30 / 17 of 20  29 of 30 / 17 of 20
-==================================  ===================  ===================
+==================================  ======================  ======================
+figure                              ``vfu_lp`` (r28/r29)    ``vfu_x2`` (r31)
+==================================  ======================  ======================
+cells after synthesis               30,337                  31,433
+placed cells (sign-off)             35,491                  36,630
+registers                           6,802                   6,963
+cell area (sign-off)                5,435.7 um2             5,588.4 um2
+macros, macro area                  20, 4,017.7 um2         24, 5,039.1 um2
+die                                 144.612 x 96.390 um     162.432 x 108.270 um
+                                    (13,939.2 um2)          (17,586.5 um2)
+utilization, our measure            57.4% of the core       51.1% of the rows,
+                                    outside macros          without spares
+utilization, sign-off's             71.3%                   63.3%
+power at TT on the workload         86.51 mW                88.73 mW (goal 95.0)
+macros                              57.84 mW                59.47 mW
+logic (power less macros)           28.68 mW                29.26 mW
+clock network                       6.74 mW                 6.76 mW
+sequential / combinational          13.01 / 8.92 mW         13.30 / 9.21 mW
+leakage (all)                       2.62 mW                 3.14 mW
+hold cells after the tree           155                     102
+hold cells at global routing        69                      137
+setup at SS (func)                  +34.9 ps                +35.6 ps
+hold at FF (func and shift)         +8.8 ps                 +7.7 ps
+setup at SS (shift)                 +432 ps                 +416 ps
+static IR drop VDD / VSS            1.65% / 1.00%           1.04% / 0.93%
+channels after the tree's repair    60.1 to 74.1%           58.0 to 76.1%
+wire length                         290,801 um              305,893 um
+clock skew / latency / SRAM slew    34.5 / 272 ps /         35.2 / 252 ps /
+                                    27.1 ps                 28.9 ps
+coverage lines / branches           99.8 / 99.5%            99.8 / 99.5%
+mutants all / control               28 of 30 / 17 of 20     29 of 30 / 17 of 20
+==================================  ======================  ======================
 
 The macros draw what the plan predicted (59.5 mW): the payload banks are
 clocked in the same cycles as revision 4's, the two table memories of a
