@@ -631,7 +631,10 @@ the derivative changes: 64 bricks, the six-bit fold (``brick_index``, and
 bit 8 on fill and drain, and ``ID`` revision 0x84. Eight fold self-tests
 cover the new top bit, four of them with bit 0 deciding it. The 128-word
 banks need no line of their own: 64 bricks of eight words are 128 words in
-each bank. Every locked test runs unchanged apart from the ``ID`` lines.
+each bank. In the bench, the helpers that draw coordinates and install and
+evict bricks (``random_coord``, ``install_words``, ``evict``) take six-bit
+indices, the three ``ID`` checks expect 0x84, and the file list names the
+128-word bank's model. Every locked test otherwise runs unchanged.
 The new tests join existing runs, since sign-off allows twelve.
 
 .. list-table::
