@@ -38,16 +38,17 @@ that the metal-only change added and cut and the spares that it used.
 
 ## Status
 
-All five levels are signed off with spare cells and decap in every layout.
-Revision 3 is made from the drop's spares as a metal-only change that now
-keeps the touched nets' wiring and holds V4 to M7, and revision 4 meets its
-power goal of 95.0 mW. Release 1.4 (run r29) rebuilt them from a clean
-checkout of commit `b1190e5` with `make signoff`, and `signoff run
---release` gave SIGNOFF PASS on `vfu`, `vfu_drop`, `vfu_eco`, `vfu_1200` and
-`vfu_lp`, with every project check passing on each and failing on its bad
-input. The final layouts of `vfu`, `vfu_drop` and `vfu_1200` are byte for
-byte those of release 1.3, and the figures below are those of run r29, on
-the sources of that commit.
+All six levels are signed off with spare cells and decap in every layout.
+Revision 3 is made from the drop's spares as a metal-only change that keeps
+the touched nets' wiring and holds V4 to M7, revision 4 meets its power goal
+of 95.0 mW, and the derivative `vfu_x2` meets the same goal on its own
+outline at 51%. Release 1.5 (run r32) rebuilt them from a clean checkout of
+commit `761892a` with `make signoff`, and `signoff run --release` gave
+SIGNOFF PASS on `vfu`, `vfu_drop`, `vfu_eco`, `vfu_1200`, `vfu_lp` and
+`vfu_x2`, with every project check passing on each and failing on its bad
+input. The final layouts of the five earlier levels
+are byte for byte those of release 1.4, and the figures below are those of
+run r32, on the sources of commit `761892a`.
 
 | target | specification | `vfu` | `vfu_drop` | `vfu_eco` | `vfu_1200` | `vfu_lp` | `vfu_x2` |
 |---|---|---|---|---|---|---|---|
@@ -77,8 +78,8 @@ the sources of that commit.
 Placed cell counts leave out taps, fill and decap, and the synthesized
 counts are sign-off's. `vfu_eco` has no placement of its own. Figures that
 pass through the SRAMs rest on typical-only views and are estimates, as are
-power and IR drop. Run records r26 and r28 give revision 4's trial and
-layout, r27 the metal-only change on fewer masks, r23 and r24 the spare and
+power and IR drop. Run records r30 and r31 give the derivative's trial and
+layout against revision 4, r26 and r28 revision 4's trial and layout, r27 the metal-only change on fewer masks, r23 and r24 the spare and
 decap stage and the first change from spares, r22 the MTBF and decap
 measurements, and r13, r14, r16 and r20 the worst paths of earlier layouts.
 
@@ -87,28 +88,31 @@ measurements, and r13, r14, r16 and r20 the worst paths of earlier layouts.
 The base's final layout with its 35 spare clusters (green) and decap (cyan)
 (`make spare-picture`, run r23).
 
-Closed in release 1.4:
+Closed in release 1.5:
 
-- Revision 4 (`vfu_lp`, runs r26 and r28): a clock gate on each of the 36
-  SRAM clock pins, enabled by its port's enable, takes the SRAMs from
-  126.9 to 57.8 mW and the block from 155.2 to 86.5 mW on the workload
-  (estimates, review item RV-14). The gates take the kit's strongest clock
-  gate in the layout, sit within 4.2 um of their pins and keep the SRAMs'
-  50 ps lead. A check of our own holds every SRAM clock edge to its enable.
-- Hold cells traced by class (`make hold-trace`) and fixed at their causes
-  on revision 4: the input port registers run 20 ps early, hold repair pads
-  only ends that miss the margin and may use the kit's delay cells, which
-  takes the hold cells from the drop's 1,754 to 224.
-- The early reset output meets the MTBF bar on revision 4, whose core
-  reset synchronizer has four flops (design review S-12). Its reset edges,
-  one later than revision 3's, are in the interface specification.
-- The metal-only change keeps the touched nets' wiring, cuts a moved load at
-  its pin and branches a new load from the net, all on M2 to M4, so
-  revision 3 changes M1 to M4 and V1 to V3 and holds V4 to M7 (review item
-  RV-13, run r27).
-- The channel limit is derived anew at 80% (the plan, section Hold cells and
-  channel density), and every SRAM clock pin is held to the tree's 50 ps
-  slew target by the clock tree check.
+- The derivative `vfu_x2` (runs r30 and r31): 64 bricks a lane in two
+  gated 32-entry table SRAMs picked by the index's top bit, which folds
+  bits 5 and 0 of the coordinates, 128-word payload banks, 24 macros, the
+  index's top bit in header bit 8 and `ID` revision 0x84. Its outline was
+  fixed at its RTL freeze at 51.0% of the rows (die 162.432 x 108.270 um),
+  its ports keep the base's edges and order, and it draws 88.7 mW on the
+  workload against 95.0 (estimate). Its bench patch was written from the
+  specification by someone other than the RTL patch's author and adds five
+  tests; a check of our own watches its 40 SRAM clock pins.
+- RV-15: on the derivative the scan chains are ordered again after the tree
+  by clock leaf, which took its shift hold cells from 226 to 68.
+- RV-16: the hold repair's cells at global routing come from the setup
+  repair's own hold pass, and the trace read more slack than the repair
+  saw because it routed the block again; the derivative counts those cells,
+  lets that pass use the delay cells, and traces on the stage's own routes.
+- RV-17: the release runs `make handoff-bad`.
+- The derivative's design review (D-1 to D-17) changed its specification
+  before the RTL landed: the manager sends the whole six-bit index, the
+  engine waits for the lane whichever table it uses.
+
+Closed in release 1.4: revision 4 (`vfu_lp`) with SRAM clock gating, its
+hold fixes and a four-flop core reset synchronizer; the metal-only change
+on seven masks; the channel limit at 80% (runs r26 to r29).
 
 Open:
 
@@ -121,17 +125,32 @@ Open:
   a four-flop one.
 - The SRAM power saving rests on the abstract views, which charge every
   clock edge. A compiled SRAM that gates its own clock would show less.
-- Hold fixes are made on revision 4 only; the other levels keep their
-  layouts and their hold cells. On revision 4 the shift paths between
-  neighbouring scan flops and the scan-in ports keep about 100 hold cells,
-  and 38 cells at global routing went to ends that met the margin, which we
-  have not explained. Hold at FF is +8.8 ps, 3 ps below the drop's.
+- Hold fixes are made on revision 4 and the derivative only; the other
+  levels keep their layouts and their hold cells. Revision 4 keeps about
+  100 shift hold cells (its chains are not reordered) and its trace's old
+  method. On the derivative the functional hold classes move by chance with
+  any change of the netlist: the repair either resizes the update ports'
+  input buffers into delay cells or inserts cells in front of them (88 at
+  global routing in the release), and 4 of its 241 traced cells still read
+  above the margin in the trace. Hold at FF is +7.7 ps on the derivative
+  and +8.8 ps on revision 4.
+- The derivative's update-port registers arrive about 11 ps after the
+  register mean although they are asked for 20 ps ahead; a lead of 35 ps
+  removed their hold cells but spread the registers over 47.8 ps at SS,
+  over the 40 ps limit, and was dropped (run r30).
+- The derivative's top index bit was chosen by reasoning (bits 5 and 0 of
+  the coordinates); no replay of a scene's brick trace measured its
+  conflict misses (design review D-4). A manager written for revision 4
+  cannot drive the derivative without sending bit 8.
+- The derivative's sign-off loads the 64-word payload view, which no
+  instance uses, so that its frozen check can read the base's final layout.
 - The SRAM channels stand at 60 to 74% on revision 4 and up to about 79%
   on the others, above the 55% that sized them; the limit is now 80%. A
   partial placement blockage failed (run r28).
-- Five mutants survive on revision 4 and four on the other levels. Three of
-  revision 4's are power-only faults of the SRAM clock enables, which our
-  own clock check catches and the locked bench cannot.
+- Five mutants survive on revision 4, one on the derivative (four in
+  control) and four on the other levels. Revision 4's three power-only
+  faults of the SRAM clock enables, and the derivative's read gate held
+  open, are caught by our own clock check and not by the bench.
 - Decap is placed by a rule on the switched capacitance; a dynamic drop
   analysis, which would judge it, is not run (sign-off computes static drop
   only). The flop with the least margin at 1,200 MHz is 8 ps of resolution
@@ -155,21 +174,24 @@ Open:
 
 ## Releases
 
-Release 1.4 is commit `b1190e5` of the sources; the commits after it add
-only notes, the tools table and the records of its run r29. `make signoff`
-took 85 min 55 s for the five levels, with the release bars, and `make
-handoff` read back all five levels in 30 min 44 s. Every figure equalled
-the table above. It adds revision 4 (`vfu_lp`) with its hand-off
-views, and makes revision 3's metal-only change on seven masks. The
+Release 1.5 is commit `761892a` of the sources; the commits after it add
+only notes, the README and the records of its run r32. `make signoff` took 112 min 44 s for the six levels, with the release
+bars, `make handoff` read back all six levels in 37 min 5 s, and `make
+handoff-bad` refused every damaged view (36) in 1 min 45 s. Every figure
+equalled the table above, and CI passed in 23 min 41 s. It
+adds the derivative `vfu_x2` with its hand-off views, the chains ordered by
+clock leaf on it, and the hand-off's bad inputs in the release run. The
 hand-off holds, for each level, the merged GDS, a LEF abstract, Liberty
 models of `func` at SS, TT and FF and of `shift` at SS and FF, the final
 netlist with and without supply pins, SPEF for each corner, a standalone SDC
 for each mode and the spare map, all read back by the open tools. The
 integration notes describe how the block sits in the chip, what revision 4
-changes for it and how a metal-only change uses the spares, and the
-interface specification holds the ring register map and revision 4's reset
-edges.
+and the derivative change for it and how a metal-only change uses the
+spares, and the interface specification holds the ring register map,
+revision 4's reset edges and the derivative's table and header.
 
+Release 1.4 was commit `b1190e5`, with revision 4 and revision 3 on seven
+masks (run r29).
 Release 1.3 was commit `d8a543a`, with spares and decap in every layout and
 revision 3 from spares (run r25).
 
@@ -187,20 +209,22 @@ synthesis, layout, simulation and equivalence tools. The tools notes in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: for the base, the drop, the 1,200 MHz grade and revision 4, sign-off's function checks with coverage and mutants, the flow through placement with its check, equivalence of the placed netlist, early sign-off and the floorplan check; for `vfu_eco`, the function checks, a synthesis of the patched RTL proved equal to it and early sign-off on that netlist |
+| `make ci` | the test command: for the base, the drop, the 1,200 MHz grade, revision 4 and the derivative, sign-off's function checks with coverage and mutants, the flow through placement with its check, equivalence of the placed netlist, early sign-off and the floorplan check; for `vfu_eco`, the function checks, a synthesis of the patched RTL proved equal to it and early sign-off on that netlist |
 | `make backend` | the base's flow from synthesis to GDS, with the clock-tree check |
 | `make drop-backend` | the drop's flow on the base's floorplan |
 | `make LEVEL=vfu_eco backend` | revision 3 from the drop's spares on its routed database and sign-off parasitics, then GDS |
 | `make LEVEL=vfu_1200 backend` | the 1,200 MHz grade's flow on the base's floorplan (after `make grade-src`) |
 | `make LEVEL=vfu_lp backend` | revision 4's flow on the base's floorplan (after `make lp-src`) |
+| `make LEVEL=vfu_x2 backend` | the derivative's flow on its own floorplan (after `make x2-src`) |
 | `make LEVEL=... hold-trace` | each hold repair's cells by chain, class, mode and corner, with the slack that the repair saw |
-| `make LEVEL=vfu_lp macro-clock-check` | revision 4's bench beside a probe that holds each SRAM clock edge to its port enable |
+| `make LEVEL=vfu_lp macro-clock-check` | revision 4's bench beside a probe that holds each SRAM clock edge to its port enable (`LEVEL=vfu_x2` with the derivative's probe) |
 | `make LEVEL=... path-classes` | worst slack and failing ends by class of path at a stage (`PATH_CLASSES_STAGE`, placement by default) |
 | `make LEVEL=... vt-leakage` | cells and leakage at TT by threshold flavour on the final layout |
 | `make LEVEL=... spare-picture` | the final layout with free and used spares and decap |
 | `make LEVEL=... mtbf`, `make decap-cap` | synchronizer MTBF of a level, with the reset synchronizers' depths read from its RTL, and decap capacitance, by circuit simulation of the kit's netlists (outside CI; `make mtbf` fails while a synchronizer misses the bar) |
-| `make signoff` | all five levels from a clean build, `signoff run`, and the project's checks with their bad inputs (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | all six levels from a clean build, `signoff run`, and the project's checks with their bad inputs (`SIGNOFF_FLAGS=--release` for a release) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the spare map of every signed-off level, each read back |
+| `make handoff-bad` | each read-back on damaged copies of the views, which it must refuse |
 | `make` | every result: `make signoff`, then `make handoff` |
 
 `build/` holds every result and is never committed.
@@ -210,11 +234,12 @@ synthesis, layout, simulation and equivalence tools. The tools notes in
 | folder | contents |
 |---|---|
 | `doc/` | the interface specification, the plan with floorplan and clocking, the integration notes, the design review and the verification notes |
-| `rtl/`, `models/` | the base RTL, one module per file, and simulation models of the two SRAM macros |
+| `rtl/`, `models/` | the base RTL, one module per file, and simulation models of the three SRAM macros |
 | `tb/` | the reference model and the self-checking testbench |
 | `eco/` | the final RTL drop and the counter freeze as patches of the RTL and of the bench, and the make rules that apply them |
 | `grade/` | the 1,200 MHz grade's patches of revision 3's RTL and bench, and its make rules |
 | `lp/` | revision 4's patches of revision 3's RTL and bench, and its make rules |
+| `x2/` | the derivative's patches of revision 4's RTL and bench, and its make rules |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow, and the 1,200 MHz grade's files that set its period |
 | `flow/` | one Tcl script per layout stage, the ECO stage and its patch finder, the stage settings and the hand-off views |
 | `checks/` | the project's checks of the layout, scan and clocks |
