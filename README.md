@@ -144,11 +144,11 @@ Open:
   cannot drive the derivative without sending bit 8.
 - The derivative's sign-off loads the 64-word payload view, which no
   instance uses, so that its frozen check can read the base's final layout.
-- The SRAM channels stand at 60 to 74% on revision 4 and up to about 79%
-  on the others, above the 55% that sized them; the limit is now 80%. A
+- The SRAM channels stand at 60 to 74% on revision 4, 58 to 76% on the
+  derivative and up to about 79% on the others, above the 55% that sized them; the limit is now 80%. A
   partial placement blockage failed (run r28).
-- Five mutants survive on revision 4, one on the derivative (four in
-  control) and four on the other levels. Revision 4's three power-only
+- Five mutants survive on revision 4, four on the derivative (one of 30
+  over all modules, three of 20 in control) and four on the other levels. Revision 4's three power-only
   faults of the SRAM clock enables, and the derivative's read gate held
   open, are caught by our own clock check and not by the bench.
 - Decap is placed by a rule on the switched capacitance; a dynamic drop
