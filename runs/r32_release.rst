@@ -92,12 +92,13 @@ CI
 CI passed on a clean clone of ``761892a`` in 1,645 s beside the first half
 of this run's ``make signoff``, and on a clean clone of ``84260f4`` (the
 same sources with later notes) in 1,421 s beside its ``make handoff``
-(``ci: every check passed on all six levels``). Release 1.4's CI took
-1,138 to 1,247 s for five levels.
+(``ci: every check passed on all six levels``). After the release, CI
+passed alone on a clean clone of ``16f5a9e`` (same sources) in 1,447 s, about
+four minutes a level; release 1.4's CI took 1,138 to 1,247 s for five
+levels.
 
 Not run
 -------
 
 - A second release run; the figures rest on this one and on the
   development runs r29 and r31, which gave the same DEFs.
-- CI alone on an idle machine.

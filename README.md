@@ -155,6 +155,8 @@ Open:
   analysis, which would judge it, is not run (sign-off computes static drop
   only). The flop with the least margin at 1,200 MHz is 8 ps of resolution
   time above the MTBF bar.
+- CI takes 24 minutes for six levels (run r32), four more than the 20 it was
+  kept near; its levels run one after another.
 - The cell count is well below the specification's figure of about 48,000,
   because a lane maps to about 5,000 cells rather than the plan's 12,000.
   `LANES` = 4 is the nearest of the allowed lane counts (run record r01).
@@ -178,7 +180,8 @@ Release 1.5 is commit `761892a` of the sources; the commits after it add
 only notes, the README and the records of its run r32. `make signoff` took 112 min 44 s for the six levels, with the release
 bars, `make handoff` read back all six levels in 37 min 5 s, and `make
 handoff-bad` refused every damaged view (36) in 1 min 45 s. Every figure
-equalled the table above, and CI passed in 23 min 41 s. It
+equalled the table above. CI passed in 24 min 7 s on an idle machine, about
+four minutes a level, over the 20 minutes that it was kept near. It
 adds the derivative `vfu_x2` with its hand-off views, the chains ordered by
 clock leaf on it, and the hand-off's bad inputs in the release run. The
 hand-off holds, for each level, the merged GDS, a LEF abstract, Liberty
