@@ -443,10 +443,11 @@ views).
 Utilization
 -----------
 
-Our utilization is the area of the placed cells, taps included and fill and
-decap left out, over the core area outside the macros. It is measured after
-placement repair and before the clock tree. The clock tree and hold repair add
-several points on top of it.
+Our utilization is the area of the placed cells, taps included and spares,
+fill and decap left out, over the core area outside the macros. The macros'
+keep-outs count as free area. It is measured after placement repair and
+before the clock tree. The clock tree and hold repair add several points on
+top of it. Every level is sized and checked by this one measure.
 
 Sign-off's ``utilisation_pct`` counts the macros too and will read about
 (5,300 + 4,018) / 14,400 = 65%. A project script therefore measures our
@@ -869,11 +870,11 @@ r23). Decap, like fill, stays out of our utilization.
 Utilization
 ~~~~~~~~~~~
 
-The spares add about 0.8 points to our utilization (section Utilization) on
-every level. The floorplan check counts them in, and holds the base to 51%
-and the drop and the grade to 55%, each within 3 points. The figures after
-placement repair, with and without spares, are given in run r23 for each
-level.
+The spares would add about 0.8 points to our utilization on every level,
+so the measure (section Utilization) leaves them out. The floorplan check
+holds the base and the derivative to 51% and the drop, the grade and
+revision 4 to 55%, each within 3 points. The figures after placement
+repair, with and without spares, are given in run r23 for each level.
 
 Revision 3 from spares
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1165,38 +1166,33 @@ Outline
 ~~~~~~~
 
 The outline is a 1.5:1 rectangle with the long side running west to east,
-sized for 51% utilization at the derivative's RTL freeze by the measure that
-sized the base's outline, the cells placed after placement repair, taps
-included and spares, fill and decap left out, with the macros' 1 um
-keep-outs taken out of the area as well as the macros: the area is that of
-the rows. The base counted the keep-outs as free area, which reads about
-five points lower here (45.7%). The floorplan check uses the same measure on this
-level, within 3 points.
+sized for 51% by the measure of section Utilization, as the base's was. The
+derivative's RTL is frozen, so the cells are those placed in run r31:
 
-==================================================  =============
-item                                                estimate
-==================================================  =============
-placed cells, revision 4 after placement repair      5,320 um2
-table select, 128 more valid flops, wider indices    + about 200 um2
-cells of the derivative                              about 5,520 um2
-rows at 51%                                          10,820 um2
-keep-outs inside the core (rings of 1 um)            about 1,500 um2
-payload macros, 16 x (8.36 x 33.6) = 16 x 280.9      4,495 um2
-tables, 8 x (6.08 x 11.2) = 8 x 68.1                 545 um2
-core                                                 about 17,360 um2
-==================================================  =============
+================================================================  ======================
+item                                                              value
+================================================================  ======================
+placed cells after placement repair, taps in, spares out (r31)    5,472 um2
+core outside the macros at 51%, 5,472 / 0.51                       10,729 um2
+macros, 16 x (8.36 x 33.6) + 8 x (6.08 x 11.2)                     5,039 um2
+core                                                              15,768 um2
+core at 1.5:1 with the 1.08 um margin, whole rows and sites       154.170 x 102.060 um
+die                                                               156.330 x 104.220 um
+die area                                                          16,292.7 um2
+================================================================  ======================
 
-The 1.5:1 ratio is the die's, margins included: a core of about 17,360 um2
-is about 161 x 108 um. The first layout runs on a core of 159.4 x 105.6 um
-(16,834 um2, die 161.6 x 107.7 um), which gives 51% if the keep-outs take
-about 1,000 um2 (the tables of a lane abut and the payload rows stand flush
-with the core edges, so much of each ring lies outside the core or is
-shared). Revision 4's core is 13,423 um2, with placed cells at about 57%
-of it outside the macros, so the derivative's is about 25% larger for about
-4% more cells and 25% more macro area. The macro footprint rises from 4,018
-to 5,040 um2 (LEF sizes). The first layout runs on this estimate;
-the outline is then computed again from its placement so that the measure
-reads 51%, and fixed with the RTL (section Derivative RTL freeze below).
+The core has 378 rows and 2,855 sites (15,734.6 um2), so the measure reads
+5,472 / 10,695.6 = 51.2% if placement repair gives the cells of run r31
+again. The trial before routing measures it on this outline, and the
+outline is refined once from that placement only if the figure misses 51%
+by more than a point. It is then fixed and joins the sign-off goals as a
+die area.
+
+Release 1.5's outline (core 160.272 x 106.110 um, die 17,586.5 um2) was
+sized at 51% of the rows, with the keep-outs taken out as well, which reads
+45.7% by our measure. The new die is 7.4% smaller. The keep-outs stay free
+area in the measure, so the cells fill about 57% of the rows, as revision
+4's do on the base's outline.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -1219,7 +1215,9 @@ base's arrangement is kept:
   trial reports both. The limit stays revision 4's 80% (section Hold cells
   and channel density).
 - A group takes 4 x 8.36 + 2 x 12 = 57.4 um and a row with the 14 um north
-  gap 129 um of about 159, leaving about 15 um at each end.
+  gap 129 um of 154.2, leaving about 12.6 um at each end (15.7 um on
+  release 1.5's outline) for the update and record registers of the outer
+  lanes and the taps.
 - The two tables of a lane stand side by side in the central band under the
   back-to-back pair of the lane's group, abutting, next to the R2 registers
   that drive them. The first table in name order (top index bit 0) stands
@@ -1228,11 +1226,19 @@ base's arrangement is kept:
   channels. They abut because a strip of rows between two keep-outs that is
   narrower than the 5.4 um strap pitch can miss every M5 strap and be left
   without supply. Each stands 2 um off its payload row. With 33.6 um rows
-  the band is 105.6 - 67.2 = 38.4 um tall, as tall as the base's
-  (94.2 - 56 = 38.2 um), and the north and south tables leave about 11.9 um
-  between them for the lanes' middle stages and the west-to-east wiring of
-  lanes 1 and 3's updates and lanes 0 and 2's records (the base had 15.8 um
-  between its single tables).
+  the band is 102.06 - 67.2 = 34.9 um tall (38.4 um on release 1.5's
+  outline and 38.2 um in the base), and the north and south tables leave
+  34.9 - 2 x (11.2 + 2) = 8.5 um between them (11.9 um on release 1.5's
+  outline, 15.8 um between the base's single tables). Only the four table
+  columns, 12.3 um wide each, narrow the band. Elsewhere it keeps its full
+  height for the lanes' middle stages, and the west-to-east wiring of lanes
+  1 and 3's updates and lanes 0 and 2's records runs on M5 to M7, over the
+  tables as well, since the macros block M1 to M4 only.
+- The arrangement stays the base's because the data flow has not changed:
+  the smaller outline takes 4 um from the band and 3 um from each row end,
+  while the channels, whose width the pin sets fix, and the north gap keep
+  their sizes. The north gap, 14 um, holds the fill, drain and ring pins'
+  registers and the engine, as before.
 - Macros are mirrored but never rotated, as in the base.
 
 Pins, supply grid and clock
@@ -1240,7 +1246,7 @@ Pins, supply grid and clock
 
 - Pins: each port on the base's edge and in the base's order along it, by
   the base's rules (section Pins): updates and records spread over the
-  west and east edges (the short ones, about 106 um of core), one band a
+  west and east edges (the short ones, 102 um of core), one band a
   lane; the fill, drain and ring pins at 0.144 um over the north gap between
   the two payload groups, where the engine and ring node are placed; clock,
   reset and scan on the south edge. Sign-off holds ``ports`` and
@@ -1249,11 +1255,13 @@ Pins, supply grid and clock
   and M6 straps at 5.4 um, M7 straps at 10.8 um as the block's supply pins,
   M5 straps at 2.16 um over each macro across its M4 bars. The macros count
   16 x 1.2 + 8 x 0.3 = 21.6 mW in the static drop (20.4 mW in the base), on
-  a 29% larger core, so the drop should stay near the base's 1.7%.
+  a 17% larger core, so the drop should stay near the base's 1.7%.
 - Clock: 40 SRAM clock pins (32 payload, 8 table), each behind its own gate
   with the strong gate master from the scan swap, with the 50 ps macro lead
   through the gate and the 50 ps slew bound at each corner, as revision 4.
-  Revision 4's port register lead (20 ps) and hold repair settings hold.
+  Revision 4's port register lead (20 ps) and hold repair settings hold,
+  and the update and fill inputs are buffered with delay cells (section
+  Hold at the update and fill ports below).
 - Scan: the base's chain rules, and the chains are ordered again after the
   tree by clock leaf (design review RV-15; section Scan chains after the
   tree below).
@@ -1352,6 +1360,43 @@ cells and opens the delay cells to it, and the trace keeps the stage's
 routes and routes again only the nets that lose a hold cell. On revision 4
 that puts every traced cell under the margin (38 read above it before) and
 makes them delay cells (4.02 um2 against 5.03).
+
+Hold at the update and fill ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An input's budget counts from the clock arrival of a reference register
+near the register mean, and its hold check sets that register's early,
+derated arrival against the port register's late one (section Hold cells
+and channel density). The timer gives no reconvergence credit between the
+two, so the on-chip variation of the whole tree lies between launch and
+capture. On run r31's global routes at FF the reference register's clock
+arrives between 146.0 ps (early) and 169.9 ps (late), while the port
+registers' lead, 20 ps asked at SS and 22 ps built there, comes to 7.5 ps
+at FF. With the 8 ps hold uncertainty and the 12 ps margin of the repair,
+a port path therefore needs about 30 ps of data delay, and a port buffer
+gives about 10.
+
+The repair closes that gap either by resizing the port buffer to a delay
+cell or by putting a delay cell behind it, whichever its order reaches
+first. That is why the class moves from run to run: 88 new cells at global
+routing in run r31, and in another run of the same function only resized
+buffers (design review RV-21). The port registers do not arrive late. The
+9 ps of skew that the hold trace gave the class is the tree's spread less
+the lead. A lead that covered the spread would be about 45 ps at SS, and
+the tree check bounds the register spread at 40 ps (a 35 ps lead read
+47.8 ps in release 1.5).
+
+The derivative's flow therefore buffers the update and fill inputs
+(``upd_valid``, ``upd_data``, ``fill_valid`` and ``fill_data``, 341 ports)
+with a delay cell, ``HB4xp67``, when it buffers the ports after placement,
+and marks these cells so that no repair resizes or removes them. At FF it
+gives about 42 ps with a register input as its load, as much as the
+largest data delay that the repair gave a port in run r31 (a two-stage and
+a one-stage delay cell after a buffer). At SS it costs about 85 ps, against
+a worst setup slack of +336.7 ps on the update inputs in run r31. The
+repairs then find the class met, and the hold trace should count no cell
+in it at either stage. ``drain_ready`` feeds no port register and keeps a
+plain buffer.
 
 Spares and decap
 ~~~~~~~~~~~~~~~~
