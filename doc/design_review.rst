@@ -804,11 +804,11 @@ Release 1.5 adds the derivative ``vfu_x2``. Three findings came from a
 reading of release 1.4 (RV-15 to RV-17). The plan's section Derivative with
 64 bricks a lane and the interface specification's section of the same name
 were then reviewed against the requirements and those two sections alone
-(D-1 to D-17). Honest ordering: the review came after the flow's floorplan
-code for the derivative was written and while its RTL patch was being
-written, and before the RTL patch, the bench patch or any layout of the
-derivative; its findings changed the specification (D-1, D-2, D-4), the
-plan and the floorplan (D-5, D-7) before the first layout ran.
+(D-1 to D-17). The review came after the flow's floorplan code for the
+derivative was written and while its RTL patch was being written, and
+before the RTL patch, the bench patch or any layout of the derivative. Its
+findings changed the specification (D-1, D-2, D-4), the plan and the
+floorplan (D-5, D-7) before the first layout ran.
 
 .. list-table::
    :header-rows: 1
