@@ -994,3 +994,127 @@ floorplan (D-5, D-7) before the first layout ran.
      - Marked as estimates; the views carry 10% derates each way, and hold
        at FF is checked on the same views.
      - Sign-off slack at every corner (r31).
+
+Review of release 1.6
+---------------------
+
+Four findings came from a reading of release 1.5 with no flow run (RV-18 to
+RV-21). The plan's changed sections (Utilization, the spares' note on it,
+and the derivative's Outline, Macro placement, Pins, supply grid and clock,
+and Hold at the update and fill ports) were then reviewed against the
+requirements and those sections alone, before the flow changed (D-18 to
+D-24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - RV-18
+     - The derivative's outline was sized at 51% of the rows, with the
+       keep-outs taken out, and reads 45.7% by the base's measure (placed
+       5,472 um2 over 17,006.5 - 5,039 um2). Its core is about 1,200 um2
+       larger than its cells need at the base's density, and the two "51%"
+       in the README do not compare.
+     - medium
+     - One measure for every level (plan section Utilization). The
+       derivative's outline is sized again at 51% by it: core 154.170 x
+       102.060 um, die 156.330 x 104.220 um (16,292.7 um2, 7.4% less). The
+       floorplan check and the placement report leave the spares out on
+       every level.
+     - Trial placement and global route on the new outline (r33); sign-off
+       with the die area goal (r34, r35).
+   * - RV-19
+     - CI took 24 min 7 s for six levels alone (r32), about four minutes a
+       level, run one after another on a 15-core machine.
+     - medium
+     - The levels run side by side once their shared prerequisites are
+       built, each on its own cores at a pinned thread count.
+     - CI on a clean clone, alone and beside another load (r35).
+   * - RV-20
+     - The README is about 19,000 characters with two pictures, a release
+       history and a long open list.
+     - low
+     - A short README: the design, one picture, the targets against
+       results with their run and commit, closed and open a line each. The
+       history and the second picture move to the document Tulameen-VFU
+       releases.
+     - Release record (r35).
+   * - RV-21
+     - The derivative's update-port hold class moves by chance: the repair
+       resized the port buffers in one run and put 88 cells behind them in
+       another (r31), and the trace read the port registers 9 ps after the
+       launch.
+     - medium
+     - Cause found (plan section Hold at the update and fill ports): the
+       hold check launches at the reference register's early, derated
+       arrival and captures at the port register's late one, and the
+       tree's derate spread (23.9 ps at FF on r31's global routes) exceeds
+       the 20 ps lead (7.5 ps at FF). The registers are not late. The
+       repair's order decides whether it resizes the buffer or pads behind
+       it. The flow now makes each port buffer of the update, fill and
+       scan inputs a fixed ``HB4xp67`` that no repair changes.
+     - ``make LEVEL=vfu_x2 hold-trace`` before (r31) and after (r33, r34).
+   * - D-18
+     - By the plan's own r31 figures the need is 23.9 - 7.5 + 8 + 12 plus
+       the hold time, about 36 ps, and about 41 ps for a port register
+       5 ps later, against about 42 ps from ``HB4xp67``: little spare, so
+       the class could still move.
+     - medium
+     - The plan gives the need with the flop's hold time (-0.2 ps at FF)
+       and counts the port pin and wire (about 5 ps) beside the cell. The
+       trial reports the hold slack of every port path before each repair
+       and the class at both stages.
+     - Hold trace and port path slack on the trial (r33) and the
+       sign-off layout (r34).
+   * - D-19
+     - 132 fill and drain pins and the ring pins at 0.144 um need about
+       19 um, more than the 14 um north gap.
+     - medium
+     - The text now says what the base does: M5 pins centred on the gap
+       and spread over the back edges of the payload macros beside it,
+       whose blockages stop at M4.
+     - Sign-off's frozen check of ports and pin order against the base
+       (r34).
+   * - D-20
+     - Scan inputs into the chain heads have no lead and see the whole
+       spread (about 44 ps needed at FF), so their small class moves the
+       same way.
+     - low
+     - The 17 scan inputs get the same fixed delay cell.
+     - Hold trace, shift classes (r33, r34); scan shift check (r34).
+   * - D-21
+     - "A 29% larger core" and "the drop should stay near 1.7%" rest on
+       loose figures, and static drop depends on local current more than
+       on the core's size.
+     - low
+     - The plan compares with the base's core as built (13,423 um2, 17%
+       smaller) and takes the drop from the trial.
+     - Sign-off IR check (r34).
+   * - D-22
+     - Release 1.5's band is 106.11 - 67.2 = 38.9 um (not 38.4) with
+       12.5 um between the tables (not 11.9); the channel is a fifth
+       longer, not a sixth; there are two table columns, not four.
+     - low
+     - Corrected.
+     - Macro positions in the trial's floorplan log (r33).
+   * - D-23
+     - The delay cells are barred outside hold repair, so port buffering
+       could fall back to a plain buffer silently; a fixed cell on a long
+       port net cannot be resized.
+     - low
+     - The flow sets the master on each port buffer directly and stops if
+       a port does not drive exactly one buffer. A repair may buffer the
+       net behind a fixed cell. The floorplan check counts the cells on
+       the listed ports and fails a layout with a plain buffer on one.
+     - Floorplan check and its bad input (r33, CI).
+   * - D-24
+     - The 128-word view's clock-to-output and energy come from a single
+       typical corner and were not marked as estimates.
+     - low
+     - Marked as estimates in the plan's memories list.
+     - Document change.

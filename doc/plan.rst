@@ -1156,8 +1156,10 @@ Memories
   the engine's own registered bit.
 - Payload: the bank address grows to seven bits, ``{index, offset[2]}``.
   The 128-word view has the 64-word one's pins with one more address bit,
-  the same clock-to-output (218 ps at its only corner) and the same energy
-  per clock edge (1.345 pJ).
+  the same clock-to-output (218 ps at its only corner, typical) and the
+  same energy per clock edge (1.345 pJ). Both are estimates, and so is
+  every slack and power figure that rests on them. Hold at FF on the read
+  outputs uses the typical clock-to-output with the 10% derate.
 - Valid flops: 64 a lane. The engine's index has six bits; the header's
   bit 8 carries the top one.
 - 24 macros: 16 payload banks and 8 tables.
@@ -1209,8 +1211,8 @@ base's arrangement is kept:
   64-word macros' with one more address bit, so its contents barely change.
   The 128-word view spreads its pins over 31.8 um of its 33.6 um edge
   (25.7 of 28 um for the 64-word one), so the cells at the pins spread over
-  a channel a sixth longer, and the density there should fall by about a
-  sixth against revision 4, whose channels read 60 to 74% after the tree's
+  a channel a fifth longer (33.6 against 28 um), and the density there
+  should fall by about a sixth against revision 4, whose channels read 60 to 74% after the tree's
   repair (run r28), while the fusion loop's wires grow by up to 6 um. The
   trial reports both. The limit stays revision 4's 80% (section Hold cells
   and channel density).
@@ -1226,11 +1228,12 @@ base's arrangement is kept:
   channels. They abut because a strip of rows between two keep-outs that is
   narrower than the 5.4 um strap pitch can miss every M5 strap and be left
   without supply. Each stands 2 um off its payload row. With 33.6 um rows
-  the band is 102.06 - 67.2 = 34.9 um tall (38.4 um on release 1.5's
+  the band is 102.06 - 67.2 = 34.9 um tall (38.9 um on release 1.5's
   outline and 38.2 um in the base), and the north and south tables leave
-  34.9 - 2 x (11.2 + 2) = 8.5 um between them (11.9 um on release 1.5's
-  outline, 15.8 um between the base's single tables). Only the four table
-  columns, 12.3 um wide each, narrow the band. Elsewhere it keeps its full
+  34.9 - 2 x (11.2 + 2) = 8.5 um between them (12.5 um on release 1.5's
+  outline, 15.8 um between the base's single tables). Only the two table
+  columns narrow the band, one under lanes 0 and 2 and one under lanes 1
+  and 3, each two tables wide (12.3 um). Elsewhere it keeps its full
   height for the lanes' middle stages, and the west-to-east wiring of lanes
   1 and 3's updates and lanes 0 and 2's records runs on M5 to M7, over the
   tables as well, since the macros block M1 to M4 only.
@@ -1247,15 +1250,19 @@ Pins, supply grid and clock
 - Pins: each port on the base's edge and in the base's order along it, by
   the base's rules (section Pins): updates and records spread over the
   west and east edges (the short ones, 102 um of core), one band a
-  lane; the fill, drain and ring pins at 0.144 um over the north gap between
-  the two payload groups, where the engine and ring node are placed; clock,
+  lane; the fill, drain and ring pins at 0.144 um on M5 centred on the
+  north gap between the two payload groups and spread over the back edges
+  of the payload macros beside it, as in the base, where the engine and
+  ring node are placed; clock,
   reset and scan on the south edge. Sign-off holds ``ports`` and
   ``pin_order`` against the base's final layout.
 - Supply grid: the base's rules (section Power grid): M1 and M2 rails, M5
   and M6 straps at 5.4 um, M7 straps at 10.8 um as the block's supply pins,
   M5 straps at 2.16 um over each macro across its M4 bars. The macros count
   16 x 1.2 + 8 x 0.3 = 21.6 mW in the static drop (20.4 mW in the base), on
-  a 17% larger core, so the drop should stay near the base's 1.7%.
+  a core 17% larger than the base's (15,734.6 against 13,423 um2). The
+  drop depends on the local current under the M7 supply pins more than
+  on the core's size; the trial's static analysis gives it.
 - Clock: 40 SRAM clock pins (32 payload, 8 table), each behind its own gate
   with the strong gate master from the scan swap, with the 50 ps macro lead
   through the gate and the 50 ps slew bound at each corner, as revision 4.
@@ -1389,14 +1396,27 @@ the tree check bounds the register spread at 40 ps (a 35 ps lead read
 The derivative's flow therefore buffers the update and fill inputs
 (``upd_valid``, ``upd_data``, ``fill_valid`` and ``fill_data``, 341 ports)
 with a delay cell, ``HB4xp67``, when it buffers the ports after placement,
-and marks these cells so that no repair resizes or removes them. At FF it
-gives about 42 ps with a register input as its load, as much as the
-largest data delay that the repair gave a port in run r31 (a two-stage and
-a one-stage delay cell after a buffer). At SS it costs about 85 ps, against
-a worst setup slack of +336.7 ps on the update inputs in run r31. The
-repairs then find the class met, and the hold trace should count no cell
-in it at either stage. ``drain_ready`` feeds no port register and keeps a
-plain buffer.
+and marks these cells so that no repair resizes or removes them. The cell
+is set on the port buffers directly, so the bar on the delay cells outside
+hold repair does not apply to it, and the stage stops if a port does not
+drive exactly one buffer. A repair may still buffer the net behind a
+marked cell. The floorplan check counts the marked cells on these ports on
+every layout it reads.
+
+The need is the spread less the lead plus the uncertainty, the margin and
+the flop's hold time (-0.2 ps at FF): 23.9 - 7.5 + 8 + 12 - 0.2 = 36.2 ps
+for the register of run r31's worst update path, and about 41 ps for a
+port register 5 ps later than that one. ``HB4xp67`` gives about 42 ps at
+FF with a register input as its load, and the port pin and its wire add
+about 5 ps. At SS it costs about 85 ps, against a worst setup slack of
++336.7 ps on the update inputs in run r31, and the fill inputs have about
+470 ps of budget on a short path.
+
+The scan inputs into the chain heads see the same spread without a lead
+(design review D-20) and get the same cell, 17 ports more. ``drain_ready``
+feeds no port register and keeps a plain buffer. The trial gives the hold
+slack of every port path at FF before each repair and the hold trace's
+count of the class at both stages, which should be none.
 
 Spares and decap
 ~~~~~~~~~~~~~~~~
