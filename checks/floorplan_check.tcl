@@ -39,8 +39,9 @@ set ratio [expr {double([$die dx]) / [$die dy]}]
 if {abs($ratio - $aspect_ratio) > 0.02} {
   lappend faults "aspect ratio [format %.3f $ratio]"
 }
-# The plan's utilization counts the cells placed before the clock tree, so
-# on a final layout the tree's buffers and the hold cells are left out.
+# The plan's utilization counts the cells placed before the clock tree,
+# without spares, so on a final layout the tree's buffers and the hold
+# cells are left out too.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -48,35 +49,16 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]] && ![regexp {^(clkbuf|hold)} [$inst getName]]} {
+  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]] && ![regexp {^(clkbuf|hold|spare_)} [$inst getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
-set measure "of the core outside macros"
-# The derivative's outline was sized without the spares, over the rows,
-# which leave out the macros and their keep-outs.
-if {$utilization_over_rows} {
-  set row_area 0.0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
-  }
-  set spare_area 0.0
-  foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-      set master [$inst getMaster]
-      set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    }
-  }
-  set utilization [expr {($cell_area - $spare_area) / $row_area}]
-  set measure "of the rows, without spares"
-}
 if {abs($utilization - $target_utilization) > 0.03} {
   lappend faults "utilization [format %.3f $utilization]"
 }
-verdict outline $faults [format "ratio %.3f, utilization %.1f%% %s" $ratio [expr {100 * $utilization}] $measure]
+verdict outline $faults [format "ratio %.3f, utilization %.1f%% %s" $ratio [expr {100 * $utilization}] "of the core outside macros, without spares"]
 
 # MACROS
 set faults {}

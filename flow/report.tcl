@@ -16,12 +16,14 @@ report_checks -path_delay max -format end -group_path_count 200 > $reports/place
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.txt
 
 # AREA AND UTILIZATION
-# The plan's utilization counts placed cells with taps, leaving out fill and
-# decap, over the core outside the macros. Sign-off also counts the macros.
+# The plan's utilization counts placed cells with taps, leaving out spares,
+# fill and decap, over the core outside the macros. Sign-off also counts
+# the macros.
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 set cells 0
 set flavours {R 0 L 0 SL 0}
 foreach inst [$block getInsts] {
@@ -33,6 +35,9 @@ foreach inst [$block getInsts] {
   }
   if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
   incr cells
   if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
     dict incr flavours $flavour
@@ -76,7 +81,8 @@ puts $summary [format "cells              %8d" $cells]
 puts $summary [format "cell area          %8.1f um2" $cell_area]
 puts $summary [format "macro area         %8.1f um2" $macro_area]
 puts $summary [format "core area          %8.1f um2 (%.3f x %.3f um)" $core_area [um [$core dx]] [um [$core dy]]]
-puts $summary [format "utilization, plan  %8.1f %%" [expr {100 * $cell_area / ($core_area - $macro_area)}]]
+puts $summary [format "spare area         %8.1f um2" $spare_area]
+puts $summary [format "utilization, plan  %8.1f %%" [expr {100 * ($cell_area - $spare_area) / ($core_area - $macro_area)}]]
 puts $summary [format "utilisation_pct    %8.1f %%" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 dict for {flavour count} $flavours {
   puts $summary [format "%-4s cells          %8d  %5.1f %%" $flavour $count [expr {100.0 * $count / $cells}]]

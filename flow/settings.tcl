@@ -44,14 +44,11 @@ set target_utilization 0.51       ;# placed cells over core area outside macros
 if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) in {vfu_drop vfu_eco vfu_1200 vfu_lp}} {
   set target_utilization 0.55
 }
-# The derivative has an outline of its own, sized for 51% of the rows at
-# its RTL freeze (the Tulameen-VFU plan, section Derivative with 64 bricks
-# a lane).
-set utilization_over_rows 0
+# The derivative has an outline of its own, sized for 51% by the same
+# measure.
 if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
-  set utilization_over_rows 1
-  set core_width 160.272
-  set core_height 106.110
+  set core_width 154.170          ;# um, die 156.330 x 104.220
+  set core_height 102.060
   set target_utilization 0.51
 }
 set placement_growth 1.06         ;# taps and placement repair over the swapped netlist

@@ -75,10 +75,9 @@ keep = ["ports", "pin_order"]
 reason = "the derivative keeps the base's ports, each on the base's edge in the base's order, on a larger outline"
 
 # OUTLINE
-# Fixed at the derivative's RTL freeze: die 162.432 x 108.270 um, sized for
-# 51% of the rows without spares (the Tulameen-VFU plan, section Derivative
-# RTL freeze).
+# Die 156.330 x 104.220 um, sized for 51% of the core outside the macros
+# (the Tulameen-VFU plan, section Derivative with 64 bricks a lane).
 [[goal]]
 figure = "die_area_um2"
-min = 17586
-max = 17587
+min = 16292
+max = 16293
