@@ -195,7 +195,7 @@ floorplan-check-bad: $(FLOW_DIR)/$(PLACED_STAGE).odb checks/floorplan_check.tcl 
 	@if FLOORPLAN_DEF=$(FLOW_DIR)/floorplan_bad.def openroad -no_init -exit checks/floorplan_check.tcl \
 	  > $(FLOW_DIR)/floorplan_check_bad.log 2>&1; then echo "the floorplan check passed a bad layout"; exit 1; fi
 	@grep -E "^FAIL" $(FLOW_DIR)/floorplan_check_bad.log
-	@for section in spares decap; do grep -q "^FAIL $$section:" $(FLOW_DIR)/floorplan_check_bad.log \
+	@for section in spares decap $(if $(filter vfu_x2,$(LEVEL)),port_delay); do grep -q "^FAIL $$section:" $(FLOW_DIR)/floorplan_check_bad.log \
 	  || { echo "the floorplan check did not fail the bad $$section"; exit 1; }; done
 	@echo "the floorplan check failed the bad layout, as it must"
 

@@ -50,4 +50,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a plain buffer on a port that takes a delay cell
+if {[llength $port_delay_ports]} {
+  set bterm [lindex [lmap bterm [$block getBTerms] {expr {[string match [lindex $port_delay_ports 0] [$bterm getName]] ? $bterm : [continue]}}] 0]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      [$iterm getInst] swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    }
+  }
+}
+
 write_def $::env(FLOW_BUILD)/floorplan_bad.def

@@ -733,6 +733,27 @@ verdict decap $faults [format "clock %.2f pF, sram %.2f pF, loop %.2f pF, %d cel
   [expr {[dict get $capacitance clock] / 1000}] [expr {[dict get $capacitance sram] / 1000}] \
   [expr {[dict get $capacitance loop] / 1000}] $decap_count]
 
+# PORT DELAY CELLS
+# Each listed input drives one cell, the fixed delay cell.
+if {[llength $port_delay_ports]} {
+  set faults {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![llength [lmap pattern $port_delay_ports {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
+    incr count
+    set loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    set masters [lmap inst $loads {[$inst getMaster] getName}]
+    if {$masters ne [list $port_delay_cell]} {
+      lappend faults "$name drives [join $masters ,]"
+    }
+  }
+  if {!$count} {
+    lappend faults "no port matches $port_delay_ports"
+  }
+  verdict port_delay $faults "$count ports, each into one $port_delay_cell"
+}
+
 if {$failures} {
   error "$failures floorplan checks failed"
 }

@@ -6,6 +6,24 @@ open_stage 3_2_stitch
 # see one cell and not the logic behind it.
 buffer_ports -inputs -outputs
 
+# PORT DELAY CELLS
+if {[llength $port_delay_ports]} {
+  set delay_master [[ord::get_db] findMaster $port_delay_cell]
+  set swapped 0
+  foreach port [get_ports $port_delay_ports] {
+    set loads [lmap iterm [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $loads] != 1 || ![[[lindex $loads 0] getMaster] isBuffer]} {
+      error "port [get_full_name $port] drives [llength $loads] cells, not one port buffer"
+    }
+    set buffer [lindex $loads 0]
+    $buffer swapMaster $delay_master
+    $buffer setDoNotTouch 1
+    incr swapped
+  }
+  puts "repair: $swapped port buffers made $port_delay_cell and fixed"
+}
+
 # PLACEMENT REPAIR
 estimate_parasitics -placement
 repair_design

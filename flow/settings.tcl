@@ -113,6 +113,19 @@ if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
   set scan_order_by_leaf 1
 }
 
+# PORT BUFFERS
+# The derivative buffers the inputs of its port registers and chain heads
+# with a delay cell that no repair may change. The tree's derate spread
+# between the port budget's reference register and these registers needs
+# 36 to 44 ps of data delay at FF, which the repair otherwise meets by
+# resizing some buffers and padding behind others, differently in every
+# run.
+set port_delay_ports {}
+set port_delay_cell HB4xp67_ASAP7_75t_R
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
+  set port_delay_ports {upd_valid* upd_data* fill_valid fill_data* scan_in*}
+}
+
 # PLACEMENT
 set routing_layers M2-M7
 set place_density 0.70
