@@ -1,0 +1,278 @@
+Tulameen-VFU releases
+=====================
+
+Tulameen-VFU is a four-lane TSDF and label voxel fuser, built flat on ASAP7
+at 1,067 MHz in six levels that share the base's ports. A release is one
+commit of the sources. Every level is rebuilt from it in a clean clone with
+an empty build folder, signed off with ``make signoff`` and handed off with
+``make handoff``. From release 1.1 on, sign-off runs with the release bars
+(``SIGNOFF_FLAGS=--release``, design review RV-8) and compares the locked
+limits. Each release has a run record, and its figures are those of that
+run.
+
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - what it is
+     - first signed off
+   * - ``vfu``
+     - the base
+     - release 1.0 (run r15)
+   * - ``vfu_drop``
+     - the final RTL drop on the base's floorplan, which weights the class
+       counts by the update's confidence and reports the runner-up class
+     - release 1.0 (run r15)
+   * - ``vfu_eco``
+     - revision 3, the tapeout revision: the drop with a counter freeze,
+       made as a change on the drop's routed layout
+     - release 1.1 (run r17)
+   * - ``vfu_1200``
+     - revision 3 at 1,200 MHz for the chip variant with LPDDR5X-9600
+       memory, laid out anew on the base's floorplan
+     - release 1.2 (run r21)
+   * - ``vfu_lp``
+     - revision 4, the stepping after tapeout: revision 3's function with
+       each SRAM clock gated by its port's enable, fewer hold cells and a
+       four-flop core reset synchronizer, laid out anew on the base's
+       floorplan
+     - release 1.4 (run r29)
+   * - ``vfu_x2``
+     - the derivative of revision 4 for chips with larger scenes: 64 bricks
+       a lane in two gated table SRAMs, 128-word payload banks and 24 SRAM
+       macros, on an outline of its own with the base's ports in the base's
+       order
+     - release 1.5 (run r32)
+
+Since release 1.3 every layout carries spare cells and decap.
+
+
+Release runs
+------------
+
+=======  ===========  ===  ======  ==============  ==============
+release  commit       run  levels  make signoff    make handoff
+=======  ===========  ===  ======  ==============  ==============
+1.0      ``9000c49``  r15  2       25 min 49 s     11 min 41 s
+1.1      ``08bef64``  r17  3       56 min 4 s      25 min 16 s
+1.2      ``3d0dd14``  r21  4       67 min 52 s     30 min 14 s
+1.3      ``d8a543a``  r25  4       66 min 21 s     14 min 17 s
+1.4      ``b1190e5``  r29  5       85 min 55 s     30 min 44 s
+1.5      ``761892a``  r32  6       112 min 44 s    37 min 5 s
+=======  ===========  ===  ======  ==============  ==============
+
+Release 1.3's sign-off ran on ``880ac32``. Its hand-off needed two fixes,
+and the time given is that of the last hand-off run, on ``d8a543a``.
+
+
+Release 1.5
+-----------
+
+Release 1.5 is commit ``761892a`` of the sources. The commits after it add
+only notes, the README and the records of its run r32. It adds the
+derivative ``vfu_x2`` with its hand-off views, the scan chains ordered by
+clock leaf on the derivative, and ``make handoff-bad`` in the release run.
+
+``make signoff`` took 112 min 44 s for the six levels with the release bars,
+and ``signoff run --release`` gave SIGNOFF PASS on ``vfu``, ``vfu_drop``,
+``vfu_eco``, ``vfu_1200``, ``vfu_lp`` and ``vfu_x2``. Every project check
+passed on each level and failed on its bad input. The final layouts of the
+five earlier levels are byte for byte those of release 1.4, and the
+derivative's is that of run r31. ``make handoff`` read back all six levels
+in 37 min 5 s, and ``make handoff-bad`` refused every damaged view (36) in
+1 min 45 s. Every figure equals the README's table of targets against
+results, which is taken from this run.
+
+For each level the hand-off holds the merged GDS, a LEF abstract, Liberty
+models of ``func`` at SS, TT and FF and of ``shift`` at SS and FF, the final
+netlist with and without supply pins, SPEF for each corner, a standalone SDC
+for each mode and the spare map. The open tools read back every view. The
+Tulameen-VFU integration describes how the block sits in the chip, what
+revision 4 and the derivative change for it and how a metal-only change uses
+the spares. The Tulameen-VFU interface holds the ring register map, revision
+4's reset edges and the derivative's table and header.
+
+Closed in release 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+- The derivative ``vfu_x2`` (runs r30 and r31). It keeps 64 bricks a lane
+  in two gated 32-entry table SRAMs, picked by the index's top bit, which
+  folds bits 5 and 0 of the coordinates. It has 128-word payload banks and
+  24 macros, sends the index's top bit in header bit 8 and reads ``ID``
+  revision 0x84. Its outline was fixed at its RTL freeze at 51.0% of the
+  rows (die 162.432 x 108.270 um), and its ports keep the base's edges and
+  order. It draws 88.7 mW on the workload against 95.0 mW (estimate).
+- The derivative's bench patch was written from the specification by an
+  engineer who did not write the RTL patch. It adds four tests and spreads
+  the workload over all 64 bricks of each lane. A check of our own watches
+  the derivative's 40 SRAM clock pins.
+- RV-15. On the derivative the scan chains are ordered again after the tree
+  by clock leaf, which took its shift hold cells from 226 to 68.
+- RV-16. The hold repair's cells at global routing come from the setup
+  repair's own hold pass, and the trace read more slack than the repair saw
+  because it routed the block again. The derivative counts those cells, lets
+  that pass use the delay cells and traces on the stage's own routes.
+- RV-17. The release runs ``make handoff-bad``.
+- The derivative's design review (D-1 to D-17) changed its specification
+  before the RTL landed. The manager sends the whole six-bit index, and the
+  engine waits for the lane whichever table it uses.
+
+Limits of release 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+CI passed alone on a clean clone of the release's sources in 24 min 7 s
+(run r32), about four minutes a level and four minutes over the 20 minutes
+that CI was kept near. Its six levels run one after another. Release 1.4's
+CI took 1,138 to 1,247 s for five levels.
+
+The derivative's sign-off configuration loads the views of the 64-word
+payload macro, which no instance of the derivative uses. Its frozen check
+reads the base's final layout for the ports and their order, and without
+those views it stopped on the base's macros.
+
+The specification's cell figure is locked for sign-off as 96,000 cells for
+the base and 104,000 for the later levels. These are twice the statement of
+work's figures (about 48,000, and about 4,000 more after the drop), so
+sign-off's size check allows more cells than the requirement implies.
+
+
+Release 1.4
+-----------
+
+Release 1.4 was commit ``b1190e5``, with revision 4 and revision 3 on seven
+masks (run r29). It closed revision 4 (``vfu_lp``) with SRAM clock gating,
+its hold fixes and a four-flop core reset synchronizer, the metal-only
+change on seven masks, and the channel limit at 80% (runs r26 to r29). CI
+passed in 1,247 s beside the release run.
+
+
+Earlier releases
+----------------
+
+Release 1.3 was commit ``d8a543a``, with spares and decap in every layout
+and revision 3 made from the drop's spares (run r25). CI passed in
+18 min 17 s beside the release run.
+
+Release 1.2 was commit ``3d0dd14``, with the 1,200 MHz grade and revision 3
+by the rectification ECO (run r21).
+
+Release 1.1 was commit ``08bef64``, with three levels and revision 3 by the
+cone-copy ECO (run r17).
+
+Release 1.0 was commit ``9000c49``, with the base and the drop (run r15).
+
+
+Spares, decap, hold cells and the metal-only change
+---------------------------------------------------
+
+These figures sit beside the targets in release 1.5 (run r32). Their rules
+are the plan's, or come from the change's patch, rather than from the
+specification. The layouts are byte for byte those of the runs that first
+made them (runs r23 to r31).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rule
+     - ``vfu``
+     - ``vfu_drop``
+     - ``vfu_eco``
+     - ``vfu_1200``
+     - ``vfu_lp``
+     - ``vfu_x2``
+   * - spare cells
+     - by the plan's rule
+     - 813 in 35 clusters
+     - 782
+     - 782, 25 used
+     - 799
+     - 797
+     - 895 in 40 clusters
+   * - decap (clock, SRAM, loop)
+     - 11.0, 3.2, 1.4 pF
+     - 12.3, 3.8, 1.7 pF
+     - 11.15, 3.69, 1.46 pF
+     - the drop's
+     - 11.62, 3.26, 1.52 pF
+     - 14.21, 3.57, 1.80 pF
+     - 13.32, 4.78, 1.77 pF (SRAM target 4.1 pF)
+   * - hold cells in the final layout
+     -
+     - 1,287
+     - 1,754
+     - the drop's
+     - 1,648
+     - 224
+     - 239
+   * - synchronizer MTBF at SS
+     - 2.4 x 10^11 years each (plan)
+     - handshakes and main resets meet it at 1,067 and 1,200 MHz; the
+       early reset output misses (7 x 10^7 years)
+     - same RTL
+     - same
+     - same
+     - every synchronizer meets it; the early reset output 1.6 x 10^24
+       years
+     - as revision 4
+   * - ECO: cells added, removed, resized, moved; nets rerouted; layers
+       held
+     - targets from the patch: 0, 0, 0, 0; 56
+     -
+     -
+     - 0, 0, 0, 0; 56; V4 to M7 (7 masks changed, 13 before)
+     -
+     -
+     -
+
+.. image:: images/spares.png
+   :width: 600
+
+The base's final layout with its 35 spare clusters (green) and decap (cyan)
+(``make spare-picture``, run r23). The clusters sit in the channels and the
+central band with the logic, and the decap lines the channels beside the
+SRAM pins and the clock drivers.
+
+
+Run records
+-----------
+
+The run records behind the figures, besides the release runs:
+
+=====================  ==================================================
+runs                   what they give
+=====================  ==================================================
+r30, r31               the derivative's trial and layout against revision 4
+r26, r28               revision 4's trial and layout
+r27                    the metal-only change on fewer masks
+r23, r24               the spare and decap stage and the first change from
+                       spares
+r22                    the MTBF and decap measurements
+r13, r14, r16, r20     the worst paths of earlier layouts
+=====================  ==================================================
+
+
+Layout pictures
+---------------
+
+The routed layouts are drawn with cells, macros and the signal wires of M6
+and M7.
+
+============  ================================
+level         picture
+============  ================================
+``vfu``       ``doc/images/final.png``
+``vfu_drop``  ``doc/images/final_drop.png``
+``vfu_eco``   ``doc/images/final_eco.png``
+``vfu_1200``  ``doc/images/final_1200.png``
+``vfu_lp``    ``doc/images/final_lp.png``
+``vfu_x2``    ``doc/images/final_x2.png``
+============  ================================
+
+``doc/images/eco_change.png`` and ``doc/images/eco_cells.png`` draw the
+wiring that the metal-only change added and cut, and the spares that it
+used.
