@@ -11,9 +11,9 @@ if {[llength $port_delay_ports]} {
   set delay_master [[ord::get_db] findMaster $port_delay_cell]
   set swapped 0
   foreach port [get_ports $port_delay_ports] {
-    set loads [lmap iterm [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getITerms] {
-      expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
-    if {[llength $loads] != 1 || ![[[lindex $loads 0] getMaster] isBuffer]} {
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
       error "port [get_full_name $port] drives [llength $loads] cells, not one port buffer"
     }
     set buffer [lindex $loads 0]
