@@ -94,18 +94,18 @@ vfu_x2,bench_latency_cycles,10
 vfu_x2,bench_updates_per_lane_cycle,1
 vfu_x2,bench_workload_end_ns,5303.4
 vfu_x2,bench_workload_start_ns,2492.4
-vfu_x2,cell_area_um2,5588.43
-vfu_x2,core_area_um2,17006.5
-vfu_x2,die_area_um2,17586.5
+vfu_x2,cell_area_um2,5599.78
+vfu_x2,core_area_um2,15734.6
+vfu_x2,die_area_um2,16292.7
 vfu_x2,excepted_endpoints,3718
 vfu_x2,exceptions,26
-vfu_x2,hold_slack_ns,0.007657
+vfu_x2,hold_slack_ns,0.009223
 vfu_x2,latency_spread_cycles,0
-vfu_x2,logic_power_mw,29.2623
+vfu_x2,logic_power_mw,29.3124
 vfu_x2,max_delays_ns,10.937
 vfu_x2,period_ns,0.937
-vfu_x2,power_mw,88.7347
-vfu_x2,setup_slack_ns,0.035606
+vfu_x2,power_mw,88.7779
+vfu_x2,setup_slack_ns,0.081399
 vfu_x2,synth_cells,31433
-vfu_x2,timed_endpoints,32519
-vfu_x2,wire_length_um,305893
+vfu_x2,timed_endpoints,32513
+vfu_x2,wire_length_um,303342
