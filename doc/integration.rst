@@ -633,8 +633,10 @@ Derivative with 64 bricks a lane
 scenes. It has revision 4's ports (names, widths, edges and order along each
 edge), function, latency, register map, resets and port timing, and a
 larger outline of its own. What changes for the chip is given below, from
-sign-off run r31 (power and IR drop are estimates, since the SRAM views are
-typical only).
+sign-off run r34 (power and IR drop are estimates, since the SRAM views are
+typical only). Release 1.6 laid it out again on a smaller outline, sized
+at the base's utilization, so the pin positions below replace release
+1.5's.
 
 .. list-table::
    :header-rows: 1
@@ -644,19 +646,19 @@ typical only).
      - ``vfu_x2``
    * - die
      - 144.612 x 96.390 um
-     - 162.432 x 108.270 um (17,586.5 um2)
+     - 156.330 x 104.220 um (16,292.7 um2)
    * - ``upd_`` pins, west edge (x = 0.042 um)
      - y 1.260 to 95.148 um
-     - y 1.260 to 107.004 um
+     - y 1.260 to 102.972 um
    * - ``out_`` pins, east edge
      - x 144.570, y 1.212 to 95.196 um
-     - x 162.390, y 1.212 to 107.052 um
+     - x 156.288, y 1.212 to 103.020 um
    * - ``fill_``, ``ring_``, ``drain_`` pins, north edge
      - y 96.348, x 55.548 to 89.100 um
-     - y 108.228, x 64.428 to 97.980 um
+     - y 104.178, x 61.404 to 94.956 um
    * - ``clk``, ``rst_n``, ``scan_`` pins, south edge (y = 0.042 um)
      - ``clk`` at x 72.156, chains from 5.388 to 139.212 um
-     - ``clk`` at x 81.084, chains from 5.964 to 156.492 um
+     - ``clk`` at x 78.012, chains from 5.772 to 150.588 um
    * - bricks a lane, table index
      - 32, five bits
      - 64, six bits (interface specification, section Derivative with 64
@@ -672,20 +674,21 @@ typical only).
      - 16 x ``fakeregfile_128x64``, 8 x ``fakeram_32x46``
    * - power at TT on the workload
      - 86.5 mW, 57.8 mW of it in the SRAMs
-     - 88.7 mW, 59.5 mW of it in the SRAMs
+     - 88.8 mW, 59.5 mW of it in the SRAMs
    * - static IR drop, VDD / VSS
      - 1.65% / 1.00%
-     - 1.04% / 0.93%
+     - 0.99% / 0.93%
    * - supply pins
      - M7 straps at 10.8 um
-     - M7 straps at 10.8 um over the larger core (15 a rail)
+     - M7 straps at 10.8 um over the larger core (14 for VDD, 15 for
+       VSS)
    * - scan chains
      - 17, its own record
      - 17 of 413 to 414 flops, ordered by clock leaf, its own record
 
 Pins keep their edges and their order along each edge, and spread with the
 edges as the base's rule places them: each lane's band on the west and east
-edges is 26.5 um tall rather than 23.6 um, and the north and south pin
+edges is 25.5 um tall rather than 23.6 um, and the north and south pin
 groups stay centred. The neighbouring blocks' channels must follow these
 positions. A brick manager written for revision 4 must be changed: it must
 put the index's top bit into bit 8 of every header, or the bricks whose hash

@@ -1439,22 +1439,23 @@ values of the derivative's own:
 Derivative RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The outline was fixed from the first placement of the derivative's RTL
-(run r30), which the bench patch then passed unchanged:
+The RTL and the bench were frozen with release 1.5. Release 1.6 fixed the
+outline of section Outline from the trial placement on it (run r33), which
+read within a point of 51%, so the outline was not refined:
 
 ====================  ====================================================
 item                  value
 ====================  ====================================================
-die                   162.432 x 108.270 um (17,586.5 um2), 1.50:1
-core                  160.272 x 106.110 um (17,006.5 um2), 1.08 um margin
-macros                5,039 um2 (24)
-rows                  10,731 um2 (core outside macros and keep-outs)
-placed cells          5,472 um2 with taps, without spares, after
+die                   156.330 x 104.220 um (16,292.7 um2), 1.50:1
+core                  154.170 x 102.060 um (15,734.6 um2), 1.08 um margin
+macros                5,039.1 um2 (24)
+placed cells          5,488.8 um2 with taps, without spares, after
                       placement repair
-utilization           51.0% by the measure above
+utilization           51.3% of the core outside the macros (placement
+                      report), 51.4% in the floorplan check
+rows                  9,452.4 um2, 58.1% of it taken by the cells
 ====================  ====================================================
 
-The first layout, on the estimate of section Outline (159.4 x 105.6 um),
-read 51.9%: the keep-outs inside the core took 1,236 um2 against the
-estimate's 1,000. A later drop of RTL into this outline would fill it as
-the drop filled the base's, to about 55%.
+Release 1.5's outline (die 162.432 x 108.270 um) had been fixed at 51.0% of
+the rows from run r30. A later drop of RTL into the new outline would fill
+it as the drop filled the base's, to about 55%.

@@ -31,3 +31,5 @@ r29,b1190e5,GDS and hand-off (five levels),+40.1 / +29.5 / +29.5 / +34.7 / +34.9
 r30,45decec to be30b59 and their working trees,GDS (vfu_x2 trial),+20.6 (flow estimate at global routing),0,+12.0 (flow estimate),0,0,36795,5598.8,"derivative trial: 31,433 cells after synthesis; first outline 51.9% of the rows, fixed at 160.272 x 106.110 um core for 51.0%; global route no overflow, channels 58.5 to 76.8%, table read +226.9 ps; first detailed route 2,678 violations at R0 payload pin edges (V4 onto pins beside the 128-word view's M4 bars), fixed by an M5 strip over the pin edges, then 16 between abutting tables, fixed by a 0.1 um gap; sign-off power 88.68 mW; a 35 ps port register lead removed the update-port hold cells but spread the registers 47.8 ps at SS (limit 40) and was dropped"
 r31,ee593dd (record 2f883f2),GDS (vfu_x2),+35.6 (sign-off),0,+7.7 (sign-off),0,0,36630,5588.4,"derivative SIGNOFF PASS with record: 88.73 mW against 95.0 (SRAMs 59.47, logic 29.26); die 17,586.5 um2 at 51.1% of the rows; 239 hold cells, shift classes 226 to 68 with the chains ordered by clock leaf; IR 1.04 / 0.93%; macro clock check, floorplan check (7 ring spare flops, reach 28.0 um) and mtbf pass; hand-off of vfu_x2 read back and its bad inputs refused"
 r32,761892a,GDS and hand-off (six levels),+40.1 / +29.5 / +29.5 / +34.7 / +34.9 / +35.6 (sign-off),0,+11.0 / +11.9 / +11.9 / +11.0 / +8.8 / +7.7 (sign-off),0,0,33711 / 36855 / 36855 / 36853 / 35491 / 36630,5050 / 5506 / 5506 / 5533 / 5436 / 5588,"release 1.5 from a clean checkout: make signoff with --release 112 min 44 s (SIGNOFF PASS on all six levels; own checks pass and fail their bad inputs; vfu to vfu_lp DEFs byte-identical to r29, vfu_x2 to r31); vfu_x2 88.7 mW against 95.0 on its own outline at 51%; make handoff 37 min 5 s; make handoff-bad 36 refusals in 105 s; CI passed in 1,645 s and 1,421 s beside it and in 1,447 s alone"
+r33,4738ac4,placement and global route (vfu_x2 on the outline at 51%),+60.8 (flow estimate at global routing),0,+12.0 (flow estimate),0,0,40041,5578.8,"derivative on core 154.170 x 102.060 um (die 16,292.7 um2): 51.3% of the core outside the macros without spares, kept; global route no overflow, channels 61.8 to 72.4%, no path class failing; update, fill and scan inputs on fixed HB4xp67 cells: no update or fill port hold cell or resized buffer at either stage (a control without them resized 351 port buffers); scan-in 1 cell; hold cells 88 and 55 (r31: 102 and 137)"
+r34,4738ac4,GDS (vfu_x2 on the outline at 51%),+81.4 (sign-off),0,+9.2 (sign-off),0,0,36532,5599.8,"derivative SIGNOFF PASS with record and then with the release bars: 88.78 mW against 95.0 (SRAMs 59.47, logic 29.31); die 16,292.7 um2 (7.4% less than r31) at 51.4% by the base's measure; IR 0.99 / 0.93%; 143 hold cells (r31: 239), update and fill port classes 0; detailed route 0 violations; own checks pass and fail their bad inputs, the port delay cells among them"
