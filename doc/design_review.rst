@@ -1026,8 +1026,9 @@ D-24).
        102.060 um, die 156.330 x 104.220 um (16,292.7 um2, 7.4% less). The
        floorplan check and the placement report leave the spares out on
        every level.
-     - Trial placement and global route on the new outline (r33); sign-off
-       with the die area goal (r34, r35).
+     - Trial placement and global route on the new outline: 51.3% after
+       placement repair, kept, no overflow (r33). Sign-off with the die
+       area goal, 88.78 mW against 95.0 (r34, r35).
    * - RV-19
      - CI took 24 min 7 s for six levels alone (r32), about four minutes a
        level, run one after another on a 15-core machine.
@@ -1058,7 +1059,10 @@ D-24).
        repair's order decides whether it resizes the buffer or pads behind
        it. The flow now makes each port buffer of the update, fill and
        scan inputs a fixed ``HB4xp67`` that no repair changes.
-     - ``make LEVEL=vfu_x2 hold-trace`` before (r31) and after (r33, r34).
+     - ``make LEVEL=vfu_x2 hold-trace``: 104 cells in the update and fill
+       port classes in r31, none in r33 and r34, and none in a second
+       sample one row taller; no port buffer resized by a repair (a
+       control without the fixed cells resized 351).
    * - D-18
      - By the plan's own r31 figures the need is 23.9 - 7.5 + 8 + 12 plus
        the hold time, about 36 ps, and about 41 ps for a port register
