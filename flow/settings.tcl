@@ -16,7 +16,7 @@ if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
   set macro_masters {fakeram_32x46 fakeregfile_128x64}
 }
 set site asap7sc7p5t
-set thread_count 8
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # LIBRARIES BY CORNER
 # FF has a second, later SIMPLE library beside the one that the platform
