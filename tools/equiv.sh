@@ -51,7 +51,7 @@ control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
 hints: ['in/stages']
 budget_wall_s: 900
-threads: 8
+threads: ${FLOW_THREADS:-8}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB

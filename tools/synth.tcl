@@ -4,7 +4,7 @@ lassign $argv out_dir lanes sdc_files
 set sources [lrange $argv 3 end]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # LIBRARIES
 # The slow corner of all three flavours. RVT goes first because the first
