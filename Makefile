@@ -223,12 +223,58 @@ GRADE_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_1200
 LP_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_lp
 X2_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_x2
 
-.PHONY: ci ci-level ci-bench ci-flow ci-early ci-drop ci-eco ci-grade ci-lp ci-x2
+.PHONY: ci ci-levels ci-level ci-bench ci-flow ci-early ci-drop ci-eco ci-grade ci-lp ci-x2
 
-# The README's test command
-ci: ci-level ci-drop ci-eco ci-grade ci-lp ci-x2
-	@echo "ci: every check passed on all six levels"
+# SIX LEVELS SIDE BY SIDE
+# The README's test command. Each level runs in a make of its own, pinned
+# to its share of CI_CPUS with as many threads, into build/ci/LEVEL.log
+# (.ci/level). The patched copies are made by this make alone, and the
+# drop, the grade and revision 4 wait for the base's floorplan, which they
+# read. A level that fails stops no other.
+CI_CPUS ?= $(shell taskset -cp $$$$ | sed 's/.*: //')
+CI_LEVELS := vfu vfu_drop vfu_1200 vfu_lp vfu_x2 vfu_eco
+CI_LOG_DIR := build/ci
+CI_RUN = CI_CPUS='$(CI_CPUS)' CI_LEVELS='$(CI_LEVELS)' CI_LOG_DIR=$(CI_LOG_DIR) .ci/level
 
+ci:
+	@rm -rf $(CI_LOG_DIR) && mkdir -p $(CI_LOG_DIR) && date +%s > $(CI_LOG_DIR)/begin
+	@$(MAKE) --no-print-directory -k -j -Otarget ci-levels || :
+	@seconds=$$(( $$(date +%s) - $$(cat $(CI_LOG_DIR)/begin) )); took="$$((seconds / 60)) min $$((seconds % 60)) s"; \
+	failed=""; for level in $(CI_LEVELS); do test -f $(CI_LOG_DIR)/$$level.pass || failed="$$failed $$level"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL make ci after $$took:$$failed"; exit 1; fi; \
+	echo "ci: every check passed on all six levels in $$took"
+
+ci-levels: $(foreach level,$(CI_LEVELS),$(CI_LOG_DIR)/$(level).pass)
+
+$(CI_LOG_DIR)/floorplan.pass:
+	@$(CI_RUN) vfu build/flow/2_5_power.odb
+	@touch $@
+
+$(CI_LOG_DIR)/vfu.pass: $(CI_LOG_DIR)/floorplan.pass
+	@$(CI_RUN) vfu ci-level
+	@touch $@
+
+$(CI_LOG_DIR)/vfu_drop.pass: drop-src $(CI_LOG_DIR)/floorplan.pass
+	@$(CI_RUN) vfu_drop ci-level
+	@touch $@
+
+$(CI_LOG_DIR)/vfu_1200.pass: grade-src $(CI_LOG_DIR)/floorplan.pass
+	@$(CI_RUN) vfu_1200 ci-level
+	@touch $@
+
+$(CI_LOG_DIR)/vfu_lp.pass: lp-src $(CI_LOG_DIR)/floorplan.pass
+	@$(CI_RUN) vfu_lp ci-level
+	@touch $@
+
+$(CI_LOG_DIR)/vfu_x2.pass: x2-src
+	@$(CI_RUN) vfu_x2 ci-level
+	@touch $@
+
+$(CI_LOG_DIR)/vfu_eco.pass: eco-src
+	@$(CI_RUN) vfu_eco ci-eco-level
+	@touch $@
+
+# ONE LEVEL AT A TIME
 ci-level: ci-bench ci-flow equiv-ci ci-early floorplan-check floorplan-check-bad
 
 ci-bench:
