@@ -232,7 +232,8 @@ X2_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_x2
 # drop, the grade and revision 4 wait for the base's floorplan, which they
 # read. A level that fails stops no other.
 CI_CPUS ?= $(shell taskset -cp $$$$ | sed 's/.*: //')
-CI_LEVELS := vfu vfu_drop vfu_1200 vfu_lp vfu_x2 vfu_eco
+# Longest first, since the first levels get the spare cores.
+CI_LEVELS := vfu_x2 vfu_lp vfu_1200 vfu_drop vfu_eco vfu
 CI_LOG_DIR := build/ci
 CI_RUN = CI_CPUS='$(CI_CPUS)' CI_LEVELS='$(CI_LEVELS)' CI_LOG_DIR=$(CI_LOG_DIR) .ci/level
 
