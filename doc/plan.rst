@@ -1416,7 +1416,10 @@ The scan inputs into the chain heads see the same spread without a lead
 (design review D-20) and get the same cell, 17 ports more. ``drain_ready``
 feeds no port register and keeps a plain buffer. The trial gives the hold
 slack of every port path at FF before each repair and the hold trace's
-count of the class at both stages, which should be none.
+count of the class at both stages, which should be none. In run r33 the
+worst update or fill path held +19.6 ps before the repair after the tree
+and +20.2 ps before the one at global routing, and neither repair touched
+the class. One chain head still took a one-stage delay cell.
 
 Spares and decap
 ~~~~~~~~~~~~~~~~
