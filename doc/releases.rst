@@ -63,10 +63,68 @@ release  commit       run  levels  make signoff    make handoff
 1.3      ``d8a543a``  r25  4       66 min 21 s     14 min 17 s
 1.4      ``b1190e5``  r29  5       85 min 55 s     30 min 44 s
 1.5      ``761892a``  r32  6       112 min 44 s    37 min 5 s
+1.6      ``9376c5d``  r35  6       126 min 41 s    42 min 14 s
 =======  ===========  ===  ======  ==============  ==============
 
 Release 1.3's sign-off ran on ``880ac32``. Its hand-off needed two fixes,
 and the time given is that of the last hand-off run, on ``d8a543a``.
+
+
+Release 1.6
+-----------
+
+Release 1.6 is commit ``9376c5d`` of the sources. The commits after it add
+only notes, the README and the records of its run r35. It lays the
+derivative ``vfu_x2`` out again on an outline sized at 51% by the base's
+measure of utilization, now the one measure of every level (plan, section
+Utilization), buffers the derivative's update, fill and scan inputs with
+fixed delay cells, and runs CI's six levels side by side.
+
+``make signoff`` took 126 min 41 s for the six levels with the release bars, and
+``signoff run --release`` gave SIGNOFF PASS on ``vfu``, ``vfu_drop``,
+``vfu_eco``, ``vfu_1200``, ``vfu_lp`` and ``vfu_x2``. Every project check
+passed on each level and failed on its bad input. The final layouts of the
+five earlier levels are byte for byte those of release 1.5, and the
+derivative's is that of run r34. ``make handoff`` read back all six levels
+in 42 min 14 s, and ``make handoff-bad`` refused every damaged view (36) in
+2 min 17 s. CI passed on a clean clone of the release's sources in 10 min 30 s
+alone on the machine and in 13 min 0 s beside the release run.
+
+Closed in release 1.6
+~~~~~~~~~~~~~~~~~~~~~
+
+- RV-18. The derivative's outline is sized at 51% of the core outside the
+  macros, spares out, as the base's: die 156.330 x 104.220 um (16,292.7
+  um2, 7.4% less than release 1.5), 51.3% after placement repair (run
+  r33). Setup rose from +35.6 to +81.4 ps, hold at FF from +7.7 to
+  +9.2 ps, power stayed at 88.8 mW against 95.0 mW (estimate), and hold
+  cells fell from 239 to 143 (run r34).
+- RV-19. ``make ci`` runs the six levels side by side, each on its share
+  of the cores at as many threads, after the base's floorplan that three of
+  them read.
+- RV-20. The README is short; the release history and the spares picture
+  are here.
+- RV-21. The derivative's update-port hold class moved because the repair
+  either resized the port buffers or padded behind them. Its cause is the
+  tree's derate spread between the port budget's reference register and the
+  port registers, not a late clock. The flow now puts a fixed ``HB4xp67``
+  on each update, fill and scan input, and the class took no cell and no
+  resize at either stage in runs r33 and r34 and on a core one row taller.
+- The review of the changed plan sections (D-18 to D-24) corrected the need
+  of the port paths, added the scan inputs, and fixed figures of the band,
+  the table gap and the north pins before the flow changed.
+
+Limits of release 1.6
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's register spread at SS is 38.6 ps against the tree check's
+40 ps (release 1.5: 35.0 ps). Its functional register hold classes still
+move with placement: 143 hold cells on the fixed outline and 272 on a core
+one row taller, in a scratch run (run r34). One scan input still takes a
+one-stage delay cell after the tree. CI's thread count for each level is
+smaller than the release's eight, which gave byte-identical netlists and
+layouts through the decap stage for the base, the drop and the derivative,
+but was not compared after detailed routing, which CI does not run.
 
 
 Release 1.5
@@ -126,8 +184,8 @@ Limits of release 1.5
 
 CI passed alone on a clean clone of the release's sources in 24 min 7 s
 (run r32), about four minutes a level and four minutes over the 20 minutes
-that CI was kept near. Its six levels run one after another. Release 1.4's
-CI took 1,138 to 1,247 s for five levels.
+that CI was kept near. Its six levels ran one after another. Release 1.4's
+CI took 1,138 to 1,247 s for five levels. Release 1.6 closed this.
 
 The derivative's sign-off configuration loads the views of the 64-word
 payload macro, which no instance of the derivative uses. Its frozen check
@@ -169,10 +227,10 @@ Release 1.0 was commit ``9000c49``, with the base and the drop (run r15).
 Spares, decap, hold cells and the metal-only change
 ---------------------------------------------------
 
-These figures sit beside the targets in release 1.5 (run r32). Their rules
+These figures sit beside the targets in release 1.6 (run r35). Their rules
 are the plan's, or come from the change's patch, rather than from the
 specification. The layouts are byte for byte those of the runs that first
-made them (runs r23 to r31).
+made them (runs r23 to r34).
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +250,7 @@ made them (runs r23 to r31).
      - 782, 25 used
      - 799
      - 797
-     - 895 in 40 clusters
+     - 860 in 40 clusters
    * - decap (clock, SRAM, loop)
      - 11.0, 3.2, 1.4 pF
      - 12.3, 3.8, 1.7 pF
@@ -200,7 +258,7 @@ made them (runs r23 to r31).
      - the drop's
      - 11.62, 3.26, 1.52 pF
      - 14.21, 3.57, 1.80 pF
-     - 13.32, 4.78, 1.77 pF (SRAM target 4.1 pF)
+     - 12.84, 4.91, 1.46 pF (SRAM target 4.1 pF)
    * - hold cells in the final layout
      -
      - 1,287
@@ -208,7 +266,7 @@ made them (runs r23 to r31).
      - the drop's
      - 1,648
      - 224
-     - 239
+     - 143
    * - synchronizer MTBF at SS
      - 2.4 x 10^11 years each (plan)
      - handshakes and main resets meet it at 1,067 and 1,200 MHz; the
@@ -246,6 +304,8 @@ The run records behind the figures, besides the release runs:
 =====================  ==================================================
 runs                   what they give
 =====================  ==================================================
+r33, r34               the derivative on its outline at 51%, its port hold
+                       class and its layout against release 1.5
 r30, r31               the derivative's trial and layout against revision 4
 r26, r28               revision 4's trial and layout
 r27                    the metal-only change on fewer masks

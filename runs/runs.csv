@@ -33,3 +33,4 @@ r31,ee593dd (record 2f883f2),GDS (vfu_x2),+35.6 (sign-off),0,+7.7 (sign-off),0,0
 r32,761892a,GDS and hand-off (six levels),+40.1 / +29.5 / +29.5 / +34.7 / +34.9 / +35.6 (sign-off),0,+11.0 / +11.9 / +11.9 / +11.0 / +8.8 / +7.7 (sign-off),0,0,33711 / 36855 / 36855 / 36853 / 35491 / 36630,5050 / 5506 / 5506 / 5533 / 5436 / 5588,"release 1.5 from a clean checkout: make signoff with --release 112 min 44 s (SIGNOFF PASS on all six levels; own checks pass and fail their bad inputs; vfu to vfu_lp DEFs byte-identical to r29, vfu_x2 to r31); vfu_x2 88.7 mW against 95.0 on its own outline at 51%; make handoff 37 min 5 s; make handoff-bad 36 refusals in 105 s; CI passed in 1,645 s and 1,421 s beside it and in 1,447 s alone"
 r33,4738ac4,placement and global route (vfu_x2 on the outline at 51%),+60.8 (flow estimate at global routing),0,+12.0 (flow estimate),0,0,40041,5578.8,"derivative on core 154.170 x 102.060 um (die 16,292.7 um2): 51.3% of the core outside the macros without spares, kept; global route no overflow, channels 61.8 to 72.4%, no path class failing; update, fill and scan inputs on fixed HB4xp67 cells: no update or fill port hold cell or resized buffer at either stage (a control without them resized 351 port buffers); scan-in 1 cell; hold cells 88 and 55 (r31: 102 and 137)"
 r34,4738ac4,GDS (vfu_x2 on the outline at 51%),+81.4 (sign-off),0,+9.2 (sign-off),0,0,36532,5599.8,"derivative SIGNOFF PASS with record and then with the release bars: 88.78 mW against 95.0 (SRAMs 59.47, logic 29.31); die 16,292.7 um2 (7.4% less than r31) at 51.4% by the base's measure; IR 0.99 / 0.93%; 143 hold cells (r31: 239), update and fill port classes 0; detailed route 0 violations; own checks pass and fail their bad inputs, the port delay cells among them"
+r35,9376c5d,GDS and hand-off (six levels),+40.1 / +29.5 / +29.5 / +34.7 / +34.9 / +81.4 (sign-off),0,+11.0 / +11.9 / +11.9 / +11.0 / +8.8 / +9.2 (sign-off),0,0,33711 / 36855 / 36855 / 36853 / 35491 / 36532,5050 / 5506 / 5506 / 5533 / 5436 / 5600,"release 1.6 from a clean checkout: make signoff with --release 126 min 41 s (SIGNOFF PASS on all six levels; own checks pass and fail their bad inputs; vfu to vfu_lp DEFs byte-identical to r32, vfu_x2 to r34); vfu_x2 88.8 mW against 95.0 on a die 7.4% smaller at 51.3% by the base's measure; make handoff 42 min 14 s; make handoff-bad 36 refusals in 137 s; CI (six levels side by side) passed in 630 s alone and 780 s beside the release"

@@ -19,27 +19,27 @@ The placed base, 144.6 x 96.4 um, cells coloured by lane (`make overview-picture
 
 ## Targets and results
 
-The figures come from run r32, the release 1.5 build of commit `761892a`.
+The figures come from run r35, the release 1.6 build of commit `9376c5d`.
 
 | target | specification | `vfu` | `vfu_drop` | `vfu_eco` | `vfu_1200` | `vfu_lp` | `vfu_x2` |
 |---|---|---|---|---|---|---|---|
 | `clk` period | 0.937 ns, 0.833 ns for the 1,200 MHz grade | 0.937 ns | 0.937 ns | 0.937 ns | 0.833 ns | 0.937 ns | 0.937 ns |
-| setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0 ps or more | +40.1 ps (func), shift +538 ps | +29.5 ps, shift +561 ps | +29.5 ps, shift +515 ps | +34.7 ps, shift +509 ps | +34.9 ps, shift +432 ps | +35.6 ps, shift +416 ps |
-| hold at FF and SS, 8 ps uncertainty | 0 ps or more | +11.0 ps (FF) | +11.9 ps | +11.9 ps | +11.0 ps | +8.8 ps | +7.7 ps |
+| setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0 ps or more | +40.1 ps (func), shift +538 ps | +29.5 ps, shift +561 ps | +29.5 ps, shift +515 ps | +34.7 ps, shift +509 ps | +34.9 ps, shift +432 ps | +81.4 ps, shift +513 ps |
+| hold at FF and SS, 8 ps uncertainty | 0 ps or more | +11.0 ps (FF) | +11.9 ps | +11.9 ps | +11.0 ps | +8.8 ps | +9.2 ps |
 | ring clock, 10 ns, 300 ps uncertainty | met | met in every mode and corner | met | met | met | met | met |
-| port budgets: west 330, east 375, fill/drain 420 ps, ring 5 ns | met | met, port registers within 8.1 ps of the mean clock | met, within 10.1 ps | met, within 10.0 ps | met, within 9.5 ps | met, within 22.7 ps (input port registers 20 ps early) | met, within 28.7 ps (input port registers 20 ps early) |
+| port budgets: west 330, east 375, fill/drain 420 ps, ring 5 ns | met | met, port registers within 8.1 ps of the mean clock | met, within 10.1 ps | met, within 10.0 ps | met, within 9.5 ps | met, within 22.7 ps (input port registers 20 ps early) | met, within 26.8 ps (input port registers 20 ps early) |
 | latency | fixed, 14 cycles at most | 10 cycles for every record, spread 0 | 10, spread 0 | 10, spread 0 | 10, spread 0 | 10, spread 0 | 10, spread 0 |
 | throughput | 1 update per lane per cycle | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 |
-| SLVT share | 35% of cells at most | 3.7% | 5.4% | 5.4% | 5.1% | 6.4% | 4.4% |
-| utilization (placed cells, spares and taps over the core outside macros) | 51% base, about 55% after the drop | 52.1% (51.2% without spares) | 56.8% (56.0%) | the drop's | 57.1% (56.2%) | 57.4% at the decap stage (the drop 57.0% there) | 51.1% of the rows without spares, its own outline sized for 51% |
-| outline | rectangle 1.5:1, long side west to east | die 144.612 x 96.390 um | the base's, held by `[frozen]` | the drop's, held by `[frozen]` | the base's, held by `[frozen]` | the base's, held by `[frozen]` | die 162.432 x 108.270 um, its own, held by a goal on die area |
+| SLVT share (placed logic cells, project check) | 35% of cells at most | 3.7% | 6.6% | 6.6% | 5.3% | 6.4% | 8.2% |
+| utilization (placed cells with taps, spares out, over the core outside macros, after placement repair) | 51% base, about 55% after the drop | 51.2% | 56.0% | the drop's | 56.2% | 56.5% | 51.3%, its own outline sized for 51% |
+| outline | rectangle 1.5:1, long side west to east | die 144.612 x 96.390 um | the base's, held by `[frozen]` | the drop's, held by `[frozen]` | the base's, held by `[frozen]` | the base's, held by `[frozen]` | die 156.330 x 104.220 um, its own, held by a goal on die area |
 | pins, macros, power grid | later levels keep the base's | | equal to the base's final layout | equal to the base's final layout | equal to the base's final layout | equal to the base's final layout | ports and their order along each edge equal to the base's final layout; 24 macros; the base's grid rules |
-| static IR drop (estimate) | 3% per rail | VDD 1.63% | VDD 1.65% | VDD 1.65% | VDD 1.85% | VDD 1.65% | VDD 1.04% |
-| cells | about 48,000, about 4,000 more after the drop | 27,756 synthesized, 33,711 placed | 30,584, 36,855 | 30,264, 36,855 | 30,454, 36,853 | 30,337, 35,491 | 31,433, 36,630 |
-| clock-pin slew | 60 ps at TT | 33.1 ps | 32.7 ps | 32.7 ps | 33.2 ps | 27.1 ps | 28.9 ps |
+| static IR drop (estimate) | 3% per rail | VDD 1.63% | VDD 1.65% | VDD 1.65% | VDD 1.85% | VDD 1.65% | VDD 0.99% |
+| cells | about 48,000, about 4,000 more after the drop | 27,756 synthesized, 33,711 placed | 30,584, 36,855 | 30,264, 36,855 | 30,454, 36,853 | 30,337, 35,491 | 31,433, 36,532 |
+| clock-pin slew | 60 ps at TT | 33.1 ps | 32.7 ps | 32.7 ps | 33.2 ps | 27.1 ps | 25.3 ps |
 | coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 |
-| power at TT on the workload (estimate) | recorded; `vfu_lp` and `vfu_x2` 95.0 mW at most | 152.8 mW, 126.9 mW of it in the SRAMs | 155.2 mW | 155.2 mW | 174.8 mW | 86.5 mW, 57.8 mW in the SRAMs, 28.7 mW of logic | 88.7 mW, 59.5 mW in the SRAMs, 29.3 mW of logic |
+| power at TT on the workload (estimate) | recorded; `vfu_lp` and `vfu_x2` 95.0 mW at most | 152.8 mW, 126.9 mW of it in the SRAMs | 155.2 mW | 155.2 mW | 174.8 mW | 86.5 mW, 57.8 mW in the SRAMs, 28.7 mW of logic | 88.8 mW, 59.5 mW in the SRAMs, 29.3 mW of logic |
 
 Placed cell counts leave out taps, fill and decap, and the synthesized
 counts are sign-off's. `vfu_eco` has no placement of its own. Figures that
@@ -49,29 +49,30 @@ layout pictures are in Tulameen-VFU releases.
 
 ## Closed
 
-`signoff run --release` gave SIGNOFF PASS on all six levels in release 1.5
-(run r32). Each was first signed off in these releases:
+`signoff run --release` gave SIGNOFF PASS on all six levels in release 1.6
+(run r35), with the final layouts of the five earlier levels byte for byte
+those of release 1.5. Each level was first signed off in:
 
 - `vfu` and `vfu_drop`: release 1.0 (run r15).
-- `vfu_1200`: release 1.2 (run r21).
 - `vfu_eco`, revision 3: release 1.1 (run r17), from the drop's spares in 1.3 and with V4 to M7 held in 1.4 (run r29).
+- `vfu_1200`: release 1.2 (run r21).
 - `vfu_lp`, revision 4, at 86.5 mW against 95.0: release 1.4 (run r29).
-- `vfu_x2`, the derivative, at 88.7 mW against 95.0, and the hand-off of six levels with 36 damaged views refused: release 1.5 (run r32).
-- Design review RV-15 to RV-17 and D-1 to D-17: release 1.5.
+- `vfu_x2`, the derivative: release 1.5 (run r32), laid out again in 1.6 at 51% by the base's measure on a die 7.4% smaller, at 88.8 mW against 95.0 (run r34).
+- Design review RV-18 to RV-21 and D-18 to D-24: release 1.6 (runs r33 to r35).
+- CI runs the six levels side by side, each on its own cores: `.ci/run` passed on a clean clone in 10 min 30 s alone and in 13 min 0 s beside the release run (run r35), against 24 min 7 s one level after another.
 
 ## Open
 
 - Revision 3, the tapeout revision, keeps its three-flop reset synchronizer, whose early output misses the MTBF bar (7 x 10^7 years, 4 x 10^5 at 1,200 MHz). Revision 4 fixes it (design review S-12).
 - Revision 4's reset edges move by one, which the chip must allow for, and the locked bench cannot tell three flops from four (integration and verification notes, sections Revision 4).
 - The SRAM power saving rests on views that charge every clock edge. A self-gating SRAM would show less (integration notes, section Revision 4).
-- Hold fixes are on revision 4 and the derivative only. Revision 4 keeps about 100 shift hold cells and its trace's old method, and on the derivative the functional classes move by chance and 4 of 241 traced cells read above the margin (run r31).
-- The derivative's update-port registers arrive about 11 ps after the register mean, although asked for 20 ps ahead. A 35 ps lead spread the registers over 47.8 ps at SS, over the 40 ps limit, and was dropped (run r30).
+- Hold fixes are on revision 4 and the derivative only. Revision 4 keeps about 100 shift hold cells. On the derivative the port classes no longer move, but the register classes do with placement (143 cells, and 272 on a core one row taller), and one traced cell reads above the margin (run r34).
+- The derivative's register spread at SS is 38.6 ps against the tree check's 40 ps (run r34).
 - The derivative's top index bit was chosen without a replay of conflict misses (design review D-4), and a revision 4 manager must send bit 8 to drive it (integration notes, section Derivative with 64 bricks a lane).
 - The derivative's sign-off loads the unused 64-word payload view for its frozen check (releases, section Limits of release 1.5).
-- SRAM channels stand at 60 to 74% on revision 4, 58 to 76% on the derivative and up to about 79% elsewhere, over the 55% that sized them. The limit is now 80%, and a partial blockage failed (run r28).
+- SRAM channels stand at 60 to 74% on revision 4, 62 to 72% on the derivative and up to about 79% elsewhere, over the 55% that sized them. The limit is now 80%, and a partial blockage failed (runs r28, r33).
 - Mutants survive on every level (five on revision 4, four elsewhere). The SRAM clock enable faults among them are caught by our clock check, not by the bench (verification notes, sections Revision 4 and Derivative with 64 bricks a lane).
 - Decap is placed by a rule on the switched capacitance, and no dynamic drop analysis judges it, as sign-off computes static drop only (plan, section Decoupling capacitance). At 1,200 MHz the weakest synchronizer clears the MTBF bar by 8 ps of resolution time (run r22).
-- CI takes 24 minutes for six levels, run one after another, four minutes over the 20 it was kept near (run r32).
 - Cells stand well below the specification's about 48,000, since a lane maps to about 5,000 rather than 12,000. `LANES` = 4 is the nearest allowed (run r01).
 - Sign-off's locked cell figure, 96,000 and 104,000 after the base, is twice the statement of work's, so its size check allows more cells than required (releases, section Limits of release 1.5).
 - Sign-off counts fewer synthesized cells than the synthesis report on each level, and we have not traced which (run r15).
@@ -87,7 +88,7 @@ with their versions.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks, coverage, mutants, the flow to placement, equivalence, early sign-off and the floorplan check on each level (`vfu_eco` is synthesized from its patched RTL instead) |
+| `make ci` | the test command: the six levels side by side, each with function checks, coverage, mutants, the flow to placement, equivalence, early sign-off and the floorplan check (`vfu_eco` is synthesized from its patched RTL instead) |
 | `make backend`, `make LEVEL=... backend` | a level's layout (`make drop-backend` for the drop, and `make grade-src`, `lp-src` or `x2-src` first for the others) |
 | `make signoff` | all six levels from a clean build, `signoff run` and the project's checks (`SIGNOFF_FLAGS=--release` for a release) |
 | `make handoff`, `make handoff-bad` | the hand-off views read back, then damaged copies refused |
