@@ -1035,7 +1035,8 @@ D-24).
      - medium
      - The levels run side by side once their shared prerequisites are
        built, each on its own cores at a pinned thread count.
-     - CI on a clean clone, alone and beside another load (r35).
+     - CI on clean clones: 630 s alone, 780 s beside the release run
+       (r35).
    * - RV-20
      - The README is about 19,000 characters with two pictures, a release
        history and a long open list.
@@ -1044,7 +1045,8 @@ D-24).
        results with their run and commit, closed and open a line each. The
        history and the second picture move to the document Tulameen-VFU
        releases.
-     - Release record (r35).
+     - README of about 9,700 characters, figures from r35 on its commit
+       (r35).
    * - RV-21
      - The derivative's update-port hold class moves by chance: the repair
        resized the port buffers in one run and put 88 cells behind them in
