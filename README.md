@@ -8,7 +8,7 @@ SRAMs and hands a 96-bit record to the mesher on the east edge 10 cycles
 later. A brick manager fills and drains bricks over a 64-bit port between
 depth frames, and a 100 MHz register ring configures the block and reads its
 counters. It is built flat on ASAP7 at 1,067 MHz with 20 SRAM
-macros, in six levels on the base's ports: the base `vfu`, the final RTL
+macros (24 on the derivative), in six levels on the base's ports: the base `vfu`, the final RTL
 drop `vfu_drop`, the tapeout revision `vfu_eco` made from the drop's spares,
 its 1,200 MHz grade `vfu_1200`, the low-power stepping `vfu_lp` and the
 derivative `vfu_x2` with 64 bricks a lane.
