@@ -90,3 +90,8 @@ max = 95.0
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
+
+[[goal]]
+figure = "die_area_um2"
+min = 16292.7
+max = 16292.8

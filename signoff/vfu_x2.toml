@@ -74,10 +74,3 @@ start = "build/flow/6_final.def"
 keep = ["ports", "pin_order"]
 reason = "the derivative keeps the base's ports, each on the base's edge in the base's order, on a larger outline"
 
-# OUTLINE
-# Die 156.330 x 104.220 um, sized for 51% of the core outside the macros
-# (the Tulameen-VFU plan, section Derivative with 64 bricks a lane).
-[[goal]]
-figure = "die_area_um2"
-min = 16292
-max = 16293
