@@ -39,8 +39,11 @@ LEVEL_BUILD := build/lp
 else ifeq ($(LEVEL),vfu_x2)
 DESIGN_JSON := build/x2/design.json
 LEVEL_BUILD := build/x2
+else ifeq ($(LEVEL),vfu_1333)
+DESIGN_JSON := build/grade1333/design.json
+LEVEL_BUILD := build/grade1333
 else
-$(error LEVEL is vfu, vfu_drop, vfu_eco, vfu_1200, vfu_lp or vfu_x2)
+$(error LEVEL is vfu, vfu_drop, vfu_eco, vfu_1200, vfu_lp, vfu_x2 or vfu_1333)
 endif
 export FLOW_LEVEL := $(LEVEL)
 # The derivative's payload banks hold 128 words.
@@ -72,6 +75,9 @@ export FLOW_NETLIST := $(FLOW_DIR)/1_synth.v
 SYNTH_SDC := constraints/flow.sdc constraints/synthesis.sdc
 ifeq ($(LEVEL),vfu_1200)
 SYNTH_SDC := constraints/flow_1200.sdc constraints/synthesis.sdc
+endif
+ifeq ($(LEVEL),vfu_1333)
+SYNTH_SDC := constraints/flow_1333.sdc constraints/synthesis.sdc
 endif
 FLOW_COMMON := flow/settings.tcl flow/load.tcl tools/pnr_stage.tcl $(wildcard constraints/*.sdc)
 
@@ -309,6 +315,7 @@ include eco/freeze_flow.mk
 include grade/grade.mk
 include lp/lp.mk
 include x2/x2.mk
+include grade1333/grade1333.mk
 include flow/mtbf.mk
 
 # ---------------------------------------------------------------------------

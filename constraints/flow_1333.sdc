@@ -1,0 +1,3 @@
+# CLOCKS
+set clk_period 750
+source [file join [file dirname [info script]] flow.sdc]
