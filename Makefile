@@ -79,7 +79,10 @@ endif
 ifeq ($(LEVEL),vfu_1333)
 SYNTH_SDC := constraints/flow_1333.sdc constraints/synthesis.sdc
 endif
-FLOW_COMMON := flow/settings.tcl flow/load.tcl tools/pnr_stage.tcl $(wildcard constraints/*.sdc)
+# The layout settings are the base's file and a file of departures for
+# each later level.
+FLOW_SETTINGS := flow/settings.tcl $(wildcard flow/levels/*.tcl)
+FLOW_COMMON := $(FLOW_SETTINGS) flow/load.tcl tools/pnr_stage.tcl $(wildcard constraints/*.sdc)
 
 # Runs one stage script and keeps its log beside the database.
 define run_stage

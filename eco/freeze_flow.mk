@@ -65,7 +65,7 @@ ECO_SPARE_MAPPER = python3 -B flow/eco_spares.py --patch $(ECO_PATCH) --layout $
 .PHONY: eco-spare-patch
 eco-spare-patch: $(ECO_SPARE_PATCH)
 
-$(eval $(call digest_rule,eco_spare_patch_txt,flow/eco_spares.py flow/eco_patch.py flow/eco_rectify.py flow/settings.tcl constraints/func.sdc))
+$(eval $(call digest_rule,eco_spare_patch_txt,flow/eco_spares.py flow/eco_patch.py flow/eco_rectify.py $(FLOW_SETTINGS) constraints/func.sdc))
 $(ECO_SPARE_PATCH): $(ECO_PATCH) $(ECO_START)/6_final.odb $(DIGEST_DIR)/eco_spare_patch_txt.sha256
 	@echo "stage eco_spare_patch"
 	@$(ECO_SPARE_MAPPER) --out $@ --summary $(FLOW_DIR)/eco_spare_summary.txt > $(FLOW_DIR)/eco_spare_patch.log 2>&1 \

@@ -6,10 +6,8 @@ set block [ord::get_db_block]
 foreach corner {SS FF TT} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
-# Revision 3's spare flops carry the exceptions of the registers that they
-# became (make eco-frozen-config holds this file to the layout).
-if {$::env(FLOW_LEVEL) eq "vfu_eco"} {
-  read_sdc constraints/eco_spares.sdc
+foreach file $eco_constraints {
+  read_sdc $file
 }
 
 # VIOLATIONS
@@ -21,9 +19,8 @@ if {$setup >= 0 && $hold >= 0} {
   return
 }
 
-# Revision 3 is a metal-only change: it may take no repair cell, so a
-# violation there is mended with spares or routing in its own stage.
-if {$::env(FLOW_LEVEL) eq "vfu_eco"} {
+# No repair cells in a metal-only change
+if {$eco_metal_only} {
   error "eco: revision 3 violates timing, and a metal-only change takes no repair cells"
 }
 

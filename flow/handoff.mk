@@ -72,7 +72,7 @@ $(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP)_%.spef: $(HANDOFF_DIR)/$(1)/signed_off
 
 # ABSTRACT AND NETLISTS
 $(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP).raw.lef $(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP).v $(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP).pg.v &: \
-  $(HANDOFF_DIR)/$(1)/signed_off $(HANDOFF_SCRIPTS)/views.tcl flow/settings.tcl
+  $(HANDOFF_DIR)/$(1)/signed_off $(HANDOFF_SCRIPTS)/views.tcl $(FLOW_SETTINGS)
 	$$(call handoff_run,$(HANDOFF_DIR)/$(1)/logs/views.log,HANDOFF_OUT=$(HANDOFF_DIR)/$(1) HANDOFF_DEF=$(2)/6_final.def \
 	  HANDOFF_THREADS=$(HANDOFF_THREADS) $$(call PNR_STAGE,$(HANDOFF_SCRIPTS)/views.tcl))
 
@@ -192,7 +192,7 @@ endef
 # $(1) level, $(2) flow folder, $(3) mode, $(4) corner
 define handoff_corner
 $(HANDOFF_DIR)/$(1)/$(HANDOFF_TOP)_$(3)_$(4).lib: $(HANDOFF_DIR)/$(1)/sdc/$(3)_model.sdc $(HANDOFF_DIR)/$(1)/signed_off \
-  $(HANDOFF_SCRIPTS)/timing_model.tcl flow/settings.tcl
+  $(HANDOFF_SCRIPTS)/timing_model.tcl $(FLOW_SETTINGS)
 	$$(call handoff_run,$(HANDOFF_DIR)/$(1)/logs/model_$(3)_$(4).log,HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
 	  HANDOFF_DEF=$(2)/6_final.def HANDOFF_SPEF=build/signoff/$(1)/parasitics/$(4).spef HANDOFF_SDC=$$< \
 	  HANDOFF_LIB=$$@ HANDOFF_THREADS=$(HANDOFF_THREADS) $$(call PNR_STAGE,$(HANDOFF_SCRIPTS)/timing_model.tcl))

@@ -5,7 +5,7 @@ HOLD_FLOW ?= $(FLOW_DIR)
 
 .PHONY: hold-report
 
-hold-report: flow/hold_cells.tcl flow/settings.tcl flow/load.tcl flow/corners.tcl
+hold-report: flow/hold_cells.tcl $(FLOW_SETTINGS) flow/load.tcl flow/corners.tcl
 	@test -f $(HOLD_FLOW)/6_final.odb -a -f $(HOLD_FLOW)/6_final.spef || { echo "no final layout in $(HOLD_FLOW)"; exit 1; }
 	@mkdir -p $(HOLD_FLOW)/reports
 	@FLOW_BUILD=$(HOLD_FLOW) $(call PNR_STAGE,flow/hold_cells.tcl) > $(HOLD_FLOW)/hold_cells.log 2>&1 \
@@ -17,7 +17,7 @@ hold-report: flow/hold_cells.tcl flow/settings.tcl flow/load.tcl flow/corners.tc
 # the paths that it mended, and times those paths without the cells.
 .PHONY: hold-trace
 
-hold-trace: flow/hold_trace.tcl flow/settings.tcl flow/load.tcl flow/corners.tcl
+hold-trace: flow/hold_trace.tcl $(FLOW_SETTINGS) flow/load.tcl flow/corners.tcl
 	@for stage in 4_1_cts.def 4_2_post_cts.odb 4_2_post_cts.def 5_1_grt.odb; do \
 	  test -f $(HOLD_FLOW)/$$stage || { echo "no $$stage in $(HOLD_FLOW)"; exit 1; }; \
 	done

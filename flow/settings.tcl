@@ -9,12 +9,6 @@ set cell_lefs [list \
 set macro_lefs [list $platform_dir/lef/fakeram_32x46.lef $platform_dir/lef/fakeregfile_64x64.lef]
 set macro_libs [list $lib_dir/fakeram_32x46.lib $lib_dir/fakeregfile_64x64.lib]
 set macro_masters {fakeram_32x46 fakeregfile_64x64}
-# The derivative's payload banks hold 128 words.
-if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
-  set macro_lefs [list $platform_dir/lef/fakeram_32x46.lef $platform_dir/lef/fakeregfile_128x64.lef]
-  set macro_libs [list $lib_dir/fakeram_32x46.lib $lib_dir/fakeregfile_128x64.lib]
-  set macro_masters {fakeram_32x46 fakeregfile_128x64}
-}
 set site asap7sc7p5t
 set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
@@ -39,18 +33,6 @@ set core_width 142.452            ;# um, die 144.612 x 96.390
 set core_height 94.230
 set aspect_ratio 1.5              ;# width over height
 set target_utilization 0.51       ;# placed cells over core area outside macros
-# The final RTL drop adds about 4,000 cells in the same outline, and its
-# ECO keeps the drop's placement.
-if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) in {vfu_drop vfu_eco vfu_1200 vfu_lp}} {
-  set target_utilization 0.55
-}
-# The derivative has an outline of its own, sized for 51% by the same
-# measure.
-if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
-  set core_width 154.170          ;# um, die 156.330 x 104.220
-  set core_height 102.060
-  set target_utilization 0.51
-}
 set placement_growth 1.06         ;# taps and placement repair over the swapped netlist
 set core_margin 1.08              ;# die edge to core, four rows
 set row_height 0.27
@@ -71,15 +53,7 @@ set macro_grid 0.048              ;# M4 and M5 track pitch
 # the snap to the track grid, keeps their obstructions apart by M1 to M4
 # spacing.
 set brick_pair_gap 0.1
-# The 128-word view's M4 supply bars end 48 nm from its pin edge, so a V4
-# dropped onto a pin from an M5 track breaks M4 spacing to them. On the
-# derivative, M5 is kept off a strip this wide along each payload macro's
-# pin edge, and its pins are reached on M4 from the channel.
-set pin_strip_obstruction {}
-if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
-  set payload_master fakeregfile_128x64
-  set pin_strip_obstruction {M5 0.144}
-}
+set pin_strip_obstruction {}      ;# layer and width kept off each payload pin edge
 
 # PINS
 set pin_layer_horizontal M4       ;# west and east edges
@@ -106,25 +80,11 @@ set tap_distance 25
 set core_chain_count 16
 set ring_chain 16
 set reset_sync_pattern {u_rst_sync.* u_ring_rst_sync.*}
-# The derivative orders each chain again on the built tree, so that
-# neighbours in a chain share a clock leaf where they can.
-set scan_order_by_leaf 0
-if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
-  set scan_order_by_leaf 1
-}
+set scan_order_by_leaf 0          ;# chains ordered again on the built tree
 
 # PORT BUFFERS
-# The derivative buffers the inputs of its port registers and chain heads
-# with a delay cell that no repair may change. The tree's derate spread
-# between the port budget's reference register and these registers needs
-# 36 to 44 ps of data delay at FF, which the repair otherwise meets by
-# resizing some buffers and padding behind others, differently in every
-# run.
-set port_delay_ports {}
+set port_delay_ports {}           ;# inputs behind a fixed delay cell
 set port_delay_cell HB4xp67_ASAP7_75t_R
-if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
-  set port_delay_ports {upd_valid* upd_data* fill_valid fill_data* scan_in*}
-}
 
 # PLACEMENT
 set routing_layers M2-M7
@@ -144,12 +104,6 @@ set spare_control_registers {u_core_regs.* u_ring_node.*}
 set spare_control_count 10
 set spare_ring_count 10
 set spare_reach 35.0              ;# um, Manhattan, from any logic cell to each spare type
-# The derivative's ring registers spread further, over tiles of 7 and 9
-# beside the lanes' west ends, which a threshold of 10 left 45 to 48 um
-# from a ring_clk spare flop.
-if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
-  set spare_ring_count 5
-}
 set spare_gates {
   INVx2_ASAP7_75t_L   2 low
   BUFx2_ASAP7_75t_L   1 low
@@ -185,11 +139,6 @@ set decap_share {clock 15.0 sram 15.0 loop 10.0}
 set decap_radius {clock 4.0 sram 6.0 loop 6.0}
 # pF of decap that each kind must hold in all (the plan's totals)
 set decap_target {clock 11.0 sram 3.2 loop 1.4}
-# The derivative's 24 macros switch about 41.6 pF, and the rule's 10% of it
-# fits in the free sites beside their pins.
-if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
-  set decap_target {clock 11.0 sram 4.1 loop 1.4}
-}
 set decap_sram_pin_step 8
 # Physical cells that the netlists leave out
 set decap_masters [lmap name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1} {
@@ -206,41 +155,21 @@ set macro_lead 50                 ;# ps that the SRAM clock pins run ahead of th
 # Revision 4 gates each SRAM clock pin, and its gate drives the 25 fF pin
 # alone within the clock slew limit.
 set macro_gate_master ICGx8DC_ASAP7_75t_SL
-# Revision 4 clocks the input port registers ahead of the mean, so that a
-# port's minimum delay of 0 ps is held without hold cells. The lead stays
-# well inside the port register window.
 set port_registers {g_lane*.u_lane.r1_* u_fill_drain.u_fill_skid.port_*}
 set port_register_lead 0          ;# ps at SS
-if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) in {vfu_lp vfu_x2}} {
-  set port_register_lead 20
-}
 
 # CLOCK TREE CHECK
 set clock_skew_limit 40           ;# ps, register spread at any corner
 set port_register_window 30       ;# ps from the mean, or 5% of the period if wider
 set macro_lead_tolerance 20       ;# ps around macro_lead at SS
 set macro_clock_pin_count 36      ;# rclk and wclk of 16 payload macros, clk of 4 brick tables
-if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
-  set macro_clock_pin_count 40    ;# and clk of 8 brick tables
-}
 
 # REPAIR AFTER THE TREE
 set setup_margin 10               ;# ps at SS, for extraction after routing
 set hold_margin 12                ;# ps at FF, for the extraction sign-off makes
-# Revision 4 lets hold repair use the delay cells, which the general bar on
-# fractional drive strengths keeps out of every other step.
 set hold_delay_cells {}
-if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) in {vfu_lp vfu_x2}} {
-  set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-}
-# Setup repair on global routes pads hold as well, to the margin that the
-# hold repair after the tree used, and on revision 4 it added every hold
-# cell of that stage. The derivative opens the delay cells to it too and
-# counts its cells with those of the hold repair.
-set setup_repair_delay_cells 0
-if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
-  set setup_repair_delay_cells 1
-}
+set hold_repair_missed_only 0     ;# pad only the ends that miss the margin
+set setup_repair_delay_cells 0    ;# hold delay cells open to setup repair too
 
 # FUNCTIONAL ECO
 # Repair after the change acts only below these slacks, which every
@@ -248,6 +177,8 @@ if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
 # +12.8 ps).
 set eco_setup_margin 10           ;# ps at SS
 set eco_hold_margin 8             ;# ps at FF
+set eco_constraints {}            ;# read on the routed layout after sdc_file
+set eco_metal_only 0              ;# stop on a violation rather than add cells
 
 # METAL-ONLY CHANGE
 # New wiring of a spare change: the nets that it makes and the branches to
@@ -264,20 +195,17 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 
 # TIMING
 set sdc_file constraints/flow.sdc
-if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_1200"} {
-  set sdc_file constraints/flow_1200.sdc
-}
 
 # REPORTS
 # Registers of the weighted product, split over R3 and R4, and of the R5
 # fusion loop.
 set product_registers {g_lane*.u_lane.r3_product_* g_lane*.u_lane.r4_product*}
 set fusion_registers {g_lane*.u_lane.r5_word*}
-# The hold trace times the global route stage on the routes that the stage
-# saved, with only the nets that lose a hold cell routed again. A new route
-# of the whole block moves clock nets of the gated branches and reads hold
-# slack up to 3.4 ps higher than the repair saw.
-set hold_trace_keeps_routes 0
-if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) eq "vfu_x2"} {
-  set hold_trace_keeps_routes 1
+set hold_trace_keeps_routes 0     ;# time the global route stage on its saved routes
+
+# LEVEL
+# A later level's file holds only its departures from the settings above.
+if {[info exists ::env(FLOW_LEVEL)]
+    && [file exists [file join [file dirname [info script]] levels $::env(FLOW_LEVEL).tcl]]} {
+  source [file join [file dirname [info script]] levels $::env(FLOW_LEVEL).tcl]
 }
