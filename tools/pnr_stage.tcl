@@ -72,11 +72,11 @@ switch [file rootname [file tail $::env(FLOW_STAGE)]] {
 # on the register tree.
 set clock_tree_options {-latency_as_skew}
 
-# Revision 4 pads hold only where it misses the margin. Without this the
-# repair also pads ends that meet it narrowly, and after global routing
-# those took nine in ten of its cells.
+# The stage reads the settings again through flow/load.tcl. They are read
+# here first because the hold repair option follows the level's setting.
+source flow/settings.tcl
 set hold_repair_options {}
-if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) in {vfu_lp vfu_x2}} {
+if {$hold_repair_missed_only} {
   set hold_repair_options {-hold_missed_only}
 }
 
