@@ -99,7 +99,7 @@ foreach {name capacitance} $decap_cells {
 }
 set inserted 0
 set totals {}
-foreach kind {clock sram loop} {
+foreach kind $decap_order {
   set share [dict get $decap_share $kind]
   set radius [dbu [dict get $decap_radius $kind]]
   set placed_ff 0.0

@@ -140,6 +140,7 @@ set decap_radius {clock 4.0 sram 6.0 loop 6.0}
 # pF of decap that each kind must hold in all (the plan's totals)
 set decap_target {clock 11.0 sram 3.2 loop 1.4}
 set decap_sram_pin_step 8
+set decap_order {clock sram loop}  ;# kinds take their free sites in this order
 # Physical cells that the netlists leave out
 set decap_masters [lmap name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1} {
   lmap flavour {R L SL} {expr {"${name}_ASAP7_75t_$flavour"}}}]
