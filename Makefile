@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-# Every result: all six levels to sign-off, then their hand-off views.
+# Every result: all seven levels to sign-off, then their hand-off views.
 .DEFAULT_GOAL := all
 .PHONY: all
 all:
@@ -231,18 +231,19 @@ ECO_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_eco
 GRADE_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_1200
 LP_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_lp
 X2_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_x2
+G1333_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_1333
 
-.PHONY: ci ci-levels ci-level ci-bench ci-flow ci-early ci-drop ci-eco ci-grade ci-lp ci-x2
+.PHONY: ci ci-levels ci-level ci-bench ci-flow ci-early ci-drop ci-eco ci-grade ci-lp ci-x2 ci-1333
 
-# SIX LEVELS SIDE BY SIDE
+# SEVEN LEVELS SIDE BY SIDE
 # The README's test command. Each level runs in a make of its own, pinned
 # to its share of CI_CPUS with as many threads, into build/ci/LEVEL.log
 # (.ci/level). The patched copies are made by this make alone, and the
-# drop, the grade and revision 4 wait for the base's floorplan, which they
+# drop, the grades and revision 4 wait for the base's floorplan, which they
 # read. A level that fails stops no other.
 CI_CPUS ?= $(shell taskset -cp $$$$ | sed 's/.*: //')
 # Longest first, since the first levels get the spare cores.
-CI_LEVELS := vfu_x2 vfu_lp vfu_1200 vfu_drop vfu_eco vfu
+CI_LEVELS := vfu_x2 vfu_1333 vfu_lp vfu_1200 vfu_drop vfu_eco vfu
 CI_LOG_DIR := build/ci
 CI_RUN = CI_CPUS='$(CI_CPUS)' CI_LEVELS='$(CI_LEVELS)' CI_LOG_DIR=$(CI_LOG_DIR) .ci/level
 
@@ -252,7 +253,7 @@ ci:
 	@seconds=$$(( $$(date +%s) - $$(cat $(CI_LOG_DIR)/begin) )); took="$$((seconds / 60)) min $$((seconds % 60)) s"; \
 	failed=""; for level in $(CI_LEVELS); do test -f $(CI_LOG_DIR)/$$level.pass || failed="$$failed $$level"; done; \
 	if [ -n "$$failed" ]; then echo "FAIL make ci after $$took:$$failed"; exit 1; fi; \
-	echo "ci: every check passed on all six levels in $$took"
+	echo "ci: every check passed on all seven levels in $$took"
 
 ci-levels: $(foreach level,$(CI_LEVELS),$(CI_LOG_DIR)/$(level).pass)
 
@@ -278,6 +279,10 @@ $(CI_LOG_DIR)/vfu_lp.pass: lp-src $(CI_LOG_DIR)/floorplan.pass
 
 $(CI_LOG_DIR)/vfu_x2.pass: x2-src
 	@$(CI_RUN) vfu_x2 ci-level
+	@touch $@
+
+$(CI_LOG_DIR)/vfu_1333.pass: grade1333-src $(CI_LOG_DIR)/floorplan.pass
+	@$(CI_RUN) vfu_1333 ci-level
 	@touch $@
 
 $(CI_LOG_DIR)/vfu_eco.pass: eco-src
@@ -310,6 +315,9 @@ ci-lp: lp-src build/flow/2_5_power.odb
 ci-x2: x2-src
 	@$(X2_MAKE) ci-level
 
+ci-1333: grade1333-src build/flow/2_5_power.odb
+	@$(G1333_MAKE) ci-level
+
 include checks/checks.mk
 include eco/drop_loop.mk
 include eco/drop.mk
@@ -329,8 +337,9 @@ include flow/mtbf.mk
 # The whole flow to GDS, the ECO stage, the sign-off command and the
 # project's own checks, each also seen to fail its bad input, for the base,
 # the drop, revision 3, whose ECO reads the drop's routed database and
-# sign-off parasitics, the 1,200 MHz grade, revision 4 and the derivative
-# with 64 bricks a lane. From a clean checkout it rebuilds every result. A
+# sign-off parasitics, the 1,200 MHz grade, revision 4, the derivative
+# with 64 bricks a lane and the 1,333 MHz grade, whose frozen check reads
+# revision 4's final layout. From a clean checkout it rebuilds every result. A
 # failure of one level does not stop the next one that can run, so that all
 # are judged. A release sets SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
@@ -344,8 +353,9 @@ signoff:
 	$(MAKE) --no-print-directory grade-src build/flow/2_5_power.odb && $(GRADE_MAKE) signoff-level || failed="$$failed vfu_1200"; \
 	$(MAKE) --no-print-directory lp-src build/flow/2_5_power.odb && $(LP_MAKE) signoff-level || failed="$$failed vfu_lp"; \
 	$(MAKE) --no-print-directory x2-src && $(X2_MAKE) signoff-level || failed="$$failed vfu_x2"; \
+	$(MAKE) --no-print-directory grade1333-src build/flow/2_5_power.odb && $(G1333_MAKE) signoff-level || failed="$$failed vfu_1333"; \
 	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
-	echo "PASS make signoff: all six levels"
+	echo "PASS make signoff: all seven levels"
 
 signoff-level: backend $(LEVEL_PREPARE)
 	@$(MAKE) --no-print-directory eco

@@ -60,9 +60,10 @@ scan-shift-check-bad: $(FLOW_DIR)/6_final.odb $(CHECKS_DIR)/vt_cells.v checks/sc
 	  $(call scan_shift,scan_shift_bad,$(CHECKS_DIR)/scan_shift_bad/6_final.v),a netlist with two links swapped)
 
 # UNKNOWN CONTROL OUTPUTS AFTER RESET
-# Revision 4's and the derivative's core reset synchronizer has four flops, so its outputs are
-# cleared one edge later than on the other levels.
-CORE_SYNC_STAGES := $(if $(filter vfu_lp vfu_x2,$(LEVEL)),4,3)
+# Revision 4's core reset synchronizer, which the derivative and the
+# 1,333 MHz grade keep, has four flops, so its outputs are cleared one edge
+# later than on the other levels.
+CORE_SYNC_STAGES := $(if $(filter vfu_lp vfu_x2 vfu_1333,$(LEVEL)),4,3)
 reset_x_netlist = $(call SIM_NETLIST_RUN,reset_x_tb,,+view=netlist +core_sync_stages=$(CORE_SYNC_STAGES) \
   $(NETLIST_MODELS) $(1) tests/cases/reset_x_tb.sv)
 
@@ -139,7 +140,7 @@ ifeq ($(LEVEL),vfu_x2)
 	  $(call macro_clock_run,$(addprefix $(MACRO_CLOCK_BAD)/tables/,$(notdir $(RTL_FILES))),workload),RTL that reads both table memories for every update)
 endif
 
-ifneq ($(filter $(LEVEL),vfu_lp vfu_x2),)
+ifneq ($(filter $(LEVEL),vfu_lp vfu_x2 vfu_1333),)
 OWN_CHECKS += macro-clock-check
 OWN_CHECKS_BAD += macro-clock-check-bad
 endif
@@ -148,6 +149,10 @@ endif
 # The macros and supply grid of the drop and of its ECO must be the base's
 # final layout.
 BASE_FINAL_DEF := build/flow/6_final.def
+# The 1,333 MHz grade keeps revision 4's.
+ifeq ($(LEVEL),vfu_1333)
+BASE_FINAL_DEF := build/lp/flow/6_final.def
+endif
 
 frozen-floorplan-check: $(FLOW_DIR)/6_final.odb checks/frozen_floorplan.py
 	$(call expect_pass,$(CHECKS_DIR)/frozen_floorplan.log,\

@@ -156,10 +156,10 @@ endef
 
 # MODE
 # $(1) level, $(2) mode
-# The 1,200 MHz grade reads its functional constraints through a file that
-# sets the clock and then reads the common one, and revision 3 through files
+# The grades read their functional constraints through a file that sets
+# the clock and then reads the common one, and revision 3 through files
 # that add its spare flops' exceptions.
-handoff_sdc = constraints/$(2)$(if $(filter vfu_1200-func,$(1)-$(2)),_1200)$(if $(filter vfu_eco,$(1)),_eco).sdc
+handoff_sdc = constraints/$(2)$(if $(filter vfu_1200-func,$(1)-$(2)),_1200)$(if $(filter vfu_1333-func,$(1)-$(2)),_1333)$(if $(filter vfu_eco,$(1)),_eco).sdc
 
 define handoff_mode
 # The models are written from the constraints without their driving cells,
@@ -245,3 +245,4 @@ $(call handoff_rules,vfu_lp,build/lp/flow)
 # The derivative's views read its own macro views.
 $(HANDOFF_DIR)/vfu_x2/%: FLOW_LEVEL = vfu_x2
 $(call handoff_rules,vfu_x2,build/x2/flow)
+$(call handoff_rules,vfu_1333,build/grade1333/flow)
