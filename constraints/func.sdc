@@ -90,25 +90,30 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_32x46 */fake
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_32x46 */fakeregfile_*x64}]
 
 # RING TO CORE CROSSINGS
-# The configuration request and the counter acknowledge enter two-flop
+# The configuration request and the counter acknowledge enter the
 # synchronizers on clk. One core period bounds the skew between the request
 # and the data that it qualifies. Hold has no meaning across unrelated clocks.
-set_max_delay 937 -ignore_clock_latency -from [get_cells {u_ring_node.config_req_q* u_ring_node.counter_ack_q*}] -to [get_clocks clk]
+# The 1,333 MHz grade sets crossing_bound to its own period. The base's
+# period serves every other level, the 1,200 MHz grade included.
+if {![info exists crossing_bound]} {
+  set crossing_bound 937
+}
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_ring_node.config_req_q* u_ring_node.counter_ack_q*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {u_ring_node.config_req_q* u_ring_node.counter_ack_q*}] -to [get_clocks clk]
 # The configuration copy is held while config_req_q is high and is loaded on
 # clk only after the request has passed the synchronizer, two core cycles at
 # least. One core period keeps it settled well before that.
-set_max_delay 937 -ignore_clock_latency -from [get_cells {u_ring_node.config_hold_q*}] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_ring_node.config_hold_q*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {u_ring_node.config_hold_q*}] -to [get_clocks clk]
 
 # CORE TO RING CROSSINGS
 # The configuration acknowledge and the counter request enter two-flop
 # synchronizers on ring_clk, bounded as on the other side.
-set_max_delay 937 -ignore_clock_latency -from [get_cells {u_core_regs.config_ack_q* u_core_regs.counter_req_q*}] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_core_regs.config_ack_q* u_core_regs.counter_req_q*}] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_cells {u_core_regs.config_ack_q* u_core_regs.counter_req_q*}] -to [get_clocks ring_clk]
 # The counter value is held while counter_req_q is high and is loaded into
 # the ring mirror only after the request has been synchronized.
-set_max_delay 937 -ignore_clock_latency -from [get_cells {u_core_regs.counter_hold_q*}] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_core_regs.counter_hold_q*}] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_cells {u_core_regs.counter_hold_q*}] -to [get_clocks ring_clk]
 
 # RESETS
@@ -122,7 +127,7 @@ set_input_delay {*}$core_side -min 0 [get_ports rst_n]
 set_input_delay {*}$ring_side -max 5000 [get_ports ring_rst_n]
 set_input_delay {*}$ring_side -min 0 [get_ports ring_rst_n]
 # Asynchronous reset input, bounded to one core period.
-set_max_delay 937 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # Asynchronous reset input, bounded to one ring period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
