@@ -29,8 +29,8 @@ Ports
      - 1
      -
      - south
-     - core clock, 1,067 MHz (0.937 ns), or 1,200 MHz (0.833 ns) in the
-       1,200 MHz grade
+     - core clock, 1,067 MHz (0.937 ns), or 1,200 MHz (0.833 ns) and
+       1,333 MHz (0.750 ns) in the grades of those rates
    * - ``rst_n``
      - in
      - 1
@@ -565,10 +565,24 @@ the port timing in absolute terms, the scan shift rate and every register
 rule are the same in both.
 
 Software tells the grades apart by the speed grade field of ``ID`` (bits 3:2).
-It reads 0 at 1,067 MHz, as in every earlier revision, and 1 at 1,200 MHz.
-Values 2 and 3 are reserved. The field gives the clock that the block was
-built for, not the clock that it runs at. The revision field reads 0x03 in
-both grades.
+It reads 0 at 1,067 MHz, as in every earlier revision, 1 at 1,200 MHz and 2
+at 1,333 MHz. Value 3 is reserved. The field gives the clock that the block
+was built for, not the clock that it runs at. The revision field reads 0x03
+in both grades of revision 3.
+
+Revision 4 is also built as a 1,333 MHz grade, level ``vfu_1333``, which
+runs ``clk`` at 0.750 ns for the chip variant with LPDDR5X-10667 memory. It
+has revision 4's ports, function, register map, reset edges, port timing in
+absolute terms and layout outline. The revision field reads 0x04 and the
+speed grade field 2. The latency stays at 10 edges of ``clk``, 7.5 ns.
+
+The grade's two handshake receivers on ``clk`` have four flops where
+revision 4 has three, so the core acts on a change from the ring one
+``clk`` edge later and answers it within six ``clk`` cycles (4.5 ns). The
+answer still falls inside the ring period in which the change arrives, so
+the ring sees no change: a configuration write or a counter clear takes
+effect within 7 ring periods and a counter copy is at most 51 ring periods
+old, inside the bounds of sections Register ring and Counters.
 
 Revision 4
 ----------
