@@ -1124,3 +1124,90 @@ D-24).
      - low
      - Marked as estimates in the plan's memories list.
      - Document change.
+
+
+Review of release 1.7
+---------------------
+
+One finding came from a reading of release 1.6 with no flow run (RV-22).
+The plan's new sections for the 1,333 MHz grade (Budgets and path classes,
+Layout, Synchronizers at 1,333 MHz) were then reviewed against the
+requirements and those sections alone, before the grade's sign-off build
+(D-25 to D-31).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - RV-22
+     - The layout settings test the level's name in 14 places and the
+       functional ECO in 2, one test a topic and level. A seventh level
+       would add a test to most sections, and one level's settings cannot
+       be read in one place.
+     - medium
+     - ``flow/settings.tcl`` holds the base's settings by stage and reads
+       ``flow/levels/LEVEL.tcl`` last, which holds only that level's
+       departures with their reasons. The grade and the derivative read
+       revision 4's file first. The ECO's extra constraints, its bar on
+       repair cells and the hold repair's missed-only choice are settings.
+     - A dump of every variable and procedure after the settings, old
+       against new, identical for the seven levels and with no level set,
+       and seen to fail on one changed value. The six earlier levels'
+       final layouts byte-identical to r35 in the release run (r38).
+   * - D-25
+     - The trial synthesis's worst path (-144.9 ps, ``scan_mode`` into the
+       counters) has no row of its own in the class table, while the text
+       says every class meets.
+     - medium
+     - The plan says that the path classes count it under core registers
+       (+68.2 ps placed, +33.4 ps on global routes) and that sign-off does
+       not time it in the functional mode.
+     - Path classes of the trial (r36).
+   * - D-26
+     - The grid is frozen, and static drop rises with current. Revision 4
+       must read under 3% / 1.249 = 2.40% for the grade to stay under 3%,
+       and the plan gave no figure.
+     - medium
+     - Revision 4 read 1.65% (r35), about 2.06% scaled. The plan gives
+       both and the trial's 2.04%, marked as estimates.
+     - Sign-off IR check of the trial (r36) and of the grade (r37).
+   * - D-27
+     - Each resolution stage allows 25 ps of skew, but the tree check
+       bounds the register spread at 40 ps only.
+     - low
+     - With 40 ps the early reset output keeps 1,160 ps against 955 ps
+       and the receivers 1,587 ps against 1,248 ps. The plan gives both.
+     - ``make LEVEL=vfu_1333 mtbf`` (r37).
+   * - D-28
+     - The budget table mixes bases: the port and register rows still
+       hold the registers' clock-to-QN and setup, the fusion loop row
+       gives logic alone.
+     - low
+     - The plan says which rows hold the register overheads.
+     - None needed.
+   * - D-29
+     - The layout list said decap follows revision 4's settings and then
+       gave a departure.
+     - low
+     - Decap is listed with the grade's departure alone.
+     - Floorplan check (r36, r37).
+   * - D-30
+     - A faster first flop lengthens the first stage, not shortens it;
+       ``SDFL`` cells also have scan, on the falling edge; the 93 ps
+       figure uses ``SDFHx1``'s tau for another cell.
+     - low
+     - Reworded. The choice of a fourth flop stands: two of the fastest
+       flops would give about 1,216 ps, still short.
+     - None needed.
+   * - D-31
+     - The sections named no shift constraints, corners or limits file
+       for the grade, and "the clock is set once" named two files.
+     - low
+     - The plan names the common shift constraints, the three corners
+       and the grade's locked limits, and says where the period is set.
+     - Sign-off of the grade in both modes at three corners (r37).

@@ -1462,3 +1462,156 @@ rows                  9,452.4 um2, 58.1% of it taken by the cells
 Release 1.5's outline (die 162.432 x 108.270 um) had been fixed at 51.0% of
 the rows from run r30. A later drop of RTL into the new outline would fill
 it as the drop filled the base's, to about 55%.
+
+
+1,333 MHz grade
+---------------
+
+Level ``vfu_1333`` is revision 4 closed at 0.750 ns for the chip variant
+with LPDDR5X-10667 memory, whose memory fabric's command clock drives
+``clk``. It is a new implementation from RTL on revision 4's floorplan
+(outline, pins, macros, taps and supply grid, which are the base's), and the
+released levels keep their sources and layouts. Its RTL and bench are
+revision 4's with the patches in ``grade1333/``: the speed grade field of
+``ID`` reads 2, and the core's two handshake synchronizers have four flops
+(section Synchronizers at 1,333 MHz). The period is set in
+``constraints/func_1333.sdc`` for sign-off and ``constraints/flow_1333.sdc``
+for the flow, each of which then reads the common file. Scan shift uses the
+common ``constraints/shift.sdc`` (10 ns on both clocks, as on every level),
+and sign-off times both modes at SS, TT and FF against the grade's limits
+(``signoff/vfu_1333.limits.toml``). The layout settings are revision 4's
+with the grade's departures in ``flow/levels/vfu_1333.tcl``.
+
+Budgets and path classes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The period is 83 ps shorter than the 1,200 MHz grade's and 187 ps shorter
+than the base's. The port delays stay in absolute terms, so each port path
+loses the full amount. Budgets are at SS with 5% OCV and 28 ps of setup
+uncertainty:
+
+==========================  ===========================================  ===============
+path                        arithmetic                                   budget
+==========================  ===========================================  ===============
+west pin to R1              750 - 28 - 330                               392 ps
+R11 to east pin             750 - 28 - 375                               347 ps
+fill and drain ports        750 - 28 - 420                               302 ps
+fusion loop, R5 to R5       750 - 28 - 125 (clock to QN) - 35 (setup)    about 525 ps of
+                            - 5% of 750                                  logic
+register to register        750 - 28                                     722 ps
+scan controls to counters   750 - 28 - 330                               392 ps (flow
+                                                                         only)
+==========================  ===========================================  ===============
+
+The port and register rows still contain the registers' own clock-to-QN
+and setup (about 125 and 35 ps at SS), while the fusion loop row gives the
+logic alone. The scan controls class exists only in the flow, which leaves
+``scan_en`` and ``scan_mode`` free (section Scan). Sign-off holds both at 0
+in the functional mode, where the path from ``scan_mode`` through the reset
+bypass to the counters is not timed. The path classes count it under core
+registers.
+
+The need of each class comes from the 1,200 MHz grade's placed slack (run
+r20), which would fall by 83 ps if the netlist stayed as it was, and from
+a trial synthesis of revision 4 at 0.750 ns. The synthesis estimate (ideal
+clocks, wires by fan-out, a late derate of 1.10) was -144.9 ps, on
+``scan_mode`` into the counters. Its 31,057 cells are 2.3% more than
+revision 4's 30,357 at 0.937 ns. The trial placement and global route of
+that netlist (run r36) then gave:
+
+==================  ============  ============  ============  ============  =====================
+class               r20 placed    same netlist  r36 placed    r36 global    how the need is met
+                    at 0.833 ns   at 0.750 ns   at 0.750 ns   route
+==================  ============  ============  ============  ============  =====================
+fusion loop         +101.9 ps     +18.9 ps      +93.6 ps      +109.2 ps     synthesis
+R6 to R7 products   +25.4 ps      -57.6 ps      +42.9 ps      +28.6 ps      synthesis
+SRAM reads          +150.1 ps     +67.1 ps      +134.2 ps     +132.8 ps     synthesis
+table read to hit   n/a           n/a           +135.1 ps     +146.1 ps     synthesis
+SRAM writes         +202.0 ps     +119.0 ps     +123.2 ps     +89.2 ps      synthesis
+SRAM clock gates    n/a           n/a           +221.2 ps     +61.1 ps      synthesis
+west inputs         +359.5 ps     +276.5 ps     +231.7 ps     +161.5 ps     synthesis
+east outputs        +201.7 ps     +118.7 ps     +151.7 ps     +126.0 ps     synthesis
+fill and drain      +37.2 ps      -45.8 ps      +19.2 ps      +23.1 ps      synthesis and
+                                                                            placement repair
+core registers      +92.7 ps      +9.7 ps       +68.2 ps      +33.4 ps      synthesis
+==================  ============  ============  ============  ============  =====================
+
+Every class meets 0.750 ns at placement and on global routes with the
+pipeline and latency unchanged, so no RTL change is made for timing. The
+two classes that would miss if their paths stayed as they were, the R6 to
+R7 products and the fill and drain ports, are rebuilt by synthesis at the
+tighter clock (the worst product path has 16 logic levels at placement,
+against 17 in the 1,200 MHz trial of run r19). The flavours stay well under the 35% bar: 8.6% of the placed
+cells are SLVT (7.7% with fill, taps and decap). The tree is built by revision 4's rules. The project's clock tree check
+holds the register spread to 40 ps and the port registers to 5% of the
+period (37.5 ps) at every corner. The latency stays at 10 cycles, 7.5 ns at
+1,333 MHz, so the four spare cycles against the limit of 14 stay unused
+and the chip needs no new latency for the grade.
+
+Layout
+~~~~~~
+
+- Spares, hold recovery and the port register lead follow revision 4's
+  settings. Placed utilization is 57.2% by the plan's measure (section
+  Utilization), against revision 4's 56.5%.
+- Decap follows revision 4's rule with one departure. With the clock loads
+  served first, the grade's SRAM loads got 2.9 pF of their 3.2 pF. The
+  grade serves the SRAM loads first, which gave 5.1 pF there and left the
+  clock loads 12.8 pF against 11.0 pF.
+- IR drop uses the specification's macro power scaled to 1,333 MHz
+  (1.5 mW a payload macro, 0.375 mW a brick table). The grid is frozen.
+  Revision 4's worst rail read 1.65% (run r35), and current scaled by
+  1,333/1,067 gives about 2.06% against 3%. The trial's sign-off read
+  2.04% (run r36). Both rest on the macros' typical-only views and are
+  estimates. Power has no goal and is recorded.
+
+Synchronizers at 1,333 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bar of section Synchronizer MTBF holds for the grade with its clock
+term at 1,333 MHz. With three flops the core's two handshake receivers
+have two stages of resolution time, 2 x (750 - 203) = 1,095 ps, where the
+bar needs 1,248 ps, and they reach about 2 x 10^8 years. Two ways close the
+gap:
+
+- A fourth flop on each receiver adds a third stage, 1,632 to 1,642 ps.
+- A faster first flop lengthens only the first of the two stages. The
+  rising-edge scan flops are the ``SDFH`` cells (``SDFL`` captures on the
+  falling edge). From the SS tables, the fastest, ``SDFHx4`` in SLVT
+  (49.7 ps clock-to-QN against 110.2 ps), gives 1,155 ps, 93 ps short with
+  ``SDFHx1``'s tau and T_w, which have not been measured for that cell.
+  Two such flops would give about 1,216 ps, still short.
+
+The grade therefore gives both receivers a fourth flop (``grade1333/sync.patch``).
+The receivers on ``ring_clk`` keep two flops, and the reset synchronizers are
+revision 4's. ``make LEVEL=vfu_1333 mtbf`` reads every depth from the
+grade's RTL and judges it at 1,333 MHz:
+
+==================================  ========  =======  ======  ========  ===================
+synchronizer                        clock     f_data   t_r ps  needs ps  MTBF
+==================================  ========  =======  ======  ========  ===================
+``u_core_regs.u_config_req_sync``   clk       50 MHz   1,642   1,248     4.2 x 10^26 s
+``u_core_regs.u_counter_ack_sync``  clk       50 MHz   1,632   1,248     2.7 x 10^26 s
+``u_ring_node.u_config_ack_sync``   ring_clk  333 MHz  9,794   1,233     1.6 x 10^187 s
+``u_ring_node.u_counter_req_sync``  ring_clk  333 MHz  9,797   1,233     1.9 x 10^187 s
+``u_rst_sync``, early output        clk       2 kHz    1,190   955       6.2 x 10^23 s
+``u_rst_sync``, main output         clk       2 kHz    1,785   955       1.7 x 10^36 s
+``u_ring_rst_sync``                 ring_clk  2 kHz    19,690  901       above 10^300 s
+==================================  ========  =======  ======  ========  ===================
+
+The bar is 7.6 x 10^18 s. The tightest line is now the core's early reset
+output, 235 ps above its need. Each stage allows 25 ps of skew between the
+two flops, while the clock tree check bounds the register spread at 40 ps.
+At 40 ps the early reset output keeps 1,160 ps and the handshake receivers
+1,587 ps, both still above their needs.
+
+The fourth flop moves the core's side of each handshake by one ``clk``
+edge. The core answers a change from the ring within six ``clk`` cycles
+(4.50 ns) against five (3.75 ns) with three flops, which still lies inside
+the ring period in which the change arrives. Every bound of the interface
+specification keeps the margin that it has at 1,067 MHz: a configuration
+write or a counter clear takes effect within 7 ring periods against 12, and
+a counter copy is at most 51 ring periods old against 64. The reset edge
+counts do not change. The handshake crossings and the ``rst_n`` input are
+bounded by one core period, 750 ps in the grade (``crossing_bound`` in
+``constraints/func_1333.sdc``).
