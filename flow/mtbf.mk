@@ -1,7 +1,7 @@
 # SYNCHRONIZER MTBF AND DECAP CAPACITANCE
 # Circuit simulation of the kit's transistor netlists, outside CI. The sweeps
-# take about 15 minutes on four threads. The reset synchronizers' depths are
-# read from the level's top RTL.
+# take about 15 minutes on four threads. The depths of every synchronizer are
+# read from the level's RTL.
 MTBF_DIR := $(LEVEL_BUILD)/mtbf
 MTBF_THREADS ?= 4
 

@@ -455,7 +455,7 @@ def overheads():
 # years.
 YEAR = 365.25 * 86400
 BAR = 4 * 6 * 1e7 * 10 * YEAR / 0.01
-GRADES = {"1067 MHz": 0.937e-9, "1200 MHz": 0.833e-9}
+GRADES = {"1067 MHz": 0.937e-9, "1200 MHz": 0.833e-9, "1333 MHz": 0.750e-9}
 RING_PERIOD = 10e-9
 SKEW = 25e-12
 WIRE = 10e-12
@@ -489,25 +489,88 @@ def reset_stages(design_path, instance):
     return stages
 
 
+# HANDSHAKE SYNCHRONIZER DEPTH
+# Each vfu_sync takes STAGES from its instance or from the module's default.
+# The depths that the level's module builds are the STAGES == N branches of
+# its generate, and any other value is refused.
+def strip_comments(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    return re.sub(r"//[^\n]*", " ", text)
+
+
+def level_file(design, name):
+    paths = [path for path in design["files"] if os.path.basename(path) == name]
+    if len(paths) != 1:
+        raise CheckError(f"the design names {len(paths)} files {name}")
+    return paths[0]
+
+
+def handshake_stages(design_path, instance):
+    design = json.load(open(design_path))
+    module_path = level_file(design, "vfu_sync.sv")
+    module = strip_comments(open(module_path).read())
+    default = re.search(r"\bparameter\s+int\s+STAGES\s*=\s*(\d+)", module)
+    built = {int(value) for value in re.findall(r"\bSTAGES\s*==\s*(\d+)", module)}
+    if not default or not built:
+        raise CheckError(f"no STAGES parameter or branches in {module_path}")
+    parent, child = instance.split(".")
+    parent_path = level_file(design, "vfu_" + parent[2:] + ".sv")
+    text = strip_comments(open(parent_path).read())
+    match = re.search(rf"\bvfu_sync\s*(?:#\s*\(([^;]*?)\))?\s*\b{re.escape(child)}\s*\(", text, re.S)
+    if not match:
+        raise CheckError(f"no vfu_sync {child} in {parent_path}")
+    stages = int(default.group(1))
+    if match.group(1):
+        setting = re.search(r"\.STAGES\s*\(\s*(\d+)\s*\)", match.group(1))
+        if setting:
+            stages = int(setting.group(1))
+    if stages not in built:
+        raise CheckError(f"{instance} in {parent_path}: STAGES is {stages}, {module_path} builds "
+                         f"{', '.join(str(value) for value in sorted(built))}")
+    print(f"{instance}: {stages} flops in {parent_path}")
+    return stages
+
+
 # name, flop, gate in front of the second stage, sampling clock, sender,
-# resolving stages up to the output that logic samples. The early reset
-# output is taken one flop before the main one.
-def synchronizers(core_stages, ring_stages):
+# resolving stages up to the output that logic samples, and the flops that
+# the sender's answer passes on its own side. The early reset output is
+# taken one flop before the main one.
+def synchronizers(design_path, core_stages, ring_stages):
+    depth = {name: handshake_stages(design_path, name) for name in (
+        "u_core_regs.u_config_req_sync", "u_core_regs.u_counter_ack_sync",
+        "u_ring_node.u_config_ack_sync", "u_ring_node.u_counter_req_sync")}
     return [
-        ("u_core_regs.u_config_req_sync", "SDFHx1", "NOR2x1", "clk", "ring", 2),
-        ("u_core_regs.u_counter_ack_sync", "SDFHx1", "NAND2x1", "clk", "ring", 2),
-        ("u_ring_node.u_config_ack_sync", "SDFHx1", "NAND2x1", "ring_clk", "core", 1),
-        ("u_ring_node.u_counter_req_sync", "SDFHx1", "NOR2x1", "ring_clk", "core", 1),
-        ("u_rst_sync.early_reset", "DFFHQNx1", "INVx1", "clk", "pin", core_stages - 2),
-        ("u_rst_sync.reset", "DFFHQNx1", "INVx1", "clk", "pin", core_stages - 1),
-        ("u_ring_rst_sync.reset", "DFFHQNx1", "INVx1", "ring_clk", "pin", ring_stages - 1),
+        ("u_core_regs.u_config_req_sync", "SDFHx1", "NOR2x1", "clk", "ring",
+         depth["u_core_regs.u_config_req_sync"] - 1, depth["u_ring_node.u_config_ack_sync"]),
+        ("u_core_regs.u_counter_ack_sync", "SDFHx1", "NAND2x1", "clk", "ring",
+         depth["u_core_regs.u_counter_ack_sync"] - 1, depth["u_ring_node.u_counter_req_sync"]),
+        ("u_ring_node.u_config_ack_sync", "SDFHx1", "NAND2x1", "ring_clk", "core",
+         depth["u_ring_node.u_config_ack_sync"] - 1, depth["u_core_regs.u_config_req_sync"]),
+        ("u_ring_node.u_counter_req_sync", "SDFHx1", "NOR2x1", "ring_clk", "core",
+         depth["u_ring_node.u_counter_req_sync"] - 1, depth["u_core_regs.u_counter_ack_sync"]),
+        ("u_rst_sync.early_reset", "DFFHQNx1", "INVx1", "clk", "pin", core_stages - 2, 0),
+        ("u_rst_sync.reset", "DFFHQNx1", "INVx1", "clk", "pin", core_stages - 1, 0),
+        ("u_ring_rst_sync.reset", "DFFHQNx1", "INVx1", "ring_clk", "pin", ring_stages - 1, 0),
     ]
 
 
-def mtbf_table(fits, costs, tau_scale, listed):
+# GRADES OF THE LEVEL
+# Every level is judged at 1,067 and 1,200 MHz. A faster grade is judged
+# only on a level whose clk is built for it.
+def level_grades(design_path):
+    design = json.load(open(design_path))
+    clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
+    if len(clocks) != 1:
+        raise CheckError(f"{design_path} gives {len(clocks)} clocks on clk")
+    period = clocks[0]["period_ns"] * 1e-9
+    return {grade: value for grade, value in GRADES.items()
+            if value >= GRADES["1200 MHz"] or value >= period - 1e-15}
+
+
+def mtbf_table(fits, costs, tau_scale, listed, grades):
     rows = []
-    for grade, core_period in GRADES.items():
-        for name, flop, gate, clock, sender, stages in listed:
+    for grade, core_period in grades.items():
+        for name, flop, gate, clock, sender, stages, answer in listed:
             period = core_period if clock == "clk" else RING_PERIOD
             cost = costs[(flop, gate)]
             stage_time = period - cost["clock_to_q"] - cost["gate"] - cost["setup"] - SKEW - WIRE
@@ -516,9 +579,9 @@ def mtbf_table(fits, costs, tau_scale, listed):
                 bound = steady = RESET_RATE
             else:
                 # A handshake signal changes again only after the partner's
-                # answer has come back through this side's own synchronizer:
-                # two ring edges on the ring side, three core edges on the core.
-                bound = 1 / (2 * RING_PERIOD if sender == "ring" else 3 * core_period)
+                # answer has come back through the sender's own synchronizer,
+                # one edge of the sender's clock a flop.
+                bound = 1 / (answer * (RING_PERIOD if sender == "ring" else core_period))
                 steady = 2 / ROUND_TRIP
             rate = max(bound, steady)
             worst = None
@@ -622,14 +685,15 @@ def main():
                                                      "DECAPx6", "DECAPx10"])
             decap_report(rows, os.path.join(args.build, "decap_report.txt"))
             return
-        listed = synchronizers(reset_stages(args.design, "u_rst_sync"),
+        listed = synchronizers(args.design, reset_stages(args.design, "u_rst_sync"),
                                reset_stages(args.design, "u_ring_rst_sync"))
+        grades = level_grades(args.design)
         if args.fits:
             fits = json.load(open(args.fits))
         else:
             fits = measure_flops(args.build)
         costs = overheads()
-        rows = mtbf_table(fits, costs, args.tau_scale, listed)
+        rows = mtbf_table(fits, costs, args.tau_scale, listed, grades)
         failed = mtbf_report(rows, fits, costs, os.path.join(args.build, "mtbf_report.txt"))
         if failed:
             print(f"FAIL {failed} synchronizer lines below the bar")
