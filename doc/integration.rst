@@ -698,13 +698,73 @@ revision 4's. The chip's scan patterns must come from the derivative's own
 netlist and chain record.
 
 
+1,333 MHz grade
+---------------
+
+The chip variant with LPDDR5X-10667 memory takes ``vfu_1333`` in revision
+4's slot. It has revision 4's ports, pins, outline, SRAM macros, power grid,
+function, latency in cycles, register map, reset edges and port timing in
+absolute terms, and its own layout. What changes for the chip is given
+below, from sign-off run r37 (power and IR drop are estimates, since the
+SRAM views are typical only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``vfu_lp``
+     - ``vfu_1333``
+   * - ``clk`` period
+     - 0.937 ns (1,067 MHz)
+     - 0.750 ns (1,333 MHz)
+   * - latency
+     - 10 cycles, 9.4 ns
+     - 10 cycles, 7.5 ns
+   * - port budgets of the neighbours
+     - west 330, east 375, fill and drain 420 ps
+     - the same in ps, so each neighbour's own side is 187 ps shorter
+   * - ``clk`` insertion delay at SS (register arrivals)
+     - see section Clocks
+     - 226.2 to 256.3 ps
+   * - port registers from the mean clock
+     - within 46.85 ps (5% of the period)
+     - within 37.5 ps, 20.9 ps at worst in sign-off, input port registers
+       20 ps early as on revision 4
+   * - power at TT on the workload
+     - 86.5 mW, 57.8 mW of it in the SRAMs
+     - 107.7 mW, 71.5 mW of it in the SRAMs
+   * - SRAM power in the IR analysis
+     - 1.2 and 0.3 mW a macro
+     - 1.5 and 0.375 mW a macro
+   * - static IR drop, VDD / VSS
+     - 1.65% / 1.00%
+     - 2.04% / 1.24%
+   * - ``ID``, revision and speed grade fields
+     - 0x04, 0
+     - 0x04, 2
+   * - core's handshake receivers on ``clk``
+     - three flops, the core answers a ring change within 5 cycles
+     - four flops, within 6 cycles (4.5 ns)
+   * - scan chains
+     - 17, its own record
+     - 17, core chains of 403 to 404 flops, its own record
+
+The ring clock, scan shift at 10 ns, the resets and every register rule are
+revision 4's. The extra synchronizer flop is not seen at the ring: the core's
+answer still falls inside the ring period in which the request arrives, so
+every ring-side bound of the interface specification holds (section Speed
+grades). At 1,333 MHz a 32-bit counter saturates after 3.2 s at the
+earliest. The chip's scan patterns for the grade must come from its own
+netlist and chain record.
+
+
 Views
 -----
 
 ``make handoff`` builds the views of every level into
 ``build/handoff/LEVEL/`` (``vfu``, ``vfu_drop``, ``vfu_eco``,
-``vfu_1200``, ``vfu_lp`` and ``vfu_x2``), each from that level's own
-signed-off layout.
+``vfu_1200``, ``vfu_lp``, ``vfu_x2`` and ``vfu_1333``), each from that
+level's own signed-off layout.
 
 .. list-table::
    :header-rows: 1
