@@ -24,19 +24,24 @@ is timed only in the flow, which leaves the scan controls free. The next
 Placement and global routing
 ----------------------------
 
-=====================================  ===============  ===============
-figure                                 placement        global route
-=====================================  ===============  ===============
-setup at SS (flow estimate)            +19.2 ps         +18.6 ps
-hold at FF (flow estimate)             ideal clocks     +12.0 ps
-placed cells, cell area                39,047, 5,459 um2
-utilization by the plan's measure      57.2% (revision 4: 56.5%)
-SLVT share                             8.6% of logic cells (limit 35%)
-hold cells                             556 after the tree's repair, 0 at global routing
-global route overflow                  n/a              0 (5 tracks before the last extra iteration)
-wire length (global route)             n/a              365,033 um
-channel density after the tree         68.2 to 74.3%
-=====================================  ===============  ===============
+====================================  ======================  ================
+figure                                placement               global route
+====================================  ======================  ================
+setup at SS (flow estimate)           +19.2 ps                +18.6 ps
+hold at FF (flow estimate)            ideal clocks            +12.0 ps
+placed cells                          39,047
+placed cell area                      5,459 um2
+utilization, plan's measure           57.2%
+SLVT share of logic cells             8.6%
+hold cells added                      556 (after the tree)    0
+global route overflow                                         0
+wire length                                                   365,033 um
+channel density after the tree        68.2 to 74.3%
+====================================  ======================  ================
+
+Revision 4 reads 56.5% by the same utilization measure. The SLVT limit is
+35%. Before its last extra iteration the global router still had 5 tracks
+of overflow.
 
 Worst slack by class of path (``make LEVEL=vfu_1333 path-classes``) at SS,
 after placement with ideal clocks and on global routes. No endpoint failed:
