@@ -1,10 +1,12 @@
 r37: the 1,333 MHz grade signed off
 ===================================
 
-``vfu_1333`` was built from commit ``8132d12`` by ``make LEVEL=vfu_1333
+``vfu_1333`` was built from commit ``d72b6f1`` by ``make LEVEL=vfu_1333
 grade1333-src``, ``backend`` and ``floorplan-check`` on cores 0 to 7 at
 eight threads (5 min 0 s), with the four-flop handshake receivers and the
-crossing bound of 750 ps that the trial (run r36) lacked. ``make
+crossing bound of 750 ps that the trial (run r36) lacked. Later commits
+up to the release's ``fef25dd`` change no file that the grade's build
+reads. ``make
 LEVEL=vfu_1333 signoff-record`` wrote the grade's row, and ``make
 LEVEL=vfu_1333 signoff-level SIGNOFF_FLAGS=--release`` then ran the ECO
 stage (no violation, the routed layout stands), ``signoff run --release``
