@@ -707,6 +707,33 @@ both table memories of each lane among them, and holds each lane to one
 bank a port and one table memory a cycle. Beside revision 4's two bad
 copies it fails a copy that enables both table memories for every update.
 
+1,333 MHz grade
+---------------
+
+``vfu_1333`` is judged by revision 4's bench with one patch of its own
+(``grade1333/bench.patch``). The model returns speed grade 2 in bits 3:2 of
+``ID``, and the three tests that compare ``ID`` with a constant expect 0x48
+in its low byte in place of 0x40. The latency constant stays at 10, since
+the grade keeps the pipeline. The design description runs every one of
+revision 4's runs with ``+period_ns=0.750`` added, so the ring runs at 13.3
+core cycles a period, and the power workload is the same run.
+
+The grade's handshake receivers on ``clk`` have four flops. The bench holds
+the configuration landing window and the counter age in ring periods (12,
+and 64 plus four core cycles), so it needed no change for them, and all
+16 runs passed on the grade's RTL and netlists (runs r37, r38). The bench
+cannot tell three receiver flops from four, as it cannot for the reset
+synchronizer on revision 4 (section Revision 4). ``make LEVEL=vfu_1333
+mtbf`` reads the depth from the RTL.
+
+Coverage and mutants run on the grade's RTL in sign-off: 99.8% of lines and
+99.5% of branches, and 28 of 30 and 17 of 20 mutants caught. The five
+survivors are revision 4's five, the same mutants at the same lines
+(section Revision 4). ``make LEVEL=vfu_1333 macro-clock-check`` passes with
+revision 4's probe and fails both of its bad copies, and the reset check
+runs with four core synchronizer stages.
+
+
 Running
 -------
 

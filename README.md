@@ -7,11 +7,12 @@ in a 32-entry table, fuses the sample into a voxel in one of four payload
 SRAMs and hands a 96-bit record to the mesher on the east edge 10 cycles
 later. A brick manager fills and drains bricks over a 64-bit port between
 depth frames, and a 100 MHz register ring configures the block and reads its
-counters. It is built flat on ASAP7 at 1,067 MHz with 20 SRAM
-macros (24 on the derivative), in six levels on the base's ports: the base `vfu`, the final RTL
-drop `vfu_drop`, the tapeout revision `vfu_eco` made from the drop's spares,
-its 1,200 MHz grade `vfu_1200`, the low-power stepping `vfu_lp` and the
-derivative `vfu_x2` with 64 bricks a lane.
+counters. It is built flat on ASAP7 at 1,067 MHz with 20 SRAM macros (24
+on the derivative), in seven levels on the base's ports: the base `vfu`,
+the final RTL drop `vfu_drop`, the tapeout revision `vfu_eco` made from the
+drop's spares, its 1,200 MHz grade `vfu_1200`, the low-power stepping
+`vfu_lp`, the derivative `vfu_x2` with 64 bricks a lane and the low-power
+stepping's 1,333 MHz grade `vfu_1333`.
 
 ![Floorplan](doc/images/overview.png)
 
@@ -19,27 +20,27 @@ The placed base, 144.6 x 96.4 um, cells coloured by lane (`make overview-picture
 
 ## Targets and results
 
-The figures come from run r35, the release 1.6 build of commit `9376c5d`.
+The figures come from run r38, the release 1.7 build of commit `fef25dd`.
 
-| target | specification | `vfu` | `vfu_drop` | `vfu_eco` | `vfu_1200` | `vfu_lp` | `vfu_x2` |
-|---|---|---|---|---|---|---|---|
-| `clk` period | 0.937 ns, 0.833 ns for the 1,200 MHz grade | 0.937 ns | 0.937 ns | 0.937 ns | 0.833 ns | 0.937 ns | 0.937 ns |
-| setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0 ps or more | +40.1 ps (func), shift +538 ps | +29.5 ps, shift +561 ps | +29.5 ps, shift +515 ps | +34.7 ps, shift +509 ps | +34.9 ps, shift +432 ps | +81.4 ps, shift +513 ps |
-| hold at FF and SS, 8 ps uncertainty | 0 ps or more | +11.0 ps (FF) | +11.9 ps | +11.9 ps | +11.0 ps | +8.8 ps | +9.2 ps |
-| ring clock, 10 ns, 300 ps uncertainty | met | met in every mode and corner | met | met | met | met | met |
-| port budgets: west 330, east 375, fill/drain 420 ps, ring 5 ns | met | met, port registers within 8.1 ps of the mean clock | met, within 10.1 ps | met, within 10.0 ps | met, within 9.5 ps | met, within 22.7 ps (input port registers 20 ps early) | met, within 26.8 ps (input port registers 20 ps early) |
-| latency | fixed, 14 cycles at most | 10 cycles for every record, spread 0 | 10, spread 0 | 10, spread 0 | 10, spread 0 | 10, spread 0 | 10, spread 0 |
-| throughput | 1 update per lane per cycle | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 |
-| SLVT share (placed logic cells, project check) | 35% of cells at most | 3.7% | 6.6% | 6.6% | 5.3% | 6.4% | 8.2% |
-| utilization (placed cells with taps, spares out, over the core outside macros, after placement repair) | 51% base, about 55% after the drop | 51.2% | 56.0% | the drop's | 56.2% | 56.5% | 51.3%, its own outline sized for 51% |
-| outline | rectangle 1.5:1, long side west to east | die 144.612 x 96.390 um | the base's, held by `[frozen]` | the drop's, held by `[frozen]` | the base's, held by `[frozen]` | the base's, held by `[frozen]` | die 156.330 x 104.220 um, its own, held by a goal on die area |
-| pins, macros, power grid | later levels keep the base's | | equal to the base's final layout | equal to the base's final layout | equal to the base's final layout | equal to the base's final layout | ports and their order along each edge equal to the base's final layout; 24 macros; the base's grid rules |
-| static IR drop (estimate) | 3% per rail | VDD 1.63% | VDD 1.65% | VDD 1.65% | VDD 1.85% | VDD 1.65% | VDD 0.99% |
-| cells | about 48,000, about 4,000 more after the drop | 27,756 synthesized, 33,711 placed | 30,584, 36,855 | 30,264, 36,855 | 30,454, 36,853 | 30,337, 35,491 | 31,433, 36,532 |
-| clock-pin slew | 60 ps at TT | 33.1 ps | 32.7 ps | 32.7 ps | 33.2 ps | 27.1 ps | 25.3 ps |
-| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 |
-| power at TT on the workload (estimate) | recorded; `vfu_lp` and `vfu_x2` 95.0 mW at most | 152.8 mW, 126.9 mW of it in the SRAMs | 155.2 mW | 155.2 mW | 174.8 mW | 86.5 mW, 57.8 mW in the SRAMs, 28.7 mW of logic | 88.8 mW, 59.5 mW in the SRAMs, 29.3 mW of logic |
+| target | specification | `vfu` | `vfu_drop` | `vfu_eco` | `vfu_1200` | `vfu_lp` | `vfu_x2` | `vfu_1333` |
+|---|---|---|---|---|---|---|---|---|
+| `clk` period | 0.937 ns, 0.833 ns and 0.750 ns for the 1,200 and 1,333 MHz grades | 0.937 ns | 0.937 ns | 0.937 ns | 0.833 ns | 0.937 ns | 0.937 ns | 0.750 ns |
+| setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0 ps or more | +40.1 ps (func), shift +538 ps | +29.5 ps, shift +561 ps | +29.5 ps, shift +515 ps | +34.7 ps, shift +509 ps | +34.9 ps, shift +432 ps | +81.4 ps, shift +513 ps | +24.1 ps, shift +470 ps |
+| hold at FF and SS, 8 ps uncertainty | 0 ps or more | +11.0 ps (FF) | +11.9 ps | +11.9 ps | +11.0 ps | +8.8 ps | +9.2 ps | +10.1 ps |
+| ring clock, 10 ns, 300 ps uncertainty | met | met in every mode and corner | met | met | met | met | met | met |
+| port budgets: west 330, east 375, fill/drain 420 ps, ring 5 ns | met | met, port registers within 8.1 ps of the mean clock | met, within 10.1 ps | met, within 10.0 ps | met, within 9.5 ps | met, within 22.7 ps (input port registers 20 ps early) | met, within 26.8 ps (input port registers 20 ps early) | met, within 20.9 ps (input port registers 20 ps early) |
+| latency | fixed, 14 cycles at most | 10 cycles for every record, spread 0 | 10, spread 0 | 10, spread 0 | 10, spread 0 | 10, spread 0 | 10, spread 0 | 10, spread 0 |
+| throughput | 1 update per lane per cycle | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 |
+| SLVT share (placed logic cells, project check) | 35% of cells at most | 3.7% | 6.6% | 6.6% | 5.3% | 6.4% | 8.2% | 7.7% |
+| utilization (placed cells with taps, spares out, over the core outside macros, after placement repair) | 51% base, about 55% after the drop | 51.2% | 56.0% | the drop's | 56.2% | 56.5% | 51.3%, its own outline sized for 51% | 57.2% |
+| outline | rectangle 1.5:1, long side west to east | die 144.612 x 96.390 um | the base's, held by `[frozen]` | the drop's, held by `[frozen]` | the base's, held by `[frozen]` | the base's, held by `[frozen]` | die 156.330 x 104.220 um, its own, held by a goal on die area | revision 4's, held by `[frozen]` |
+| pins, macros, power grid | later levels keep the base's | | equal to the base's final layout | equal to the base's final layout | equal to the base's final layout | equal to the base's final layout | ports and their order along each edge equal to the base's final layout; 24 macros; the base's grid rules | equal to revision 4's final layout |
+| static IR drop (estimate) | 3% per rail | VDD 1.63% | VDD 1.65% | VDD 1.65% | VDD 1.85% | VDD 1.65% | VDD 0.99% | VDD 2.04% |
+| cells | about 48,000, about 4,000 more after the drop | 27,756 synthesized, 33,711 placed | 30,584, 36,855 | 30,264, 36,855 | 30,454, 36,853 | 30,337, 35,491 | 31,433, 36,532 | 31,425, 36,660 |
+| clock-pin slew | 60 ps at TT | 33.1 ps | 32.7 ps | 32.7 ps | 33.2 ps | 27.1 ps | 25.3 ps | 22.4 ps |
+| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% | 99.8%, 99.5% |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 17 of 20 |
+| power at TT on the workload (estimate) | recorded; `vfu_lp` and `vfu_x2` 95.0 mW at most, `vfu_1333` recorded | 152.8 mW, 126.9 mW of it in the SRAMs | 155.2 mW | 155.2 mW | 174.8 mW | 86.5 mW, 57.8 mW in the SRAMs, 28.7 mW of logic | 88.8 mW, 59.5 mW in the SRAMs, 29.3 mW of logic | 107.7 mW, 71.5 mW in the SRAMs, 36.2 mW of logic |
 
 Placed cell counts leave out taps, fill and decap, and the synthesized
 counts are sign-off's. `vfu_eco` has no placement of its own. Figures that
@@ -49,17 +50,18 @@ layout pictures are in Tulameen-VFU releases.
 
 ## Closed
 
-`signoff run --release` gave SIGNOFF PASS on all six levels in release 1.6
-(run r35), with the final layouts of the five earlier levels byte for byte
-those of release 1.5. Each level was first signed off in:
+`signoff run --release` gave SIGNOFF PASS on all seven levels in release 1.7
+(run r38), with the final layouts of the six earlier levels byte for byte
+those of release 1.6. Each level was first signed off in:
 
 - `vfu` and `vfu_drop`: release 1.0 (run r15).
 - `vfu_eco`, revision 3: release 1.1 (run r17), from the drop's spares in 1.3 and with V4 to M7 held in 1.4 (run r29).
 - `vfu_1200`: release 1.2 (run r21).
 - `vfu_lp`, revision 4, at 86.5 mW against 95.0: release 1.4 (run r29).
 - `vfu_x2`, the derivative: release 1.5 (run r32), laid out again in 1.6 at 51% by the base's measure on a die 7.4% smaller, at 88.8 mW against 95.0 (run r34).
-- Design review RV-18 to RV-21 and D-18 to D-24: release 1.6 (runs r33 to r35).
-- CI runs the six levels side by side, each on its own cores: `.ci/run` passed on a clean clone in 10 min 30 s alone and in 13 min 0 s beside the release run (run r35), against 24 min 7 s one level after another.
+- `vfu_1333`, revision 4 at 1,333 MHz, with the pipeline and latency of 10 cycles unchanged and four-flop handshake receivers for the MTBF bar: release 1.7 (runs r36, r37).
+- Design review RV-22 (each level's layout settings in one file) and D-25 to D-31: release 1.7 (runs r36 to r38).
+- CI runs the seven levels side by side, each on its own cores: CI_TIMES.
 
 ## Open
 
@@ -68,6 +70,8 @@ those of release 1.5. Each level was first signed off in:
 - The SRAM power saving rests on views that charge every clock edge. A self-gating SRAM would show less (integration notes, section Revision 4).
 - Hold fixes are on revision 4 and the derivative only. Revision 4 keeps about 100 shift hold cells. On the derivative the port classes no longer move, but the register classes do with placement (143 cells, and 272 on a core one row taller), and one traced cell reads above the margin (run r34).
 - The derivative's register spread at SS is 38.6 ps against the tree check's 40 ps (run r34).
+- The 1,333 MHz grade has 546 hold cells, 290 of them between the update ports and R1, where revision 4 has 15. The cause was not traced, and the derivative's fixed port delay cells were not tried on it (run r37).
+- The 1,333 MHz grade's tightest paths, `drain_ready` into the fill and drain slot count, have +24.1 ps at SS in sign-off (run r37).
 - The derivative's top index bit was chosen without a replay of conflict misses (design review D-4), and a revision 4 manager must send bit 8 to drive it (integration notes, section Derivative with 64 bricks a lane).
 - The derivative's sign-off loads the unused 64-word payload view for its frozen check (releases, section Limits of release 1.5).
 - SRAM channels stand at 60 to 74% on revision 4, 62 to 72% on the derivative and up to about 79% elsewhere, over the 55% that sized them. The limit is now 80%, and a partial blockage failed (runs r28, r33).
@@ -88,9 +92,9 @@ with their versions.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the six levels side by side, each with function checks, coverage, mutants, the flow to placement, equivalence, early sign-off and the floorplan check (`vfu_eco` is synthesized from its patched RTL instead) |
-| `make backend`, `make LEVEL=... backend` | a level's layout (`make drop-backend` for the drop, and `make grade-src`, `lp-src` or `x2-src` first for the others) |
-| `make signoff` | all six levels from a clean build, `signoff run` and the project's checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make ci` | the test command: the seven levels side by side, each with function checks, coverage, mutants, the flow to placement, equivalence, early sign-off and the floorplan check (`vfu_eco` is synthesized from its patched RTL instead) |
+| `make backend`, `make LEVEL=... backend` | a level's layout (`make drop-backend` for the drop, and `make grade-src`, `lp-src`, `x2-src` or `grade1333-src` first for the others) |
+| `make signoff` | all seven levels from a clean build, `signoff run` and the project's checks (`SIGNOFF_FLAGS=--release` for a release) |
 | `make handoff`, `make handoff-bad` | the hand-off views read back, then damaged copies refused |
 | `make` | `make signoff`, then `make handoff` |
 
