@@ -90,11 +90,18 @@ Hold cells
 ``make LEVEL=vfu_1333 hold-report`` sorts the 546 hold cells by path kind:
 290 sit between the update ports and R1, 209 of them in the west margin.
 Revision 4 needs 15 there, because its input port registers are clocked
-20 ps early, which the grade keeps. We have not traced why the grade's
-update port class takes more. The derivative's fixed port delay cells (plan,
-section Hold at the update and fill ports) were not applied to the grade.
-The repair after the tree added 482 cells and the repair at global routing
-none.
+20 ps early, which the grade keeps. ``make LEVEL=vfu_1333 hold-trace``
+times the mended paths without their cells. Before the repair after the
+tree, 498 ends at FF and 233 at SS were under the 12 ps margin (revision 4:
+155 and 10). The update port class took 225 of those cells, at -8.5 ps at
+worst and -6.3 ps at the median, with 15.0 ps of data delay and 9.5 ps of
+clock skew against the port budget's reference; 184 of its paths missed at
+both FF and SS. Revision 4's trace has no update port class after the tree.
+We have not found why the 20 ps lead holds these paths on revision 4 and
+not on the grade, and the derivative's fixed port delay cells (plan,
+section Hold at the update and fill ports) were not tried on it. The
+repair at global routing added 46 cells (the final layout counts 546 in
+all).
 
 .. image:: ../doc/images/final_1333.png
    :width: 600
