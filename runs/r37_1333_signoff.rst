@@ -98,10 +98,19 @@ worst and -6.3 ps at the median, with 15.0 ps of data delay and 9.5 ps of
 clock skew against the port budget's reference; 184 of its paths missed at
 both FF and SS. Revision 4's trace has no update port class after the tree.
 We have not found why the 20 ps lead holds these paths on revision 4 and
-not on the grade, and the derivative's fixed port delay cells (plan,
-section Hold at the update and fill ports) were not tried on it. The
-repair at global routing added 46 cells (the final layout counts 546 in
-all).
+not on the grade. The repair at global routing added 46 cells (the final
+layout counts 546 in all).
+
+A scratch build of the same commit, with the derivative's fixed port delay
+cells (plan, section Hold at the update and fill ports) set for the grade
+and nothing else changed, ran to global routing on cores 8 to 11 at four
+threads beside the release run. Its update and fill port classes took no
+cell. The repair after the tree added 278 cells (276 ends at FF and 9 at
+SS under the margin, worst -7.6 ps, most of them scan shift paths into the
+drain buffer), and the repair at global routing 76, so 354 against 546.
+Setup on global routes read +16.8 ps against +18.6 ps in run r36. The
+release keeps the grade as signed off here, and the delay cells are left
+for a later change of the grade.
 
 .. image:: ../doc/images/final_1333.png
    :width: 600
