@@ -4,5 +4,5 @@
 # A spare flop that becomes a new register keeps its own name, so each
 # exception that names the register is repeated for the spare.
 # spare_1_3_sdf_ring_clk is u_ring_node.config_hold_q[28]$_DFFE_PP_
-set_max_delay 937 -ignore_clock_latency -from [get_cells {spare_1_3_sdf_ring_clk}] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {spare_1_3_sdf_ring_clk}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {spare_1_3_sdf_ring_clk}] -to [get_clocks clk]

@@ -65,19 +65,22 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_32x46 */faker
 
 # RING TO CORE CROSSINGS
 # The two shift clocks are not related, and the handshake registers keep
-# the same bounds as in functional mode. No chain crosses between them.
-set_max_delay 937 -ignore_clock_latency -from [get_cells {u_ring_node.config_req_q* u_ring_node.counter_ack_q*}] -to [get_clocks clk]
+# the base's functional bounds on every level. No chain crosses between
+# them. Revision 3's spare exceptions, read after this file, name the same
+# bound.
+set crossing_bound 937
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_ring_node.config_req_q* u_ring_node.counter_ack_q*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {u_ring_node.config_req_q* u_ring_node.counter_ack_q*}] -to [get_clocks clk]
 # Configuration copy, held while config_req_q is high.
-set_max_delay 937 -ignore_clock_latency -from [get_cells {u_ring_node.config_hold_q*}] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_ring_node.config_hold_q*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {u_ring_node.config_hold_q*}] -to [get_clocks clk]
 
 # CORE TO RING CROSSINGS
 # Acknowledge and request into the ring synchronizers.
-set_max_delay 937 -ignore_clock_latency -from [get_cells {u_core_regs.config_ack_q* u_core_regs.counter_req_q*}] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_core_regs.config_ack_q* u_core_regs.counter_req_q*}] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_cells {u_core_regs.config_ack_q* u_core_regs.counter_req_q*}] -to [get_clocks ring_clk]
 # Counter value, held while counter_req_q is high.
-set_max_delay 937 -ignore_clock_latency -from [get_cells {u_core_regs.counter_hold_q*}] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_core_regs.counter_hold_q*}] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_cells {u_core_regs.counter_hold_q*}] -to [get_clocks ring_clk]
 
 # RESETS
