@@ -5,8 +5,9 @@ r37: the 1,333 MHz grade signed off
 grade1333-src``, ``backend`` and ``floorplan-check`` on cores 0 to 7 at
 eight threads (5 min 0 s), with the four-flop handshake receivers and the
 crossing bound of 750 ps that the trial (run r36) lacked. Later commits
-up to the release's ``fef25dd`` change no file that the grade's build
-reads. ``make
+up to the release's ``ea47a03`` change no value that the grade's build
+reads (the shift constraints name the crossing bound in place of the
+number 937). ``make
 LEVEL=vfu_1333 signoff-record`` wrote the grade's row, and ``make
 LEVEL=vfu_1333 signoff-level SIGNOFF_FLAGS=--release`` then ran the ECO
 stage (no violation, the routed layout stands), ``signoff run --release``
