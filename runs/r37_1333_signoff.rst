@@ -5,7 +5,7 @@ r37: the 1,333 MHz grade signed off
 grade1333-src``, ``backend`` and ``floorplan-check`` on cores 0 to 7 at
 eight threads (5 min 0 s), with the four-flop handshake receivers and the
 crossing bound of 750 ps that the trial (run r36) lacked. Later commits
-up to the release's ``ea47a03`` change no value that the grade's build
+up to the release's ``4fe6b3d`` change no value that the grade's build
 reads (the shift constraints name the crossing bound in place of the
 number 937). ``make
 LEVEL=vfu_1333 signoff-record`` wrote the grade's row, and ``make
