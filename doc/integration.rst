@@ -827,8 +827,10 @@ port                       check    SS               TT               FF
 The models of ``shift`` give the same figures at SS and FF, and the scan
 ports agree to the same 0.4 ps. The models of revision 2 agree with its block
 to within 0.4 ps on the same ports. In release run r21 the models of revision 3 and of
-the 1,200 MHz grade agreed with their blocks to within 0.5 ps and 0.3 ps. The remaining difference is the model's
-table interpolation.
+the 1,200 MHz grade agreed with their blocks to within 0.5 ps and 0.3 ps, and
+the models of the 1,333 MHz grade agree with its block to within 0.5 ps at SS,
+TT and FF (``build/handoff/vfu_1333/accuracy.txt``, run r38). The remaining
+difference is the model's table interpolation.
 
 The model writer leaves the block's 5% derates out of the delay arcs while it
 keeps them in the setup and hold checks. The figures above match only because
