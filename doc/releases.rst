@@ -2,7 +2,7 @@ Tulameen-VFU releases
 =====================
 
 Tulameen-VFU is a four-lane TSDF and label voxel fuser, built flat on ASAP7
-at 1,067 MHz in six levels that share the base's ports. A release is one
+at 1,067 MHz in seven levels that share the base's ports. A release is one
 commit of the sources. Every level is rebuilt from it in a clean clone with
 an empty build folder, signed off with ``make signoff`` and handed off with
 ``make handoff``. From release 1.1 on, sign-off runs with the release bars
@@ -47,6 +47,11 @@ Levels
        macros, on an outline of its own with the base's ports in the base's
        order
      - release 1.5 (run r32)
+   * - ``vfu_1333``
+     - revision 4 at 1,333 MHz for the chip variant with LPDDR5X-10667
+       memory, with four-flop handshake receivers on ``clk``, laid out anew
+       on revision 4's floorplan
+     - release 1.7 (run r38)
 
 Since release 1.3 every layout carries spare cells and decap.
 
@@ -64,10 +69,69 @@ release  commit       run  levels  make signoff    make handoff
 1.4      ``b1190e5``  r29  5       85 min 55 s     30 min 44 s
 1.5      ``761892a``  r32  6       112 min 44 s    37 min 5 s
 1.6      ``9376c5d``  r35  6       126 min 41 s    42 min 14 s
+1.7      ``4fe6b3d``  r38  7       147 min 58 s    under way
 =======  ===========  ===  ======  ==============  ==============
 
 Release 1.3's sign-off ran on ``880ac32``. Its hand-off needed two fixes,
 and the time given is that of the last hand-off run, on ``d8a543a``.
+
+
+Release 1.7
+-----------
+
+Release 1.7 is commit ``4fe6b3d`` of the sources. The commits after it add
+only notes, the README and the records of its run r38. It adds the 1,333 MHz
+grade ``vfu_1333`` of revision 4 with its hand-off views, moves each level's
+layout settings into a file of its own, and runs CI's seven levels side by
+side.
+
+``make signoff`` took 147 min 58 s for the seven levels with the release bars,
+and ``signoff run --release`` gave SIGNOFF PASS on ``vfu``, ``vfu_drop``,
+``vfu_eco``, ``vfu_1200``, ``vfu_lp``, ``vfu_x2`` and ``vfu_1333``. Every
+project check passed on each level and failed on its bad input. The final
+layouts of the six earlier levels are byte for byte those of release 1.6,
+and the grade's is that of run r37. ``make handoff`` and ``make
+handoff-bad`` ran after it (run r38). CI passed on a clean clone of
+``fef25dd``, which differs from the release in two constraint files, in
+15 min 7 s beside the first release run.
+
+Closed in release 1.7
+~~~~~~~~~~~~~~~~~~~~~
+
+- The 1,333 MHz grade ``vfu_1333`` (runs r36 and r37). Synthesized at
+  0.750 ns, revision 4 met every class of path at placement and on global
+  routes, so the pipeline and the latency of 10 cycles (7.5 ns) stay. Its
+  two handshake receivers on ``clk`` take a fourth flop for the MTBF bar at
+  1,333 MHz, which the ring does not see. It reads speed grade 2 in
+  ``ID``, signs off at +24.1 ps of setup and +10.1 ps of hold, and draws
+  107.7 mW on the workload (an estimate). ``make LEVEL=vfu_1333 mtbf``
+  passes every line.
+- RV-22. ``flow/settings.tcl`` holds the base's settings and reads
+  ``flow/levels/LEVEL.tcl`` last, with only that level's departures. A dump
+  of every setting matched the old file for the seven levels, and the six
+  earlier layouts came out byte for byte as before.
+- The derivative's die area is a locked limit, and its sign-off
+  configuration no longer repeats it as a goal.
+- The review of the grade's plan sections (D-25 to D-31) added the IR
+  estimate, the skew allowance of the MTBF figures and the grade's shift
+  constraints and limits before its sign-off build.
+
+Limits of release 1.7
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade has 546 hold cells, 290 of them between the update ports and R1
+where revision 4 has 15. Before the repair after the tree its update port
+paths missed by up to 8.5 ps at both FF and SS, which revision 4's 20 ps
+port register lead prevents. The cause was not found, and the derivative's
+fixed port delay cells were not adopted for it. A scratch build with them
+took no cell in the port classes and 354 hold cells at the two repairs
+against 546 (run r37). Its worst
+setup path, ``drain_ready`` into the fill and drain slot count, has
++24.1 ps in sign-off.
+
+The 1,200 MHz grade keeps 937 ps as the bound of its handshake crossings
+and reset input, longer than its 833 ps period, so that its layout stays
+as released. The 1,333 MHz grade bounds them by its own period.
 
 
 Release 1.6
@@ -227,10 +291,10 @@ Release 1.0 was commit ``9000c49``, with the base and the drop (run r15).
 Spares, decap, hold cells and the metal-only change
 ---------------------------------------------------
 
-These figures sit beside the targets in release 1.6 (run r35). Their rules
+These figures sit beside the targets in release 1.7 (run r38). Their rules
 are the plan's, or come from the change's patch, rather than from the
 specification. The layouts are byte for byte those of the runs that first
-made them (runs r23 to r34).
+made them (runs r23 to r37).
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +307,7 @@ made them (runs r23 to r34).
      - ``vfu_1200``
      - ``vfu_lp``
      - ``vfu_x2``
+     - ``vfu_1333``
    * - spare cells
      - by the plan's rule
      - 813 in 35 clusters
@@ -251,6 +316,7 @@ made them (runs r23 to r34).
      - 799
      - 797
      - 860 in 40 clusters
+     - 713 in 35 clusters
    * - decap (clock, SRAM, loop)
      - 11.0, 3.2, 1.4 pF
      - 12.3, 3.8, 1.7 pF
@@ -259,6 +325,7 @@ made them (runs r23 to r34).
      - 11.62, 3.26, 1.52 pF
      - 14.21, 3.57, 1.80 pF
      - 12.84, 4.91, 1.46 pF (SRAM target 4.1 pF)
+     - 11.89, 5.28, 1.93 pF (SRAM loads served first)
    * - hold cells in the final layout
      -
      - 1,287
@@ -267,6 +334,7 @@ made them (runs r23 to r34).
      - 1,648
      - 224
      - 143
+     - 546
    * - synchronizer MTBF at SS
      - 2.4 x 10^11 years each (plan)
      - handshakes and main resets meet it at 1,067 and 1,200 MHz; the
@@ -277,12 +345,15 @@ made them (runs r23 to r34).
      - every synchronizer meets it; the early reset output 1.6 x 10^24
        years
      - as revision 4
+     - every synchronizer meets it at 1,333 MHz with four-flop handshake
+       receivers; the early reset output 2.0 x 10^16 years
    * - ECO: cells added, removed, resized, moved; nets rerouted; layers
        held
      - targets from the patch: 0, 0, 0, 0; 56
      -
      -
      - 0, 0, 0, 0; 56; V4 to M7 (7 masks changed, 13 before)
+     -
      -
      -
      -
@@ -304,6 +375,8 @@ The run records behind the figures, besides the release runs:
 =====================  ==================================================
 runs                   what they give
 =====================  ==================================================
+r36, r37               the 1,333 MHz grade's trial and layout against
+                       revision 4 and the 1,200 MHz grade
 r33, r34               the derivative on its outline at 51%, its port hold
                        class and its layout against release 1.5
 r30, r31               the derivative's trial and layout against revision 4
@@ -331,6 +404,7 @@ level         picture
 ``vfu_1200``  ``doc/images/final_1200.png``
 ``vfu_lp``    ``doc/images/final_lp.png``
 ``vfu_x2``    ``doc/images/final_x2.png``
+``vfu_1333``  ``doc/images/final_1333.png``
 ============  ================================
 
 ``doc/images/eco_change.png`` and ``doc/images/eco_cells.png`` draw the
