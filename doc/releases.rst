@@ -69,7 +69,7 @@ release  commit       run  levels  make signoff    make handoff
 1.4      ``b1190e5``  r29  5       85 min 55 s     30 min 44 s
 1.5      ``761892a``  r32  6       112 min 44 s    37 min 5 s
 1.6      ``9376c5d``  r35  6       126 min 41 s    42 min 14 s
-1.7      ``4fe6b3d``  r38  7       147 min 58 s    under way
+1.7      ``4fe6b3d``  r38  7       147 min 58 s    44 min 9 s
 =======  ===========  ===  ======  ==============  ==============
 
 Release 1.3's sign-off ran on ``880ac32``. Its hand-off needed two fixes,
@@ -90,10 +90,12 @@ and ``signoff run --release`` gave SIGNOFF PASS on ``vfu``, ``vfu_drop``,
 ``vfu_eco``, ``vfu_1200``, ``vfu_lp``, ``vfu_x2`` and ``vfu_1333``. Every
 project check passed on each level and failed on its bad input. The final
 layouts of the six earlier levels are byte for byte those of release 1.6,
-and the grade's is that of run r37. ``make handoff`` and ``make
-handoff-bad`` ran after it (run r38). CI passed on a clean clone of
-``fef25dd``, which differs from the release in two constraint files, in
-15 min 7 s beside the first release run.
+and the grade's is that of run r37. ``make handoff`` read back all seven
+levels in 44 min 9 s, and ``make handoff-bad`` refused every damaged view
+(42) in 2 min 26 s. CI passed on a clean clone of the release in 10 min
+51 s alone on the machine, and on a clean clone of ``fef25dd``, which
+differs from the release in two constraint files, in 15 min 7 s beside the
+first release run.
 
 Closed in release 1.7
 ~~~~~~~~~~~~~~~~~~~~~
@@ -316,7 +318,7 @@ made them (runs r23 to r37).
      - 799
      - 797
      - 860 in 40 clusters
-     - 713 in 35 clusters
+     - 783 in 35 clusters
    * - decap (clock, SRAM, loop)
      - 11.0, 3.2, 1.4 pF
      - 12.3, 3.8, 1.7 pF

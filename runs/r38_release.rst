@@ -89,8 +89,23 @@ clock-pin slew, TT     33.1 ps    32.7 ps       32.7 ps      33.2 ps       27.1 
 Hand-off
 --------
 
-``make handoff`` and ``make handoff-bad`` ran after ``make signoff``; their
-results follow below once they end.
+``make handoff`` took 2,649 s (44 min 9 s, exit 0) and read back every view
+of the seven levels, spare maps included; ``make handoff-bad`` then refused
+all 42 damaged views (six kinds on each level) in 146 s (exit 0):
+
+::
+
+  handoff vfu: every view read back
+  handoff vfu_drop: every view read back
+  handoff vfu_eco: every view read back
+  handoff vfu_1200: every view read back
+  handoff vfu_lp: every view read back
+  handoff vfu_x2: every view read back
+  handoff vfu_1333: every view read back
+
+The grade's Liberty models agree with its block's own timing within 0.5 ps
+on every compared port at SS, TT and FF
+(``build/handoff/vfu_1333/accuracy.txt``).
 
 CI
 --
@@ -101,5 +116,11 @@ in 15 min 7 s (928 s): the base's floorplan 0 min 44 s, then ``vfu_x2``
 12 min 53 s, ``vfu_1333`` 14 min 3 s, ``vfu_lp`` 13 min 36 s, ``vfu_1200``
 13 min 24 s, ``vfu_drop`` 13 min 3 s, ``vfu_eco`` 9 min 34 s and ``vfu``
 12 min 22 s, side by side on two or three cores each. A CI run of
-``ad3e0b9`` beside the grade's sign-off took 16 min 23 s. The run alone on
-the idle machine follows the hand-off.
+``ad3e0b9`` beside the grade's sign-off took 16 min 23 s.
+
+After the hand-off, ``.ci/run`` on a clean clone of the release commit
+``4fe6b3d`` alone on the idle machine passed in 651 s (``make ci`` 10 min
+28 s): the base's floorplan 0 min 42 s, ``vfu_x2`` 8 min 37 s, ``vfu_1333``
+9 min 25 s, ``vfu_lp`` 9 min 21 s, ``vfu_1200`` 9 min 2 s, ``vfu_drop``
+8 min 47 s, ``vfu_eco`` 6 min 16 s and ``vfu`` 7 min 46 s. The seventh level
+added about 40 s to release 1.6's 630 s.

@@ -61,7 +61,7 @@ those of release 1.6. Each level was first signed off in:
 - `vfu_x2`, the derivative: release 1.5 (run r32), laid out again in 1.6 at 51% by the base's measure on a die 7.4% smaller, at 88.8 mW against 95.0 (run r34).
 - `vfu_1333`, revision 4 at 1,333 MHz, with the pipeline and latency of 10 cycles unchanged and four-flop handshake receivers for the MTBF bar: release 1.7 (runs r36, r37).
 - Design review RV-22 (each level's layout settings in one file) and D-25 to D-31: release 1.7 (runs r36 to r38).
-- CI runs the seven levels side by side, each on its own cores: `.ci/run` passed on a clean clone in 15 min 7 s beside the release run (run r38).
+- CI runs the seven levels side by side, each on its own cores: `.ci/run` passed on a clean clone of the release in 10 min 51 s alone, and of `fef25dd` in 15 min 7 s beside the first release run (run r38).
 
 ## Open
 
