@@ -15,7 +15,7 @@ switch [file rootname [file tail $::env(FLOW_STAGE)]] {
     # and removed (CTS-9357). That is the macro lead working as intended.
     check_run -allow CTS-9357 {placement timed}
   }
-  post_cts - global_route - decap - detail_route - fill - final - eco - eco_spares - eco_final - hold_cells - hold_trace {
+  post_cts - global_route - decap - detail_route - fill - final - eco - eco_spares - eco_final - hold_cells - hold_trace - port_clock {
     # The FF XOR and XNOR cells carry an extra non-unate arc that their SS
     # twins lack, and the timer passes it by (STA-1122). Their unate arcs
     # time the cells at FF as well. With two corners, checks that name no
@@ -35,7 +35,7 @@ switch [file rootname [file tail $::env(FLOW_STAGE)]] {
         # are routed by the next stages.
         check_run -allow [concat $allowed STA-3192] {placement clocked}
       }
-      global_route - decap - hold_trace { check_run -allow $allowed {placement clocked} }
+      global_route - decap - hold_trace - port_clock { check_run -allow $allowed {placement clocked} }
       default { check_run -allow $allowed {placement clocked routed route_violations antennas} }
     }
   }
