@@ -27,3 +27,20 @@ hold-trace: flow/hold_trace.tcl $(FLOW_SETTINGS) flow/load.tcl flow/corners.tcl
 	    || { tail -30 $(HOLD_FLOW)/hold_trace_$$repair.log; exit 1; }; \
 	done
 	@cat $(HOLD_FLOW)/reports/hold_trace_post_cts.txt $(HOLD_FLOW)/reports/hold_trace_global_route.txt
+
+# PORT CLOCK REPORT
+# The clock arrivals that the port budgets' hold checks compare: the
+# reference register of at_mean_arrival, the port registers and every
+# register, early and late at FF and SS, and the worst port hold paths with
+# both clock paths. The stage is a parameter (4_1_cts, the tree before any
+# repair, by default).
+PORT_CLOCK_STAGE ?= 4_1_cts
+.PHONY: port-clock
+
+port-clock: flow/port_clock.tcl $(FLOW_SETTINGS) flow/load.tcl flow/corners.tcl
+	@test -f $(HOLD_FLOW)/$(PORT_CLOCK_STAGE).odb || { echo "no $(PORT_CLOCK_STAGE).odb in $(HOLD_FLOW)"; exit 1; }
+	@mkdir -p $(HOLD_FLOW)/reports
+	@FLOW_BUILD=$(HOLD_FLOW) PORT_CLOCK_STAGE=$(PORT_CLOCK_STAGE) $(call PNR_STAGE,flow/port_clock.tcl) \
+	  > $(HOLD_FLOW)/port_clock_$(PORT_CLOCK_STAGE).log 2>&1 || { tail -30 $(HOLD_FLOW)/port_clock_$(PORT_CLOCK_STAGE).log; exit 1; }
+	@sed -n '1,/^== /p' $(HOLD_FLOW)/reports/port_clock_$(PORT_CLOCK_STAGE).txt | sed '$$d'
+	@grep "under the" $(HOLD_FLOW)/reports/port_clock_$(PORT_CLOCK_STAGE).txt
