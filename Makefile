@@ -204,9 +204,21 @@ floorplan-check-bad: $(FLOW_DIR)/$(PLACED_STAGE).odb checks/floorplan_check.tcl 
 	@if FLOORPLAN_DEF=$(FLOW_DIR)/floorplan_bad.def openroad -no_init -exit checks/floorplan_check.tcl \
 	  > $(FLOW_DIR)/floorplan_check_bad.log 2>&1; then echo "the floorplan check passed a bad layout"; exit 1; fi
 	@grep -E "^FAIL" $(FLOW_DIR)/floorplan_check_bad.log
-	@for section in spares decap $(if $(filter vfu_x2,$(LEVEL)),port_delay); do grep -q "^FAIL $$section:" $(FLOW_DIR)/floorplan_check_bad.log \
+	@for section in spares decap $(if $(filter vfu_x2 vfu_1200 vfu_1333,$(LEVEL)),port_delay); do grep -q "^FAIL $$section:" $(FLOW_DIR)/floorplan_check_bad.log \
 	  || { echo "the floorplan check did not fail the bad $$section"; exit 1; }; done
 	@echo "the floorplan check failed the bad layout, as it must"
+
+# LEVEL SETTINGS
+# The level's layout settings are read as a stage reads them, and a
+# misspelt level name must stop them.
+.PHONY: settings-check settings-check-bad
+settings-check: checks/settings_level.tcl $(FLOW_SETTINGS)
+	@FLOW_LEVEL=$(LEVEL) tclsh checks/settings_level.tcl
+
+settings-check-bad: checks/settings_level.tcl $(FLOW_SETTINGS)
+	@if FLOW_LEVEL=$(LEVEL)_misspelt tclsh checks/settings_level.tcl; then \
+	  echo "the settings took the misspelt level $(LEVEL)_misspelt"; exit 1; fi
+	@echo "the settings refused the misspelt level $(LEVEL)_misspelt, as they must"
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
@@ -290,7 +302,7 @@ $(CI_LOG_DIR)/vfu_eco.pass: eco-src
 	@touch $@
 
 # ONE LEVEL AT A TIME
-ci-level: ci-bench ci-flow equiv-ci ci-early floorplan-check floorplan-check-bad
+ci-level: settings-check settings-check-bad ci-bench ci-flow equiv-ci ci-early floorplan-check floorplan-check-bad
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_function_$(LEVEL)

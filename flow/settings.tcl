@@ -206,7 +206,12 @@ set hold_trace_keeps_routes 0     ;# time the global route stage on its saved ro
 
 # LEVEL
 # A later level's file holds only its departures from the settings above.
-if {[info exists ::env(FLOW_LEVEL)]
-    && [file exists [file join [file dirname [info script]] levels $::env(FLOW_LEVEL).tcl]]} {
-  source [file join [file dirname [info script]] levels $::env(FLOW_LEVEL).tcl]
+# The base level vfu has none; any other name without a file stops the
+# flow rather than lay that level out with the base's settings.
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) ne "vfu"} {
+  set level_file [file join [file dirname [info script]] levels $::env(FLOW_LEVEL).tcl]
+  if {![file exists $level_file]} {
+    error "settings: level $::env(FLOW_LEVEL) has no settings file $level_file"
+  }
+  source $level_file
 }
