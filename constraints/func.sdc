@@ -93,8 +93,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_32x46 */faker
 # The configuration request and the counter acknowledge enter the
 # synchronizers on clk. One core period bounds the skew between the request
 # and the data that it qualifies. Hold has no meaning across unrelated clocks.
-# The 1,333 MHz grade sets crossing_bound to its own period. The base's
-# period serves every other level, the 1,200 MHz grade included.
+# Each speed grade sets crossing_bound to its own period. The base's
+# period serves every other level.
 if {![info exists crossing_bound]} {
   set crossing_bound 937
 }
