@@ -39,20 +39,20 @@ vfu_1333,bench_latency_cycles,10
 vfu_1333,bench_updates_per_lane_cycle,1
 vfu_1333,bench_workload_end_ns,3435.8
 vfu_1333,bench_workload_start_ns,1185.8
-vfu_1333,cell_area_um2,5553.68
+vfu_1333,cell_area_um2,5551.04
 vfu_1333,core_area_um2,13423.3
 vfu_1333,die_area_um2,13939.2
 vfu_1333,excepted_endpoints,3450
 vfu_1333,exceptions,26
-vfu_1333,hold_slack_ns,0.010086
+vfu_1333,hold_slack_ns,0.010006
 vfu_1333,latency_spread_cycles,0
 vfu_1333,max_delays_ns,11.687
 vfu_1333,period_ns,0.75
-vfu_1333,power_mw,107.705
-vfu_1333,setup_slack_ns,0.024105
+vfu_1333,power_mw,108.175
+vfu_1333,setup_slack_ns,0.019898
 vfu_1333,synth_cells,31425
 vfu_1333,timed_endpoints,31383
-vfu_1333,wire_length_um,292782
+vfu_1333,wire_length_um,286222
 vfu_drop,bench_latency_cycles,10
 vfu_drop,bench_updates_per_lane_cycle,1
 vfu_drop,bench_workload_end_ns,4224
