@@ -21,20 +21,20 @@ vfu_1200,bench_latency_cycles,10
 vfu_1200,bench_updates_per_lane_cycle,1
 vfu_1200,bench_workload_end_ns,3786
 vfu_1200,bench_workload_start_ns,1287
-vfu_1200,cell_area_um2,5533.23
+vfu_1200,cell_area_um2,5418.34
 vfu_1200,core_area_um2,13423.3
 vfu_1200,die_area_um2,13939.2
 vfu_1200,excepted_endpoints,3446
 vfu_1200,exceptions,26
-vfu_1200,hold_slack_ns,0.01102
+vfu_1200,hold_slack_ns,0.008561
 vfu_1200,latency_spread_cycles,0
-vfu_1200,max_delays_ns,10.937
+vfu_1200,max_delays_ns,11.77
 vfu_1200,period_ns,0.833
-vfu_1200,power_mw,174.847
-vfu_1200,setup_slack_ns,0.034689
-vfu_1200,synth_cells,30454
-vfu_1200,timed_endpoints,31301
-vfu_1200,wire_length_um,288195
+vfu_1200,power_mw,174.846
+vfu_1200,setup_slack_ns,0.030526
+vfu_1200,synth_cells,30325
+vfu_1200,timed_endpoints,31299
+vfu_1200,wire_length_um,281909
 vfu_1333,bench_latency_cycles,10
 vfu_1333,bench_updates_per_lane_cycle,1
 vfu_1333,bench_workload_end_ns,3435.8
