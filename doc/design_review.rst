@@ -1211,3 +1211,56 @@ requirements and those sections alone, before the grade's sign-off build
      - The plan names the common shift constraints, the three corners
        and the grade's locked limits, and says where the period is set.
      - Sign-off of the grade in both modes at three corners (r37).
+
+Review of release 1.8
+---------------------
+
+Three findings came from a reading of release 1.7 with no flow run
+(RV-23 to RV-25).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - RV-23
+     - The 1,333 MHz grade's update port class took 290 hold cells where
+       revision 4 on the same floorplan takes 15, and the record gave no
+       cause; the 1,200 MHz grade took 887 there and 1,648 in all.
+     - medium
+     - Cause: the port budgets count from a reference register near the
+       mean whose clock arrives 136.0 ps early and 159.0 ps late at FF on
+       the grade (148.1 and 173.1 ps on the 1,200 MHz grade), and the
+       port registers' lead of 20 ps at SS is 8 ps at FF (none on the
+       1,200 MHz grade). A port path then needs about 39 ps of data
+       delay at FF and has 15 to 19 ps: on the tree, 271 of 276 update
+       ends of the grade, and all 276 of revision 4, were under the
+       margin (worst -8.5, -18.0 and, on the 1,200 MHz grade, -28.7 ps).
+       Revision 4's repair turned 353 of its 414 port buffers into delay
+       cells; the grade's turned 63 and padded 279 ends with new cells,
+       and the 1,200 MHz grade's, without delay cells, padded each with
+       two or three buffers. Fix: both grades take the derivative's fixed
+       delay cell on the update, fill and scan-in ports and its chain
+       order by clock leaf; the 1,200 MHz grade also takes revision 4's
+       lead, delay cells and missed-only repair.
+     - ``make port-clock`` and ``hold-trace`` on release 1.7's layouts
+       and on the trial (r39): no update or fill end under the margin on
+       the tree. Final layouts (r40): 197 hold cells on the 1,333 MHz
+       grade and 89 on the 1,200 MHz grade.
+   * - RV-24
+     - The 1,200 MHz grade bounded its handshake crossings and reset
+       input by 937 ps, longer than its 833 ps period.
+     - low
+     - The grade's constraints set ``crossing_bound`` to 833 ps.
+     - Sign-off of the grade (r40).
+   * - RV-25
+     - A misspelt level name was laid out with the base's settings,
+       because the settings read a level's file only if it exists.
+     - medium
+     - A level other than the base with no settings file stops the flow.
+     - ``make settings-check`` on every level and ``settings-check-bad``
+       with a misspelt name, in CI (r40, r41).

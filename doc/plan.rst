@@ -1079,6 +1079,94 @@ repair. A partial placement blockage of 55% over the channels was tried on
 revision 4. The placer treated it as a full blockage (8% in the channels)
 and setup at global routing fell to -178 ps, so it was dropped.
 
+Each level's hold design, with its hold cells in the final layout by the
+classes of ``make hold-report`` (scan shift, port to register, SRAM
+inputs, other). Every level clocks its SRAM pins 50 ps ahead of the
+registers (``macro_lead``). A fixed port cell is the ``HB4xp67`` of
+section Hold at the update and fill ports, on the update, fill and
+scan-in ports; a resized port buffer is one that the repair may turn
+into a delay cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 9 12 14 11 10 22
+
+   * - level
+     - SRAM clocks
+     - port register lead
+     - port inputs
+     - hold repair cells
+     - repair acts on
+     - scan chains
+     - hold cells (run)
+   * - ``vfu``
+     - free-running
+     - 0 ps
+     - buffer
+     - buffers
+     - ends within twice the margin
+     - by location
+     - 1,287: 237 / 836 / 13 / 201 (r38)
+   * - ``vfu_drop``
+     - free-running
+     - 0 ps
+     - buffer
+     - buffers
+     - ends within twice the margin
+     - by location
+     - 1,754: 297 / 1,006 / 25 / 426 (r38)
+   * - ``vfu_eco``
+     - the drop's layout, changed in metal
+     -
+     -
+     -
+     -
+     -
+     - the drop's 1,754 (r38)
+   * - ``vfu_1200``
+     - free-running (revision 3's RTL)
+     - 20 ps
+     - fixed delay cell
+     - delay cells, in setup repair too
+     - missed ends only
+     - by clock leaf
+     - 89: 53 / 7 / 2 / 27 (r40); 1,648 in r38
+   * - ``vfu_lp``
+     - gated in the RTL
+     - 20 ps
+     - buffer, resized by the repair
+     - delay cells
+     - missed ends only
+     - by location
+     - 224: 98 / 15 / 5 / 106 (r38)
+   * - ``vfu_x2``
+     - gated in the RTL
+     - 20 ps
+     - fixed delay cell
+     - delay cells, in setup repair too
+     - missed ends only
+     - by clock leaf
+     - 143: 65 / 4 / 2 / 72 (r38)
+   * - ``vfu_1333``
+     - gated in the RTL
+     - 20 ps
+     - fixed delay cell
+     - delay cells, in setup repair too
+     - missed ends only
+     - by clock leaf
+     - 197: 90 / 5 / 5 / 97 (r40); 546 in r38
+
+The speed grades take these layout settings in release 1.8 (design review
+RV-23). The 1,200 MHz grade has revision 3's RTL and so no SRAM clock
+gates; every other line of its design is a layout setting and applies to
+it. The port to register class counts every input port; in the grades it
+holds the ring inputs, ``drain_ready`` and ``scan_mode``, and one update
+input on the 1,333 MHz grade. The scan-in ports into the chain heads
+took 8 cells on the 1,333 MHz grade and 2 on the 1,200 MHz grade (scan
+shift class): the heads are not port registers and have no lead, so the
+fixed cell leaves them a few picoseconds under the margin at FF (run
+r39).
+
 Reset synchronizer
 ~~~~~~~~~~~~~~~~~~
 
