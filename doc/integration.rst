@@ -528,8 +528,8 @@ frozen until software writes ``CONTROL`` again.
 The chip variant with LPDDR5X-9600 memory takes ``vfu_1200`` in the same slot.
 It has revision 3's function, ports, pins, outline, SRAM macros and power
 grid, and its own layout. What changes for the chip is given below, from
-sign-off run r20. Its figures for power and IR drop are estimates, since the
-SRAM views are typical only.
+sign-off run r40 (its layout of release 1.8). Its figures for power and IR
+drop are estimates, since the SRAM views are typical only.
 
 .. list-table::
    :header-rows: 1
@@ -548,25 +548,34 @@ SRAM views are typical only.
      - the same in ps, so each neighbour's own side is 104 ps shorter
    * - ``clk`` insertion delay at SS (register arrivals)
      - see section Clocks
-     - 227.9 to 244.1 ps
+     - 237.8 to 268.4 ps
    * - port registers from the mean clock
      - within 46.85 ps (5% of the period)
-     - within 41.65 ps, 8.8 ps at worst in sign-off
+     - within 41.65 ps, 22.5 ps at worst, input port registers 20 ps
+       early as on revision 4
+   * - update, fill and scan-in inputs
+     - a port buffer
+     - each drives one fixed delay cell (``HB4xp67``), whose pin load the
+       Liberty models give
+   * - handshake crossings and ``rst_n``, bound
+     - 937 ps
+     - 833 ps, one core period
    * - power at TT on the workload
      - 155.9 mW
-     - 174.0 mW, 142.4 mW of it in the SRAMs
+     - 174.8 mW, 142.5 mW of it in the SRAMs
    * - SRAM power in the IR analysis
      - 1.2 and 0.3 mW a macro
      - 1.35 and 0.34 mW a macro
    * - static IR drop, VDD / VSS
      - 1.65% / 1.40%
-     - 1.85% / 1.57%
+     - 1.85% / 1.58%
    * - speed grade field, ``ID`` bits 3:2
      - 0
      - 1
    * - scan chains
      - revision 3's stitch record
-     - the grade's own record (17 chains, 866 shifts)
+     - the grade's own record (17 chains ordered by clock leaf, 872
+       shifts)
 
 The ring clock, scan shift at 10 ns, the resets and every register rule are
 the same. Software tells the grades apart by the speed grade field, and
@@ -705,8 +714,8 @@ The chip variant with LPDDR5X-10667 memory takes ``vfu_1333`` in revision
 4's slot. It has revision 4's ports, pins, outline, SRAM macros, power grid,
 function, latency in cycles, register map, reset edges and port timing in
 absolute terms, and its own layout. What changes for the chip is given
-below, from sign-off run r37 (power and IR drop are estimates, since the
-SRAM views are typical only).
+below, from sign-off run r40, its layout of release 1.8 (power and IR drop
+are estimates, since the SRAM views are typical only).
 
 .. list-table::
    :header-rows: 1
@@ -725,14 +734,18 @@ SRAM views are typical only).
      - the same in ps, so each neighbour's own side is 187 ps shorter
    * - ``clk`` insertion delay at SS (register arrivals)
      - see section Clocks
-     - 226.2 to 256.3 ps
+     - 251.2 to 283.0 ps
    * - port registers from the mean clock
      - within 46.85 ps (5% of the period)
-     - within 37.5 ps, 20.9 ps at worst in sign-off, input port registers
-       20 ps early as on revision 4
+     - within 37.5 ps, 25.0 ps at worst, input port registers 20 ps
+       early as on revision 4
+   * - update, fill and scan-in inputs
+     - a port buffer
+     - each drives one fixed delay cell (``HB4xp67``), whose pin load the
+       Liberty models give
    * - power at TT on the workload
      - 86.5 mW, 57.8 mW of it in the SRAMs
-     - 107.7 mW, 71.5 mW of it in the SRAMs
+     - 108.2 mW, 71.5 mW of it in the SRAMs
    * - SRAM power in the IR analysis
      - 1.2 and 0.3 mW a macro
      - 1.5 and 0.375 mW a macro
@@ -747,7 +760,8 @@ SRAM views are typical only).
      - four flops, within 6 cycles (4.5 ns)
    * - scan chains
      - 17, its own record
-     - 17, core chains of 403 to 404 flops, its own record
+     - 17, core chains of 403 to 404 flops ordered by clock leaf, its own
+       record
 
 The ring clock, scan shift at 10 ns, the resets and every register rule are
 revision 4's. The extra synchronizer flop is not seen at the ring: the core's
@@ -828,8 +842,11 @@ The models of ``shift`` give the same figures at SS and FF, and the scan
 ports agree to the same 0.4 ps. The models of revision 2 agree with its block
 to within 0.4 ps on the same ports. In release run r21 the models of revision 3 and of
 the 1,200 MHz grade agreed with their blocks to within 0.5 ps and 0.3 ps, and
-the models of the 1,333 MHz grade agree with its block to within 0.5 ps at SS,
-TT and FF (``build/handoff/vfu_1333/accuracy.txt``, run r38). The remaining
+the models of the 1,333 MHz grade agreed with its block to within 0.5 ps at SS,
+TT and FF (``build/handoff/vfu_1333/accuracy.txt``, run r38). On the grades'
+layouts of release 1.8 the models agree with the blocks to within 0.5, 0.4
+and 0.4 ps at SS, TT and FF on the 1,200 MHz grade and 0.6, 0.5 and 0.4 ps
+on the 1,333 MHz grade, in both modes (hand-off of run r40). The remaining
 difference is the model's table interpolation.
 
 The model writer leaves the block's 5% derates out of the delay arcs while it
