@@ -37,3 +37,5 @@ r35,9376c5d,GDS and hand-off (six levels),+40.1 / +29.5 / +29.5 / +34.7 / +34.9 
 r36,e5375a1,placement and global route (vfu_1333 trial at 0.750 ns),+19.2 placed / +18.6 at global routing (flow estimate); +23.2 in a trial sign-off,0,+12.0 (flow estimate); +8.8 (trial sign-off),0,0,39047,5459.2,"revision 4 synthesized at 0.750 ns with only the ID field changed (31,057 cells): every path class met at placement and on global routes, no RTL change for timing; SLVT 8.6%; utilization 57.2%; decap check failed on the SRAM kind (2.94 of 3.20 pF), fixed by serving the SRAM loads first; trial sign-off passed every check but record (108.3 mW, IR 2.04%)"
 r37,d72b6f1,GDS (vfu_1333),+24.1 (sign-off),0,+10.1 (sign-off),0,0,36660,5553.7,"1,333 MHz grade with four-flop handshake receivers: SIGNOFF PASS with record and then with the release bars; 107.7 mW (SRAMs 71.5); IR 2.04 / 1.24%; latency 10 cycles; 546 hold cells (290 on the update ports); make mtbf passes 21 lines; own checks pass and fail their bad inputs"
 r38,4fe6b3d,GDS and hand-off (seven levels),+40.1 / +29.5 / +29.5 / +34.7 / +34.9 / +81.4 / +24.1 (sign-off),0,+11.0 / +11.9 / +11.9 / +11.0 / +8.8 / +9.2 / +10.1 (sign-off),0,0,33711 / 36855 / 36855 / 36853 / 35491 / 36532 / 36660,5050 / 5506 / 5506 / 5533 / 5436 / 5600 / 5554,"release 1.7 from a clean checkout: make signoff with --release 147 min 58 s (SIGNOFF PASS on all seven levels; own checks pass and fail their bad inputs; six earlier DEFs byte-identical to r35, vfu_1333 to r37); vfu_1333 at 0.750 ns with four-flop handshake receivers, 107.7 mW; RV-22 proven by the identical layouts; a run of fef25dd stopped on revision 3's spare constraints and a run of ea47a03 was stopped by a misdirected kill"
+r39,c814319,placement and global route (vfu_1200 and vfu_1333 hold trial),+41.4 / +15.6 placed; +18.9 / +10.9 at global routing (flow estimate),0,+12.1 / +12.0 (flow estimate),0,,38202 / 39520,5400.7 / 5491.6,"causes on release 1.7's layouts (make port-clock, hold-trace): reference register's derate spread 23 to 25 ps at FF against a lead of 8 ps there (none on vfu_1200); fixed HB4xp67 on update, fill and scan-in ports, chains by clock leaf, delay cells in setup repair, and on vfu_1200 also the 20 ps lead and missed-only repair: no update or fill end under the margin on the tree; hold cells 63 + 26 and 140 + 57; a second attempt leading the chain heads took 460 cells after the tree and was dropped"
+r40,c814319,GDS (vfu_1200 and vfu_1333),+30.5 / +19.9 (sign-off),0,+8.6 / +10.0 (sign-off),0,0,35163 / 36610,5418 / 5551,"both grades SIGNOFF PASS with record and then with the release bars; hold cells 89 (1,648 in r38) and 197 (546); power 174.8 and 108.2 mW; vfu_1200 crossings bounded by 833 ps; make mtbf passes on vfu_1333 and fails on vfu_1200's early reset output (revision 3 RTL, as before); models within 0.6 ps of the blocks"
