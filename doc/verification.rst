@@ -479,6 +479,12 @@ revision 3 (sections Revision 2 and Revision 3), traced there. The draw is
 the same mutants, since the grade's RTL differs from revision 3's in one
 constant.
 
+In release 1.8 the grade was laid out again with its hold designed in (run
+r40), with its RTL and bench unchanged and its crossings bounded by its own
+period. Sign-off's gate-level runs passed all 24 items and its equivalence
+check all 6 on the new netlist, and the project's scan shift check flushed
+the 17 chains, now ordered by clock leaf (872 shifts).
+
 Spares and revision 3 from spares
 ---------------------------------
 
@@ -731,7 +737,15 @@ Coverage and mutants run on the grade's RTL in sign-off: 99.8% of lines and
 survivors are revision 4's five, the same mutants at the same lines
 (section Revision 4). ``make LEVEL=vfu_1333 macro-clock-check`` passes with
 revision 4's probe and fails both of its bad copies, and the reset check
-runs with four core synchronizer stages.
+runs with four core synchronizer stages. Laid out again in release 1.8
+(run r40), the grade passed the same 24 gate-level items and 6 equivalence
+items on its new netlist, and the scan shift check flushed its 17 chains,
+now ordered by clock leaf (872 shifts).
+
+Each stage reads ``flow/settings.tcl`` and the level's own file of
+departures. ``make settings-check`` reads them for the level as a stage
+does, and ``make settings-check-bad`` gives a misspelt level name, which
+must stop them (design review RV-25); CI runs both on every level.
 
 
 Running
