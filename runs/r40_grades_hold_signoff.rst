@@ -4,7 +4,7 @@ r40: both speed grades signed off with hold by design
 ``vfu_1333`` and ``vfu_1200`` were laid out from commit ``c814319``
 (the trial of run r39, taken on to detailed routing unchanged) by ``make
 LEVEL=... backend`` at eight threads, ``vfu_1333`` on cores 0 to 7 and
-``vfu_1200`` on cores 7 to 14 (144 s and 146 s from global routing). Later
+``vfu_1200`` on cores 7 to 14 (146 s and 144 s from global routing). Later
 commits up to the release's change no value that either build reads.
 ``make LEVEL=... signoff-record`` wrote each grade's row (11 min 12 s and
 12 min 43 s), and ``make LEVEL=... signoff-level SIGNOFF_FLAGS=--release``
