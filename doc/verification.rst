@@ -745,7 +745,9 @@ now ordered by clock leaf (872 shifts).
 Each stage reads ``flow/settings.tcl`` and the level's own file of
 departures. ``make settings-check`` reads them for the level as a stage
 does, and ``make settings-check-bad`` gives a misspelt level name, which
-must stop them (design review RV-25); CI runs both on every level.
+must stop them (design review RV-25). CI runs both on the six levels that
+it lays out; revision 3's CI level only synthesizes its patched RTL and
+does not run them.
 
 
 Running
