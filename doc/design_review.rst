@@ -1262,5 +1262,5 @@ Three findings came from a reading of release 1.7 with no flow run
        because the settings read a level's file only if it exists.
      - medium
      - A level other than the base with no settings file stops the flow.
-     - ``make settings-check`` on every level and ``settings-check-bad``
-       with a misspelt name, in CI (r40, r41).
+     - ``make settings-check`` and ``settings-check-bad`` (a misspelt
+       name), in CI on the six levels that it lays out (r41).
