@@ -101,8 +101,10 @@ count (about 0.3 uW each), and the layouts did not get cheaper in power:
 the 1,333 MHz grade reads 0.5 mW more, mostly clock (its tree took 26 more
 buffers and an insertion delay 25 to 29 ps longer), and the 1,200 MHz
 grade the same total with 0.6 mW more clock and 0.6 mW less
-combinational. We did not look into why the tree builder made the longer
-trees. Setup stays positive in both modes, hold at both corners, and the
+combinational. The tree builder gave the 1,333 MHz grade's ``clk`` tree
+nine levels against eight and the 1,200 MHz grade's 701 buffers against
+663 in nine levels (its logs); we did not look into why it did so for
+these placements. Setup stays positive in both modes, hold at both corners, and the
 register spread and port register windows are inside their limits; the
 1,200 MHz grade's lead of 20 ps shows as its larger spread.
 
