@@ -70,10 +70,67 @@ release  commit       run  levels  make signoff    make handoff
 1.5      ``761892a``  r32  6       112 min 44 s    37 min 5 s
 1.6      ``9376c5d``  r35  6       126 min 41 s    42 min 14 s
 1.7      ``4fe6b3d``  r38  7       147 min 58 s    44 min 9 s
+1.8      ``7c1e146``  r41  7       146 min 24 s    49 min 47 s
 =======  ===========  ===  ======  ==============  ==============
 
 Release 1.3's sign-off ran on ``880ac32``. Its hand-off needed two fixes,
 and the time given is that of the last hand-off run, on ``d8a543a``.
+
+
+Release 1.8
+-----------
+
+Release 1.8 is commit ``7c1e146`` of the sources. The commits after it add
+only notes, the README and the records of its run r41. It lays out both
+speed grades again with their hold designed in, bounds the 1,200 MHz
+grade's crossings by its own period, and stops the flow on a level name
+without a settings file.
+
+``make signoff`` took 146 min 24 s for the seven levels with the release bars,
+and ``signoff run --release`` gave SIGNOFF PASS on ``vfu``, ``vfu_drop``,
+``vfu_eco``, ``vfu_1200``, ``vfu_lp``, ``vfu_x2`` and ``vfu_1333``. Every
+project check passed on each level and failed on its bad input. The final
+layouts of ``vfu``, ``vfu_drop``, ``vfu_eco``, ``vfu_lp`` and ``vfu_x2``
+are byte for byte those of release 1.7, and the grades' are those of run
+r40. ``make handoff`` read back all seven levels in 49 min 47 s, and ``make
+handoff-bad`` refused every damaged view (42) in 2 min 46 s. CI passed on a
+clean clone of the release in 10 min 40 s beside the release run and in
+12 min 38 s alone on the machine afterwards.
+
+Closed in release 1.8
+~~~~~~~~~~~~~~~~~~~~~
+
+- RV-23. The grades' port hold class has a stated cause: the hold check
+  sets the reference register's early, derated clock against the port
+  register's late one, 23 to 25 ps apart at FF, and a 20 ps lead at SS is
+  8 ps there, so a port path needs about 39 ps of data delay at FF and has
+  15 to 19 ps. Revision 4's repair happened to turn its port buffers into
+  delay cells; the grade's padded instead (run r39). Both grades now take
+  the derivative's fixed delay cell on the update, fill and scan-in ports
+  and its chain order by clock leaf, and the 1,200 MHz grade revision 4's
+  lead, delay cells and missed-only repair. Hold cells: 89 against 1,648
+  on ``vfu_1200`` and 197 against 546 on ``vfu_1333``; no fill port cell
+  and one update port cell (on the margin) in the two (run r40).
+- RV-24. The 1,200 MHz grade bounds its crossings and ``rst_n`` by
+  833 ps.
+- RV-25. A level other than the base with no settings file stops the
+  flow; ``make settings-check-bad`` sees a misspelt name refused in CI.
+- The plan's section Hold cells and channel density gives each level's
+  hold design and count in one table.
+
+Limits of release 1.8
+~~~~~~~~~~~~~~~~~~~~~
+
+The grades' scan-in ports still take 8 and 2 hold cells, since the chain
+heads have no lead; leading them at the tree took 460 cells after the tree
+in a scratch build and was not adopted (run r39). Both grades' trees came
+out with more buffers (748 against 722 and 701 against 663) and 0.6 mW
+more clock power, so total power did not fall (108.2 against 107.7 mW,
+and 174.8 mW as before); why the tree builder made them so was not looked
+into. The 1,333 MHz grade's setup fell from +24.1 to +19.9 ps (R6 to R7
+products) and its west inputs keep +81.3 ps after the delay cells. ``make
+LEVEL=vfu_1200 mtbf`` still fails on revision 3's early reset output
+(4.4 x 10^5 years at 1,200 MHz), which only an RTL change can mend.
 
 
 Release 1.7
@@ -293,10 +350,10 @@ Release 1.0 was commit ``9000c49``, with the base and the drop (run r15).
 Spares, decap, hold cells and the metal-only change
 ---------------------------------------------------
 
-These figures sit beside the targets in release 1.7 (run r38). Their rules
+These figures sit beside the targets in release 1.8 (run r41). Their rules
 are the plan's, or come from the change's patch, rather than from the
 specification. The layouts are byte for byte those of the runs that first
-made them (runs r23 to r37).
+made them (runs r23 to r40).
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +372,7 @@ made them (runs r23 to r37).
      - 813 in 35 clusters
      - 782
      - 782, 25 used
-     - 799
+     - 766
      - 797
      - 860 in 40 clusters
      - 783 in 35 clusters
@@ -324,19 +381,19 @@ made them (runs r23 to r37).
      - 12.3, 3.8, 1.7 pF
      - 11.15, 3.69, 1.46 pF
      - the drop's
-     - 11.62, 3.26, 1.52 pF
+     - 12.45, 3.88, 1.76 pF
      - 14.21, 3.57, 1.80 pF
      - 12.84, 4.91, 1.46 pF (SRAM target 4.1 pF)
-     - 11.89, 5.28, 1.93 pF (SRAM loads served first)
+     - 12.51, 5.26, 1.90 pF (SRAM loads served first)
    * - hold cells in the final layout
-     -
+     - none; the plan's hold design for each level
      - 1,287
      - 1,754
      - the drop's
-     - 1,648
+     - 89 (1,648 before release 1.8)
      - 224
      - 143
-     - 546
+     - 197 (546 before release 1.8)
    * - synchronizer MTBF at SS
      - 2.4 x 10^11 years each (plan)
      - handshakes and main resets meet it at 1,067 and 1,200 MHz; the
@@ -377,6 +434,8 @@ The run records behind the figures, besides the release runs:
 =====================  ==================================================
 runs                   what they give
 =====================  ==================================================
+r39, r40               the speed grades' hold causes, trial and layouts
+                       against release 1.7
 r36, r37               the 1,333 MHz grade's trial and layout against
                        revision 4 and the 1,200 MHz grade
 r33, r34               the derivative on its outline at 51%, its port hold
