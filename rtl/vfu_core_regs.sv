@@ -82,9 +82,11 @@ module vfu_core_regs #(
 
   assign config_take = config_req_sync && !config_ack_q;
 
+  // Reset to 1 so that a request raised before the reset ended is never
+  // taken: the ring drops it and sends a fresh copy once this falls.
   always_ff @(posedge clk) begin
     if (reset) begin
-      config_ack_q <= 1'b0;
+      config_ack_q <= 1'b1;
     end else begin
       config_ack_q <= config_req_sync;
     end

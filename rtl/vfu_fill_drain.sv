@@ -300,7 +300,8 @@ module vfu_fill_drain #(
       if (return_header_q) begin
         push_data_q <= {OPCODE_EVICT, command_lane_q, command_index_q, lane_table_data, return_flag_q, 8'd0, 1'b1};
       end else begin
-        push_data_q <= lane_voxel_data;
+        // A voxel word carries marker 0 whatever the memory holds.
+        push_data_q <= {lane_voxel_data[63:1], 1'b0};
       end
     end
   end

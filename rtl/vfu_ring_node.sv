@@ -252,9 +252,11 @@ module vfu_ring_node #(
   assign counter_take = counter_req_sync && !counter_ack_q;
   assign counter_number = counter_hold[34:32];
 
+  // Reset to 1 so that a request raised before the reset ended is never
+  // taken: the core drops it and sends a fresh copy once this falls.
   always_ff @(posedge clk) begin
     if (reset) begin
-      counter_ack_q <= 1'b0;
+      counter_ack_q <= 1'b1;
     end else begin
       counter_ack_q <= counter_req_sync;
     end

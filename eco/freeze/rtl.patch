@@ -38,7 +38,7 @@ diff -ruN a/rtl/vfu_core_regs.sv b/rtl/vfu_core_regs.sv
    logic [LANES-1:0] enable_q;
    logic [6:0]       band_q;
    logic [7:0]       cap_q;
-@@ -75,6 +77,7 @@
+@@ -79,6 +81,7 @@
    assign config_configured = config_hold[15 + LANES];
    assign config_clear_miss = config_hold[16 + LANES +: LANES];
    assign config_clear_sat = config_hold[16 + 2 * LANES +: LANES];
@@ -46,7 +46,7 @@ diff -ruN a/rtl/vfu_core_regs.sv b/rtl/vfu_core_regs.sv
  
    assign config_take = config_req_sync && !config_ack_q;
  
-@@ -90,11 +93,13 @@
+@@ -96,11 +99,13 @@
    always_ff @(posedge clk) begin
      if (reset) begin
        configured_q <= 1'b0;
@@ -60,7 +60,7 @@ diff -ruN a/rtl/vfu_core_regs.sv b/rtl/vfu_core_regs.sv
        enable_q <= config_enable;
        band_q <= config_band;
        cap_q <= config_cap;
-@@ -117,14 +122,15 @@
+@@ -123,14 +128,15 @@
    assign configured = configured_q;
  
    // EVENT COUNTERS
@@ -79,7 +79,7 @@ diff -ruN a/rtl/vfu_core_regs.sv b/rtl/vfu_core_regs.sv
          miss_count_q[lane] <= miss_count_q[lane] + 32'd1;
        end
      end
-@@ -133,8 +139,8 @@
+@@ -139,8 +145,8 @@
        if (reset) begin
          sat_count_q[lane] <= '0;
        end else if (clear_sat_q[lane]) begin
