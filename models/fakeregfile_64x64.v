@@ -13,6 +13,14 @@ module fakeregfile_64x64 (
 
   reg [63:0] mem [0:63];
 
+  // POWER-UP CONTENTS
+  // Random, as an SRAM's are, so that no output may rest on a word never written.
+  integer word;
+  initial begin
+    for (word = 0; word < 64; word = word + 1)
+      mem[word] = {$random, $random};
+  end
+
   // WRITE PORT
   always @(posedge wclk) begin
     if (wen_in)
