@@ -281,7 +281,8 @@ holds a command back until the traffic stops. It takes one command at a time.
 
 ``fill_ready`` is driven from a flop and can fall one edge after the buffer
 behind it fills. It stays low during a core reset and while the core is
-unconfigured. ``drain_ready`` may fall at any edge without loss. The beat
+unconfigured. ``drain_ready`` may fall at any edge without loss, and once
+``drain_valid`` is high, it and ``drain_data`` hold until the beat is taken. The beat
 framing is given in the Tulameen-VFU interface, section Fill and drain.
 
 

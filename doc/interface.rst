@@ -257,7 +257,8 @@ update with either, or both, counts once in the lane's saturation counter.
 Normalized output
 -----------------
 
-The record of a hit is formed from the new word ``(S', W', entries)``:
+The record of a hit is formed from the new word as stored (``S'`` as its low
+16 bits, ``W'``, entries):
 
 - ``weight = W'``.
 - ``distance = 0`` when ``W' = 0``. Otherwise
@@ -339,7 +340,8 @@ Fill and drain run on ``clk`` and are meant for the gaps between depth frames.
 A beat moves at a rising edge at which the port's valid and ready are both
 high. ``fill_ready`` is driven from a flop, so it can fall one edge after the
 buffer behind it fills. ``drain_data`` is registered, and ``drain_ready`` may
-fall at any edge without loss.
+fall at any edge without loss. Once ``drain_valid`` is high, it and
+``drain_data`` hold until the beat is taken.
 
 Fill beats are headers or voxel words. Bit 0 is the marker, 1 in a header and
 0 in a voxel word.
@@ -375,12 +377,17 @@ Commands:
 - A header with the opcode 00 or 11, or for a lane at or above ``LANES``, is
   dropped.
 
-One command completes its memory accesses before the next header is taken. A
+One command completes its memory accesses before the next header is taken.
+Counting only cycles in which its lane holds no valid update in the stages
+before the payload write, the engine takes a header within 16 cycles of its
+beat and of the end of the previous command, and completes an install within
+32 cycles of its last word. With its lane idle and ``drain_ready`` high, an
+evict's nine drain beats leave within 32 cycles of its header. A
 voxel word (marker 0) that arrives while the engine waits for a header is
 dropped, so a stream that was cut by a reset finds its framing again at the
 next header. A header (marker 1) that arrives in place of an install's voxel
-word ends that install with the brick left invalid, and starts the new
-command. The manager must send again, from its header, any command that was
+word ends that install with the brick left invalid, after writing the words
+taken before it and the new tag and handle, and starts the new command. The manager must send again, from its header, any command that was
 cut by a core reset.
 
 The updates own the memory ports of their lane. The engine moves a word into or
@@ -470,7 +477,9 @@ case. Software sets ``configured`` after it has written the other registers.
 
 - A configuration write takes effect in the core within 12 ``ring_clk``
   periods of the ring edge that served it. All fields of one copy take effect
-  at one ``clk`` edge.
+  at one ``clk`` edge. A copy that takes effect at edge M is used from the
+  cycle after M, so an update sampled at M reads the old lane enable and an
+  event applied at M the old freeze.
 - A lane's enable is read when an update is sampled. A disabled lane drops new
   updates, and finishes those already taken.
 - ``BAND`` is used in the first cycle after an update's sampling edge and
@@ -487,11 +496,14 @@ its value.
 
 - A counter read from the ring is at most 64 ``ring_clk`` periods old. Its value
   lies between the count at that age and the count at the read.
-- A core reset restarts the round robin at the first counter. A read within
-  64 ``ring_clk`` periods after a core reset ends can still return the value
-  mirrored before that reset, and where core resets follow one another closer
+- A core reset restarts the round robin at the first counter. A read during a
+  core reset, or within 64 ``ring_clk`` periods after it ends, can still return
+  the value mirrored before that reset, and where core resets follow one another closer
   than that, the value from before the first of them.
-- A clear takes effect in the core within 12 ``ring_clk`` periods. The event
+- A clear takes effect in the core within 12 ``ring_clk`` periods. A clear
+  that has not taken effect when a core reset begins, or that is served during
+  the reset, either has no effect after the reset or takes effect within 12
+  ``ring_clk`` periods after the reset ends, and which one is free. The event
   of the cycle in which it takes effect is counted after the clear, so no event
   is lost.
 - The mirror of a cleared counter shows the old value until the next copy of

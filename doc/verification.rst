@@ -173,9 +173,10 @@ reading below.
   must be low from the third.
 - A counter read with fresh at 0 must return data 0, and a read of a
   reserved address must return fresh at 0.
-- The specification gives no time for the engine to finish a command. With the
-  lanes idle for 40 cycles after the last beat is taken, all commands must
-  have finished and drained.
+- The engine's times for a command (Tulameen-VFU interface, section Fill and
+  drain) are checked only as one looser bound: with the lanes idle for 40
+  cycles after the last beat is taken, all commands must have finished and
+  drained.
 - One counter copy takes at least three ``ring_clk`` edges, so no more than
   three counters turn fresh in the first eight edges after a ring reset.
 - Only the spacing of the configuration reads is visible at the ports. The
