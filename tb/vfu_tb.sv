@@ -672,6 +672,8 @@ module vfu_tb;
       known = model.expected_drain_known.pop_front();
       if (known == 2 && beat !== expected)
         fail($sformatf("drain beat %h, expected %h", beat, expected));
+      if (known == 0 && beat[0] !== 1'b0)
+        fail($sformatf("drain voxel word %h with marker 1", beat));
       if (known == 1 && ((beat ^ expected) & ~(64'h007F_FFFF_FFFF_FC00)) != 0)
         fail($sformatf("drain header %h, expected %h outside the tag and handle", beat, expected));
     end

@@ -454,6 +454,12 @@
     bit [32:0] coord;
     bit [63:0] words[8];
     configure('1, 127, 255);
+
+    // an evict of an index never written since power-up drains voxel words with
+    // marker 0, whatever the payload memory held at power-up
+    drain_ready_percent = 100;
+    evict(0, 0);
+    settle();
     fill_valid_percent = 60;
     drain_ready_percent = 70;
     install_bricks(8, 0);
@@ -710,6 +716,37 @@
     wait_landed();
     install_bricks(2, 0);
     settle();
+
+    // A core reset of about 100 ring periods with CONTROL rewritten to configured 0
+    // 20 periods into it and an install offered before the release: the core leaves
+    // the reset unconfigured, takes every update as a miss and no fill beat.
+    configure(4'b0101, 30, 200);
+    wait_landed();
+    set_traffic(100);
+    background_reads = 0;
+    wait_cycles(100);
+    begin
+      real start;
+      real stop;
+      start = clear_of_edges($realtime + 0.3);
+      #(start - $realtime);
+      rst_n = 0;
+      wait_ring_cycles(20);
+      ring_write(ADDR_CONTROL, 32'h0000_000F);
+      ring_read(ADDR_CONTROL);
+      wait_ring_cycles(70);
+      install(1, random_coord(6), 0);
+      stop = clear_of_edges(start + 100.0 * RING_PERIOD_NS);
+      #(stop - $realtime);
+      rst_n = 1;
+    end
+    for (int i = 0; i < times(6); i++) begin
+      wait_ring_cycles(20);
+      ring_read(ADDR_CONTROL);
+    end
+    ring_flush();
+    configure('1, 127, 255);
+    settle();
     set_traffic(0);
   endtask
 
@@ -778,6 +815,24 @@
       else
         reconfigure_after_ring_reset();
       wait_cycles(100);
+    end
+
+    // Ring resets of 100 to 250 periods while every lane misses in every cycle with
+    // CAP at 1, then a counter read at every ring edge: a read is fresh 0 until the
+    // counter's next copy, and at most 64 ring periods old from then on.
+    configure('1, 60, 1);
+    hit_percent = 0;
+    set_traffic(100);
+    wait_cycles(300);
+    for (int trial = 0; trial < times(3); trial++) begin
+      ring_flush();
+      @(posedge ring_clk);
+      pulse_resets(0, 1, 0.5 + trial * 2.1, (trial == 0) ? 100.0 * RING_PERIOD_NS :
+                   (trial == 1) ? 194.0 * RING_PERIOD_NS : 250.0 * RING_PERIOD_NS);
+      for (int i = 0; i < times(90); i++)
+        ring_read((i % 8 < LANES) ? ADDR_MISS + 8'(i % 8) : ADDR_SAT + 8'(i % 8 - LANES));
+      ring_flush();
+      reconfigure_after_ring_reset();
     end
     set_traffic(0);
   endtask

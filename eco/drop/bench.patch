@@ -273,7 +273,7 @@ diff -ruN a/tb/vfu_tb.sv b/tb/vfu_tb.sv
      model.store_hit(lane, u, chosen);
      if (chosen.saturated)
        model.count_event(LANES + lane, entry.sample, 1);
-@@ -851,6 +866,8 @@
+@@ -853,6 +868,8 @@
        drain_seen.push_back(drain_data);
        drain_seen_cycle.push_back(cycle + 1);
        drain_beats_seen++;
@@ -282,7 +282,7 @@ diff -ruN a/tb/vfu_tb.sv b/tb/vfu_tb.sv
      end
    endfunction
  
-@@ -1042,6 +1059,8 @@
+@@ -1044,6 +1061,8 @@
        expected.fresh = 1'b0;
      if (out !== expected)
        fail($sformatf("ring frame %h out, expected %h (in %h)", out, expected, e.in));
@@ -291,7 +291,7 @@ diff -ruN a/tb/vfu_tb.sv b/tb/vfu_tb.sv
    endfunction
  
    function automatic void ring_reset_onset();
-@@ -1249,6 +1268,8 @@
+@@ -1251,6 +1270,8 @@
      u.weight = 8'(weight);
      u.label = 8'(label);
      u.confidence = 4'(rand32());
@@ -300,7 +300,7 @@ diff -ruN a/tb/vfu_tb.sv b/tb/vfu_tb.sv
      return u;
    endfunction
  
-@@ -1407,6 +1428,8 @@
+@@ -1409,6 +1430,8 @@
      stretch_end = NEVER / 2;
      stretch_records = 0;
      halved_records = 0;
@@ -309,7 +309,7 @@ diff -ruN a/tb/vfu_tb.sv b/tb/vfu_tb.sv
      miss_records = 0;
      fill_valid_driven = 0;
      fill_ready_seen = 0;
-@@ -1417,6 +1440,9 @@
+@@ -1419,6 +1442,9 @@
      drain_stall_beat = -1;
      drain_stall_left = 0;
      drain_beats_seen = 0;
@@ -364,7 +364,7 @@ diff -ruN a/tb/vfu_tb_tests.svh b/tb/vfu_tb_tests.svh
        if (captured[3].size() == 8) begin
          for (int offset = 0; offset < times(8); offset++)
            expect_field($sformatf("offset %0d top class", offset), captured[3][offset].top_class, top_classes[offset]);
-@@ -904,8 +911,300 @@
+@@ -959,8 +966,300 @@
      settle();
    endtask
  
@@ -667,7 +667,7 @@ diff -ruN a/tb/vfu_tb_tests.svh b/tb/vfu_tb_tests.svh
        "workload": test_workload();
        "directed": test_directed();
        "fusion": test_fusion();
-@@ -917,6 +1216,20 @@
+@@ -972,6 +1271,20 @@
        "resets": test_resets();
        "random": test_random();
        "landing": test_landing();

@@ -220,7 +220,7 @@ diff -ruN a/tb/vfu_tb.sv b/tb/vfu_tb.sv
    endfunction
  
    // DRAIN CHECKING
-@@ -1204,16 +1240,20 @@
+@@ -1206,16 +1242,20 @@
        @(negedge ring_clk);
    endtask
  
@@ -243,7 +243,7 @@ diff -ruN a/tb/vfu_tb.sv b/tb/vfu_tb.sv
      ring_flush();
      background_reads = saved;
      wait_ring_cycles(13);
-@@ -1431,6 +1471,9 @@
+@@ -1433,6 +1473,9 @@
      count_halved_records = 0;
      runner_up_records = 0;
      miss_records = 0;
@@ -256,7 +256,7 @@ diff -ruN a/tb/vfu_tb.sv b/tb/vfu_tb.sv
 diff -ruN a/tb/vfu_tb_tests.svh b/tb/vfu_tb_tests.svh
 --- a/tb/vfu_tb_tests.svh
 +++ b/tb/vfu_tb_tests.svh
-@@ -811,6 +811,8 @@
+@@ -866,6 +866,8 @@
        pulse_resets(core, ring, 0.15, RESET_MIN_NS);
        release_time = $realtime;
        if (ring) begin
@@ -265,7 +265,7 @@ diff -ruN a/tb/vfu_tb_tests.svh b/tb/vfu_tb_tests.svh
          ring_flush();
          configure(4'b1111, 90, 120);
        end
-@@ -883,7 +885,10 @@
+@@ -938,7 +940,10 @@
              install(lane, random_coord(index), chance(20));
            end
          end
@@ -277,7 +277,7 @@ diff -ruN a/tb/vfu_tb_tests.svh b/tb/vfu_tb_tests.svh
          5: ring_write(chance(50) ? ADDR_MISS + 8'(rand_range(0, 3)) : ADDR_SAT + 8'(rand_range(0, 3)), rand32());
          6: begin
            @(posedge ring_clk);
-@@ -1174,7 +1179,7 @@
+@@ -1229,7 +1234,7 @@
      drain_ready_percent = 100;
  
      read_register(ADDR_ID, frame);
@@ -286,7 +286,7 @@ diff -ruN a/tb/vfu_tb_tests.svh b/tb/vfu_tb_tests.svh
      expect_field("ID fresh", frame.fresh, 1);
      expect_field("ID error", frame.error, 0);
  
-@@ -1198,11 +1203,408 @@
+@@ -1253,11 +1258,408 @@
      set_traffic(100);
      wait_cycles(20);
      read_register(ADDR_ID, frame);
@@ -696,7 +696,7 @@ diff -ruN a/tb/vfu_tb_tests.svh b/tb/vfu_tb_tests.svh
    task automatic run_one(string name);
      case (name)
        "workload": test_workload();
-@@ -1219,6 +1621,9 @@
+@@ -1274,6 +1676,9 @@
        "drop_counts": test_drop_counts();
        "drop_entries": test_drop_entries();
        "drop_events": test_drop_events();
