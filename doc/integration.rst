@@ -230,13 +230,16 @@ own clock for both its assertion and its release, so both clocks must run
 while either reset is low. The core reset's minimum includes the time that
 the ring side needs to see the core's handshake halves cleared. Neither
 release has to come first, because each handshake sender waits for its
-partner's signal to be low after its own reset. At power-up we hold both
+partner's signal to be low after its own reset, and each receiver takes no
+request raised before its own reset ended. At power-up we hold both
 resets low for at least 40 ns with both clocks running, and then release them
 in either order.
 
 - **Core reset alone.** The brick tables are emptied and the counters
   restart from 0. The core is then unconfigured until a configuration copy
-  with ``configured`` set lands, within 12 ``ring_clk`` periods. Meanwhile
+  with ``configured`` set lands, within 12 ``ring_clk`` periods. The first
+  copy after the reset is made after it ends, from the ring registers as they
+  are then, so a write served during the reset is the one that counts. Meanwhile
   every lane is enabled, ``fill_ready`` stays low and every update returns a
   miss record at the fixed latency.
 - **Ring reset alone.** The core keeps its configuration and its traffic. The

@@ -746,7 +746,9 @@ table by a core reset because its valid flop is cleared.
 - **Core reset alone.** ``fill_ready`` falls one ``clk`` edge before the
   buffers behind it are cleared, so no fill beat is taken into logic in reset.
   After the reset the core is unconfigured until the next configuration copy
-  with ``configured`` set lands, within 12 ``ring_clk`` periods. While
+  with ``configured`` set lands, within 12 ``ring_clk`` periods. The first
+  copy after the reset is made after the reset ends, from the ring registers
+  as they are then. While
   unconfigured, all lanes are enabled, ``fill_ready`` is low and each update
   returns a miss record at the fixed latency. An update sampled at the first
   edge after the reset ends is taken. The counters restart from 0 and the ring
@@ -759,7 +761,8 @@ table by a core reset because its valid flop is cleared.
 - **Both.** The block returns to its state after power-up.
 
 Each handshake sender waits, after its own reset, until it sees the partner's
-signal low before it raises a request, so a reset of one side never pairs a new
+signal low before it raises a request, and each receiver takes no request
+raised before its own reset ended, so a reset of one side never pairs a new
 request with an old acknowledge.
 
 Scan

@@ -225,8 +225,10 @@ periods in all.
   specification's 64. With three lanes the figure is 6 x 6 + 3 = 39.
 
 After a reset each sender waits until it sees the partner's signal at 0
-before it raises a request. A reset of one side alone then cannot pair a new
-request with an old acknowledge.
+before it raises a request. Each receiver's acknowledge flop resets to 1, so
+that a request held across the receiver's reset is never taken: the sender
+drops it and makes a fresh copy once the acknowledge falls. A reset of one
+side alone then cannot pair a new request with an old acknowledge.
 
 Synchronizer MTBF
 ~~~~~~~~~~~~~~~~~

@@ -38,7 +38,10 @@ These checks hold in each cycle once a reset has acted:
   within the widest band up to the rounding of the reciprocal (``127*W/2048``
   steps of 1/1024). The model flags any fused word that breaks
   ``|S| <= 127*W`` when the word before it kept the rule.
-- Drained headers and words equal the model's, in order.
+- Drained headers and words equal the model's, in order, and a drained voxel
+  word whose contents the model does not know (never installed, or lost in a
+  core reset) has marker 0. The payload SRAM models power up with random
+  contents, so such a word's other bits are random.
 - Each ring frame leaves at the edge that takes it, served or unchanged as the
   register map says.
 - A counter read must equal the count at some cycle no more than 64
@@ -107,8 +110,9 @@ stretch (``workload_start_ns``, ``workload_end_ns``) for the power window.
        and changing caps.
      - DR-2, Fusion
    * - ``+test=fill +seed=2``
-     - ``drain_ready`` low in each of the nine beats of an evict, and once
-       with updates in the stall. Back-pressure on both ports under traffic.
+     - An evict of an index never written since power-up. ``drain_ready``
+       low in each of the nine beats of an evict, and once with updates in
+       the stall. Back-pressure on both ports under traffic.
        Updates to the index of an evict and an install while their headers go
        in. Stray words, ignored opcodes, an install cut by a header and a
        brick off its fold.
@@ -123,6 +127,10 @@ stretch (``workload_start_ns``, ``workload_end_ns``) for the power window.
      - Core reset alone in mid-traffic at ten ring phases with lane 2
        disabled, band 50 and cap 100. Installs cut by the reset and sent
        again, fill beats offered while the reset falls, and a long reset.
+       A reset of 100 ring periods with ``CONTROL`` rewritten to
+       ``configured`` 0 twenty periods into it and an install offered before
+       the release, with traffic on every lane: the core must stay
+       unconfigured and take no fill beat.
      - DR-5, Resets
    * - ``+test=counter_reset +seed=5``
      - 96 minimum-length core resets, each placed one cycle later after the
@@ -133,7 +141,9 @@ stretch (``workload_start_ns``, ``workload_end_ns``) for the power window.
    * - ``+test=ring_reset +seed=6``
      - Ring reset alone in mid-traffic with nonzero counters, and each
        counter read from the first edge after it. The core keeps its
-       configuration, and a new configuration follows.
+       configuration, and a new configuration follows. Ring resets of 100,
+       194 and 250 periods while every lane misses in every cycle at cap 1,
+       with a counter read at every ring edge after each.
      - DR-7, Resets
    * - ``+test=resets +seed=7``
      - Power-up with both resets at 40 ns, then 96 minimum-length resets of
