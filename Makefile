@@ -15,7 +15,8 @@ LANES ?= 4
 # LEVELS
 # The base level vfu builds from the committed sources. The final RTL drop,
 # vfu_drop, builds by the same rules from its patched copy (eco/drop.mk), in
-# folders of its own and on the base's floorplan.
+# folders of its own and on the base's floorplan, and so does every later
+# level from its own copy.
 LEVEL ?= vfu
 ifeq ($(LEVEL),vfu)
 DESIGN_JSON := design.json
@@ -26,10 +27,6 @@ LEVEL_BUILD := build/drop
 else ifeq ($(LEVEL),vfu_eco)
 DESIGN_JSON := build/eco/design.json
 LEVEL_BUILD := build/eco
-# Revision 3 has no placement of its own: checks of a placed layout take
-# its final one, and those of a layout without a tree the drop's.
-PLACED_STAGE := 6_final
-TREELESS_STAGE := build/drop/flow/3_4_detail
 else ifeq ($(LEVEL),vfu_1200)
 DESIGN_JSON := build/grade/design.json
 LEVEL_BUILD := build/grade
@@ -163,12 +160,10 @@ equiv-ci: $(FLOW_DIR)/equiv/report.json
 $(eval $(call digest_rule,3_2_stitch_functional_v,flow/write_netlist.tcl))
 $(FLOW_DIR)/3_2_stitch_functional.v: $(FLOW_DIR)/3_2_stitch.checked $(DIGEST_DIR)/3_2_stitch_functional_v.sha256
 	$(call run_stage,3_2_netlist,write_netlist)
-ifneq ($(LEVEL),vfu_eco)
 $(eval $(call digest_rule,equiv_report_json,tools/equiv.sh))
 $(FLOW_DIR)/equiv/report.json: $(FLOW_DIR)/3_2_stitch_functional.v $(DIGEST_DIR)/equiv_report_json.sha256
 	@echo "stage equivalence"
 	@$(EQUIV_RUN) $(FLOW_DIR) $< $(LANES) $(RTL_FILES) > $(FLOW_DIR)/equiv.log 2>&1 || { tail -30 $(FLOW_DIR)/equiv.log; exit 1; }
-endif
 
 $(eval $(call digest_rule,3_3_repair_odb,flow/repair.tcl $(FLOW_COMMON)))
 $(FLOW_DIR)/3_3_repair.odb: $(FLOW_DIR)/3_2_stitch.checked $(DIGEST_DIR)/3_3_repair_odb.sha256
@@ -235,9 +230,8 @@ SIGNOFF_DIR := build/signoff
 CI_CORES ?= 12
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
-# The drop runs the same targets in a second make, once its sources are
-# patched and the base's floorplan DEF exists. Revision 3 runs those that
-# need no routed drop (eco/freeze_flow.mk).
+# Each later level runs the same targets in a second make, once its sources
+# are patched and the base's floorplan DEF exists.
 DROP_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_drop
 ECO_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_eco
 GRADE_MAKE = $(MAKE) --no-print-directory LEVEL=vfu_1200
@@ -297,8 +291,8 @@ $(CI_LOG_DIR)/vfu_1333.pass: grade1333-src $(CI_LOG_DIR)/floorplan.pass
 	@$(CI_RUN) vfu_1333 ci-level
 	@touch $@
 
-$(CI_LOG_DIR)/vfu_eco.pass: eco-src
-	@$(CI_RUN) vfu_eco ci-eco-level
+$(CI_LOG_DIR)/vfu_eco.pass: eco-src $(CI_LOG_DIR)/floorplan.pass
+	@$(CI_RUN) vfu_eco ci-level
 	@touch $@
 
 # ONE LEVEL AT A TIME
@@ -315,8 +309,8 @@ ci-early: $(FLOW_DIR)/3_2_stitch.checked
 ci-drop: drop-src build/flow/2_5_power.odb
 	@$(DROP_MAKE) ci-level
 
-ci-eco: eco-src
-	@$(ECO_MAKE) ci-eco-level
+ci-eco: eco-src build/flow/2_5_power.odb
+	@$(ECO_MAKE) ci-level
 
 ci-grade: grade-src build/flow/2_5_power.odb
 	@$(GRADE_MAKE) ci-level
@@ -334,7 +328,6 @@ include checks/checks.mk
 include eco/drop_loop.mk
 include eco/drop.mk
 include eco/freeze.mk
-include eco/freeze_flow.mk
 include grade/grade.mk
 include lp/lp.mk
 include x2/x2.mk
@@ -348,8 +341,7 @@ include flow/mtbf.mk
 
 # The whole flow to GDS, the ECO stage, the sign-off command and the
 # project's own checks, each also seen to fail its bad input, for the base,
-# the drop, revision 3, whose ECO reads the drop's routed database and
-# sign-off parasitics, the 1,200 MHz grade, revision 4, the derivative
+# the drop, revision 3, the 1,200 MHz grade, revision 4, the derivative
 # with 64 bricks a lane and the 1,333 MHz grade, whose frozen check reads
 # revision 4's final layout. From a clean checkout it rebuilds every result. A
 # failure of one level does not stop the next one that can run, so that all
@@ -359,9 +351,8 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-level || failed="$$failed vfu"; \
-	if $(MAKE) --no-print-directory drop-src build/flow/2_5_power.odb && $(DROP_MAKE) signoff-level; then \
-	  $(MAKE) --no-print-directory eco-src && $(ECO_MAKE) signoff-level || failed="$$failed vfu_eco"; \
-	else failed="$$failed vfu_drop vfu_eco"; fi; \
+	$(MAKE) --no-print-directory drop-src build/flow/2_5_power.odb && $(DROP_MAKE) signoff-level || failed="$$failed vfu_drop"; \
+	$(MAKE) --no-print-directory eco-src build/flow/2_5_power.odb && $(ECO_MAKE) signoff-level || failed="$$failed vfu_eco"; \
 	$(MAKE) --no-print-directory grade-src build/flow/2_5_power.odb && $(GRADE_MAKE) signoff-level || failed="$$failed vfu_1200"; \
 	$(MAKE) --no-print-directory lp-src build/flow/2_5_power.odb && $(LP_MAKE) signoff-level || failed="$$failed vfu_lp"; \
 	$(MAKE) --no-print-directory x2-src && $(X2_MAKE) signoff-level || failed="$$failed vfu_x2"; \

@@ -50,12 +50,9 @@ $(FLOW_DIR)/5_3_fill.odb: $(FLOW_DIR)/5_2_route.odb $(DIGEST_DIR)/5_3_fill_odb.s
 	$(call run_stage,5_3_fill,fill)
 
 # The final stage writes the database, DEF, netlist and SPEF together.
-# Revision 3 makes them by its ECO stage instead (eco/freeze_flow.mk).
-ifneq ($(LEVEL),vfu_eco)
 $(eval $(call digest_rule,6_final_odb,flow/final.tcl $(BACKEND_COMMON)))
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_fill.odb $(DIGEST_DIR)/6_final_odb.sha256
 	$(call run_stage,6_final,final)
-endif
 
 $(eval $(call digest_rule,6_final_gds,flow/gds_merge.py))
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(DIGEST_DIR)/6_final_gds.sha256
@@ -79,7 +76,6 @@ eco:
 # Insertion delay and skew by clock, gated branch, port registers and
 # macros, on the extracted final layout at each corner. The bad-input test
 # runs it on the placed layout, which has no tree, and must see it fail.
-# Revision 3 takes the drop's, since it has no placement of its own.
 TREELESS_STAGE ?= $(FLOW_DIR)/3_4_detail
 clock-tree-check: $(FLOW_DIR)/6_final.odb checks/clock_tree.tcl
 	@rm -f $(FLOW_DIR)/reports/clock_tree.txt

@@ -157,9 +157,8 @@ endef
 # MODE
 # $(1) level, $(2) mode
 # The grades read their functional constraints through a file that sets
-# the clock and then reads the common one, and revision 3 through files
-# that add its spare flops' exceptions.
-handoff_sdc = constraints/$(2)$(if $(filter vfu_1200-func,$(1)-$(2)),_1200)$(if $(filter vfu_1333-func,$(1)-$(2)),_1333)$(if $(filter vfu_eco,$(1)),_eco).sdc
+# the clock and then reads the common one.
+handoff_sdc = constraints/$(2)$(if $(filter vfu_1200-func,$(1)-$(2)),_1200)$(if $(filter vfu_1333-func,$(1)-$(2)),_1333).sdc
 
 define handoff_mode
 # The models are written from the constraints without their driving cells,

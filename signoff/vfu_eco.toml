@@ -1,11 +1,5 @@
-include = ["signoff/vfu_eco.limits.toml", "signoff/vfu_eco_frozen.toml"]
+include = "signoff/vfu_eco.limits.toml"
 design = "build/eco/design.json"
-
-# The exceptions of the spare flops that became new registers. CI's early
-# check of the synthesized netlist, which has no spares, reads
-# constraints/eco_spares_none.sdc in their place.
-[vars]
-spare_sdc = "constraints/eco_spares.sdc"
 
 [files]
 synth = "build/eco/flow/1_synth.v"
@@ -13,15 +7,13 @@ def = "build/eco/flow/6_final.def"
 gds = "build/eco/flow/6_final.gds"
 
 # MODES
-# The second file repeats the exceptions of the registers that spare flops
-# became, for the spares' own names (generated, make eco-frozen-config).
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc", "$spare_sdc"]
+sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc", "$spare_sdc"]
+sdc = ["constraints/shift.sdc"]
 
 # MACROS
 [[macro]]
@@ -69,5 +61,8 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # FROZEN
-# The [frozen] table, its except list and the ECO's targets are written
-# from the ECO stage's results into the second included file.
+# Revision 3 is laid out on the base's final floorplan.
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "revision 3 keeps the base's outline and pin placement"
