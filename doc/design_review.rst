@@ -1264,3 +1264,52 @@ Three findings came from a reading of release 1.7 with no flow run
      - A level other than the base with no settings file stops the flow.
      - ``make settings-check`` and ``settings-check-bad`` (a misspelt
        name), in CI on the six levels that it lays out (r41).
+
+Review of release 1.9
+---------------------
+
+Two findings came from the layout runs of release 1.9 (RV-26 and RV-27).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - RV-26
+     - The change from spares, which made revision 3 on the drop's routed
+       layout up to release 1.8, failed on the drop's new layout in three
+       ways. A spare AO21's ``B`` pin was boxed in by another net's M2 jog
+       over it and its M3 above and below it, so branches to ``B`` and
+       ``A2`` could land on one M2 track only, and the router left them
+       shorted. Each branch is handed its anchor's landing as movable
+       wiring while the splice keeps that landing on the old net; the
+       router left one landing (a 4.5 um M3 run) and routed another new
+       net through its space, a short in the final layout. And cut ends of
+       touched nets left spacing, end-of-line and minimum-area faults.
+     - medium, for any later metal-only change
+     - None in the change from spares: revision 3 is laid out anew from
+       its RTL on the base's floorplan, like the drop. A later metal-only
+       change must first hold each branch's landing where the router can
+       use no other net, check a spare's pin access before it is chosen,
+       and repair cut ends. The include, scripts and generated files of
+       the change stay in the tree and run at ``7c1e146``.
+     - Run r42: three ECO runs on the new drop, the first with the short
+       at the boxed-in pin, the second with the router called four times
+       (no change), the third with that spare set aside (six faults in the
+       final layout); then revision 3 laid out anew, SIGNOFF PASS.
+   * - RV-27
+     - The bench has twelve runs, sign-off's most, so the three new cases
+       of release 1.9 could not be runs of their own.
+     - low
+     - Each case ends or starts a run of the same subject: the long core
+       reset ends ``core_reset``, the long ring resets end
+       ``ring_reset``, and the evict of a never-written index starts
+       ``fill``, which moves the rest of that run's random draws. Every
+       earlier case of each run still runs.
+     - Run r42: the new bench fails on every level with the RTL before
+       the mend (core_reset, ring_reset, fill and both random runs) and
+       passes with it.

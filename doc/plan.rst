@@ -562,6 +562,13 @@ from the placement of run r06 and fixed there, so the core is smaller than the
 Counter freeze ECO
 ------------------
 
+From release 1.9, revision 3 is laid out from its RTL like the drop
+(section Revision 3 laid out anew). This section and the sections Revision 3
+from spares and Wiring of the metal-only change describe the ECO that made
+it in releases 1.1 to 1.8. Its make include (``eco/freeze_flow.mk``), its
+scripts and its generated sign-off files stay in the tree, are no longer
+read, and run at commit ``7c1e146``.
+
 Revision 3 (level ``vfu_eco``) adds the counter freeze of the interface
 specification to revision 2 as a functional ECO on the drop's routed and
 signed-off database. The drop's RTL, patches and scripts stay as they are, so
@@ -679,6 +686,27 @@ cells moved        none, the layout's cells are locked               0
 nets rerouted      the patch's 51 touched nets, 3.24 for each        166
 =================  ================================================  =====
 
+Revision 3 laid out anew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The handshake and marker mend of release 1.9 changes the shared RTL, so the
+drop is laid out again and its masks change. The spare ECO on the drop's new
+layout failed in run r42. The router shorted two branches on a spare AO21
+whose ``B`` pin another net's M2 and M3 wiring boxes in. With that spare set
+aside, the final layout kept six router faults. One was a short: the router
+had left a branch's anchor landing, which the kept wiring still holds, and
+routed another new net through its space. The others were spacing, end of
+line and minimum-area faults at the cut ends of touched nets. Neither fault
+of the wiring rule had shown on the drop's earlier layout.
+
+Revision 3 is therefore synthesized from its RTL (the drop's with the
+freeze patches) and laid out by the flow of every other level, with the
+drop's level settings, on the base's floorplan. Its sign-off configuration
+holds ports, pins, pin order and outline to the base's final layout, as the
+drop's does, and the frozen floorplan check holds its macros and supply
+grid to it. It now has a placement, scan chains and spare cells of its own,
+and a later change to it can again be made from its spares.
+
 
 1,200 MHz grade
 ---------------
@@ -727,8 +755,9 @@ Spare cells and decoupling capacitance
 
 From release 1.3 every laid-out level (``vfu``, ``vfu_drop``, ``vfu_1200``)
 carries spare cells for metal-only changes and decap cells beside its
-sharpest switching loads. ``vfu_eco`` inherits both from the drop, and is
-made from the drop's spares (section Revision 3 from spares). The outline,
+sharpest switching loads. Up to release 1.8 ``vfu_eco`` inherited both from
+the drop and was made from the drop's spares (section Revision 3 from
+spares); from release 1.9 it carries its own. The outline,
 pins, macros, taps and supply grid stay as frozen.
 
 Spare cells
@@ -1035,8 +1064,8 @@ Hold cells and channel density
 
 Each hold cell of revision 3's layouts was traced (``make hold-trace``) to
 its start and end, its mode, the corners where its path missed the margin
-and the slack that the repair saw. The drop, as rebuilt in this release,
-holds 1,754 hold cells (145.3 um2): 1,229 from the repair after the tree
+and the slack that the repair saw. The drop's layout of release 1.7 (run
+r38) held 1,754 hold cells (145.3 um2): 1,229 from the repair after the tree
 and 525 from the repair at global routing. They fall into four causes.
 
 - Input ports into R1 and the fill port registers (802 and 193 cells after
@@ -1108,7 +1137,7 @@ into a delay cell.
      - buffers
      - ends within twice the margin
      - by location
-     - 1,287: 237 / 836 / 13 / 201 (r38)
+     - 1,817: 224 / 1,050 / 4 / 539 (r42); 1,287 in r38
    * - ``vfu_drop``
      - free-running
      - 0 ps
@@ -1116,15 +1145,15 @@ into a delay cell.
      - buffers
      - ends within twice the margin
      - by location
-     - 1,754: 297 / 1,006 / 25 / 426 (r38)
+     - 1,357: 206 / 819 / 11 / 321 (r42); 1,754 in r38
    * - ``vfu_eco``
-     - the drop's layout, changed in metal
-     -
-     -
-     -
-     -
-     -
-     - the drop's 1,754 (r38)
+     - free-running
+     - 0 ps
+     - buffer
+     - buffers
+     - ends within twice the margin
+     - by location
+     - 1,702: 302 / 837 / 10 / 553 (r42); the drop's 1,754 in r38
    * - ``vfu_1200``
      - free-running (revision 3's RTL)
      - 20 ps
@@ -1132,7 +1161,7 @@ into a delay cell.
      - delay cells, in setup repair too
      - missed ends only
      - by clock leaf
-     - 89: 53 / 7 / 2 / 27 (r40); 1,648 in r38
+     - 118: 49 / 6 / 3 / 60 (r42); 89 in r40
    * - ``vfu_lp``
      - gated in the RTL
      - 20 ps
@@ -1140,7 +1169,7 @@ into a delay cell.
      - delay cells
      - missed ends only
      - by location
-     - 224: 98 / 15 / 5 / 106 (r38)
+     - 234: 133 / 42 / 0 / 59 (r42); 224 in r38
    * - ``vfu_x2``
      - gated in the RTL
      - 20 ps
@@ -1148,7 +1177,7 @@ into a delay cell.
      - delay cells, in setup repair too
      - missed ends only
      - by clock leaf
-     - 143: 65 / 4 / 2 / 72 (r38)
+     - 332: 45 / 6 / 0 / 281 (r42); 143 in r38
    * - ``vfu_1333``
      - gated in the RTL
      - 20 ps
@@ -1156,18 +1185,20 @@ into a delay cell.
      - delay cells, in setup repair too
      - missed ends only
      - by clock leaf
-     - 197: 90 / 5 / 5 / 97 (r40); 546 in r38
+     - 151: 101 / 6 / 1 / 43 (r42); 197 in r40
 
 The speed grades take these layout settings in release 1.8 (design review
 RV-23). The 1,200 MHz grade has revision 3's RTL and so no SRAM clock
 gates; every other line of its design is a layout setting and applies to
 it. The port to register class counts every input port; in the grades it
-holds the ring inputs, ``drain_ready`` and ``scan_mode``, and one update
-input on the 1,333 MHz grade. The scan-in ports into the chain heads
-took 8 cells on the 1,333 MHz grade and 2 on the 1,200 MHz grade (scan
-shift class): the heads are not port registers and have no lead, so the
-fixed cell leaves them a few picoseconds under the margin at FF (run
-r39).
+holds the ring inputs, ``drain_ready`` and ``scan_mode``. In release
+1.8's layouts the scan-in ports into the chain heads took 8 cells on the
+1,333 MHz grade and 2 on the 1,200 MHz grade (scan shift class): the heads
+are not port registers and have no lead, so the fixed cell leaves them a
+few picoseconds under the margin at FF (run r39). Release 1.9's layouts
+were counted by class only (run r42). The derivative's other class moved
+from 72 to 281 cells with its new placement, as its register classes have
+before.
 
 Reset synchronizer
 ~~~~~~~~~~~~~~~~~~

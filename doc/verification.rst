@@ -359,8 +359,10 @@ It is one of revision 3's own checks in ``make signoff``, and its bad input,
 miss counters' increment, on which it fails at the first frozen edge with an
 event (1,746 errors).
 
-Revision 3's layout is an ECO on the drop's (the plan, section Counter freeze
-ECO), so its gates are not a synthesis of the RTL. Sign-off's equivalence
+Up to release 1.8 revision 3's layout was an ECO on the drop's (the plan,
+section Counter freeze ECO), so its gates were not a synthesis of the RTL;
+from release 1.9 it is synthesized and laid out from its RTL, and the
+paragraph below describes the releases before. Sign-off's equivalence
 check proves its final netlist against the patched RTL. Before the layout
 run, the patch finder applies its patch to the drop's final netlist and
 simulates the result against the new synthesis at every register input and
@@ -508,8 +510,8 @@ only the next flop's scan input, so in function they are invisible at the
 ports; the project's equivalence check of each stitched netlist passes with
 them.
 
-Revision 3 is now a metal-only change on the drop's spares. Its function is
-checked before the layout at two points:
+From release 1.3 to 1.8 revision 3 was a metal-only change on the drop's
+spares. Its function was checked before the layout at two points:
 
 - The patch finder's check (``make eco-patch-check``) simulates the drop's
   layout with the rectification patch, and then with the patch mapped onto
@@ -521,8 +523,10 @@ checked before the layout at two points:
 - Sign-off's equivalence check of the final netlist against the synthesized
   revision 3, and its RTL check against revision 3's RTL, are the proof.
 
-The scan shift check runs on every level, ``vfu_eco`` included. Revision 3's
-chains are the drop's, since its spare flops were stitched from the start.
+The scan shift check runs on every level, ``vfu_eco`` included. Up to
+release 1.8 revision 3's chains were the drop's, since its spare flops were
+stitched from the start; from release 1.9 they are its own (872 shifts,
+run r42).
 
 Release 1.3 has one RTL change: the handshake synchronizers that ``clk``
 receives take a third flop (design review S-11), so the core acts on a ring
@@ -756,9 +760,8 @@ now ordered by clock leaf (872 shifts).
 Each stage reads ``flow/settings.tcl`` and the level's own file of
 departures. ``make settings-check`` reads them for the level as a stage
 does, and ``make settings-check-bad`` gives a misspelt level name, which
-must stop them (design review RV-25). CI runs both on the six levels that
-it lays out; revision 3's CI level only synthesizes its patched RTL and
-does not run them.
+must stop them (design review RV-25). CI runs both on all seven levels,
+each of which it now lays out to placement.
 
 
 Running
