@@ -184,8 +184,7 @@ $(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/3_4_detail.odb $(DIGEST_DIR)/reports
 
 # The check holds the layout and the flow settings to the floorplan, scan,
 # spare and decap targets, on the layout after decap insertion, the first
-# that has all of them. The bad-input test must see it fail. Revision 3 has
-# no layout stages of its own, so its final layout is held.
+# that has all of them. The bad-input test must see it fail.
 PLACED_STAGE ?= 5_1_decap
 
 floorplan-check: $(FLOW_DIR)/$(PLACED_STAGE).odb checks/floorplan_check.tcl

@@ -120,6 +120,7 @@ set spare_gates {
 set spare_flop SDFHx1_ASAP7_75t_R
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_firm 0                  ;# legalize at the spare stage and hold the spares there
 
 # DECOUPLING CAPACITANCE
 # The rule of the Tulameen-VFU plan, section Decoupling capacitance: each

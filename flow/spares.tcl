@@ -156,4 +156,19 @@ dict for {type count} $counts {
 }
 puts "spares: $spare_total cells in all, on a grid of $columns x $tile_rows tiles"
 
+# A level with spare_firm legalizes every cell now and fixes the spares
+# where that leaves them, so that later legalizations move other cells
+# round them and the clusters stay as compact as they are here.
+if {$spare_firm} {
+  detailed_placement
+  set firm 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      incr firm
+    }
+  }
+  puts "spares: $firm spare cells legalized and held FIRM"
+}
+
 save_stage 3_1_spares

@@ -32,8 +32,20 @@ set setup_repair_delay_cells 1
 # saved, as the repair saw them.
 set hold_trace_keeps_routes 1
 
+# SPARE CELLS
+# In release 1.9's placement the legalization after repair put the spare
+# flop of tile 6,4 6.3 um from where the spare stage placed it, and the
+# legalization after the tree 0.4 um further, 12.2 um from its cluster's
+# centre against the plan's 12 um. The spares are legalized at their own
+# stage and held there, so that later legalizations move other cells.
+set spare_firm 1
+
 # DECOUPLING CAPACITANCE
-# With the clock loads served first, the grade's SRAM loads got 2.9 pF of
-# their 3.2 pF while the clock loads had 3.7 pF over theirs. The SRAM loads
-# take their sites first.
-set decap_order {sram clock loop}
+# In release 1.9's layout the fusion loop and clock loads compete for the
+# same free sites: with the SRAM loads first the loop got 0.97 pF of its
+# 1.4 pF, and with the loop first the clock loads got 10.8 pF of their
+# 11.0 pF within 4 um (214 of 812 drivers short). The loop takes its sites
+# first, then the SRAM pins, then the clock drivers within 5 um: 2.84,
+# 3.99 and 11.09 pF on the layout at global routing.
+set decap_order {loop sram clock}
+set decap_radius {clock 5.0 sram 6.0 loop 6.0}
