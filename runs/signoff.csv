@@ -39,20 +39,20 @@ vfu_1333,bench_latency_cycles,10
 vfu_1333,bench_updates_per_lane_cycle,1
 vfu_1333,bench_workload_end_ns,3435.8
 vfu_1333,bench_workload_start_ns,1185.8
-vfu_1333,cell_area_um2,5542.95
+vfu_1333,cell_area_um2,5545.39
 vfu_1333,core_area_um2,13423.3
 vfu_1333,die_area_um2,13939.2
 vfu_1333,excepted_endpoints,3450
 vfu_1333,exceptions,26
-vfu_1333,hold_slack_ns,0.009957
+vfu_1333,hold_slack_ns,0.009886
 vfu_1333,latency_spread_cycles,0
 vfu_1333,max_delays_ns,11.687
 vfu_1333,period_ns,0.75
-vfu_1333,power_mw,107.357
-vfu_1333,setup_slack_ns,0.021872
+vfu_1333,power_mw,107.697
+vfu_1333,setup_slack_ns,0.015654
 vfu_1333,synth_cells,31031
 vfu_1333,timed_endpoints,31383
-vfu_1333,wire_length_um,271816
+vfu_1333,wire_length_um,271455
 vfu_drop,bench_latency_cycles,10
 vfu_drop,bench_updates_per_lane_cycle,1
 vfu_drop,bench_workload_end_ns,4224
