@@ -628,7 +628,8 @@ The bench cannot see the SRAM clock gates, since a macro that gets an edge
 with its enables low does nothing. Three of the mutants that survive on
 revision 4 are of that kind: a read gate's enable held at 1, a lane's
 ``r2_read_bank`` held at 1, and an engine read enable inverted in one bank.
-The locked bench cannot take a new test, so a check of our own runs the
+The bench was locked when revision 4 was made and could take no new test,
+so a check of our own runs the
 bench's fill and workload runs beside a probe (``make LEVEL=vfu_lp
 macro-clock-check``). In every cycle outside shift it compares each of the
 36 macro clock pins with its port enable at the rising edge of ``clk``, and
@@ -643,8 +644,8 @@ Derivative with 64 bricks a lane
 ``vfu_x2`` is judged by revision 4's bench with one patch of its own
 (``x2/bench.patch``), applied after revision 4's patches and the
 derivative's RTL patch. It was written from the interface specification,
-section Derivative with 64 bricks a lane, by an engineer who did not write
-the RTL patch, first against the specification's first draft of the top
+section Derivative with 64 bricks a lane, without the RTL patch, first
+against the specification's first draft of the top
 index bit (bit 5 of the three coordinates) and then brought to the final
 one (bits 5 and 0), again without reading the RTL. The model changes where
 the derivative changes: 64 bricks, the six-bit fold (``brick_index``, and
@@ -655,7 +656,7 @@ banks need no line of their own: 64 bricks of eight words are 128 words in
 each bank. In the bench, the helpers that draw coordinates and install and
 evict bricks (``random_coord``, ``install_words``, ``evict``) take six-bit
 indices, the three ``ID`` checks expect 0x84, and the file list names the
-128-word bank's model. Every locked test otherwise runs unchanged.
+128-word bank's model. Every other test runs unchanged.
 The new tests join existing runs, since sign-off allows twelve.
 
 .. list-table::
