@@ -40,3 +40,5 @@ r38,4fe6b3d,GDS and hand-off (seven levels),+40.1 / +29.5 / +29.5 / +34.7 / +34.
 r39,c814319,placement and global route (vfu_1200 and vfu_1333 hold trial),+41.4 / +15.6 placed; +18.9 / +10.9 at global routing (flow estimate),0,+12.1 / +12.0 (flow estimate),0,,38202 / 39520,5400.7 / 5491.6,"causes on release 1.7's layouts (make port-clock, hold-trace): reference register's derate spread 23 to 25 ps at FF against a lead of 8 ps there (none on vfu_1200); fixed HB4xp67 on update, fill and scan-in ports, chains by clock leaf, delay cells in setup repair, and on vfu_1200 also the 20 ps lead and missed-only repair: no update or fill end under the margin on the tree; hold cells 63 + 26 and 140 + 57; a second attempt leading the chain heads took 460 cells after the tree and was dropped"
 r40,c814319,GDS (vfu_1200 and vfu_1333),+30.5 / +19.9 (sign-off),0,+8.6 / +10.0 (sign-off),0,0,35163 / 36610,5418 / 5551,"both grades SIGNOFF PASS with record and then with the release bars; hold cells 89 (1,648 in r38) and 197 (546); power 174.8 and 108.2 mW; vfu_1200 crossings bounded by 833 ps; make mtbf passes on vfu_1333 and fails on vfu_1200's early reset output (revision 3 RTL, as before); models within 0.6 ps of the blocks"
 r41,7c1e146,GDS and hand-off (seven levels),+40.1 / +29.5 / +29.5 / +30.5 / +34.9 / +81.4 / +19.9 (sign-off),0,+11.0 / +11.9 / +11.9 / +8.6 / +8.8 / +9.2 / +10.0 (sign-off),0,0,33711 / 36855 / 36855 / 35163 / 35491 / 36532 / 36610,5050 / 5506 / 5506 / 5418 / 5436 / 5600 / 5551,"release 1.8 from a clean checkout: make signoff with --release 146 min 24 s (SIGNOFF PASS on all seven levels; own checks pass and fail their bad inputs; vfu, vfu_drop, vfu_eco, vfu_lp and vfu_x2 DEFs byte-identical to r38, the grades to r40); hold cells 89 and 197 on the grades; make handoff 49 min 47 s; make handoff-bad 42 refusals in 166 s; CI 640 s beside the release and 758 s alone"
+r42,aba4776,GDS (seven levels),+36.2 / +42.2 / +30.4 / +28.4 / +31.4 / +27.5 / +15.7 (sign-off),0,+11.9 / +11.9 / +12.0 / +8.9 / +8.2 / +6.0 / +9.9 (sign-off),0,0,34037 / 36375 / 37202 / 35417 / 35532 / 36364 / 36375,5078 / 5471 / 5555 / 5438 / 5435 / 5588 / 5545,"handshake receivers' acknowledge reset to 1 and drained marker 0 in every level; new bench cases fail 11 of 16 items on all seven levels before the mend and pass 16 of 16 after; all seven laid out again and signed off with record (SIGNOFF PASS); revision 3's change from spares failed three times on the new drop (boxed-in spare pin, abandoned anchor landing, cut-end faults) and revision 3 laid out anew; drop and 1,333 MHz grade given decap and spare settings after the floorplan check failed; hold cells 1817 / 1357 / 1702 / 118 / 234 / 332 / 151"
+r43,aba4776,GDS and hand-off (seven levels),+36.2 / +42.2 / +30.4 / +28.4 / +31.4 / +27.5 / +15.7 (sign-off),0,+11.9 / +11.9 / +12.0 / +8.9 / +8.2 / +6.0 / +9.9 (sign-off),0,0,34037 / 36375 / 37202 / 35417 / 35532 / 36364 / 36375,5078 / 5471 / 5555 / 5438 / 5435 / 5588 / 5545,"release 1.9 from a clean checkout: make signoff with --release 189 min 15 s (SIGNOFF PASS on all seven levels; own checks pass and fail their bad inputs; all seven DEFs byte-identical to r42); six hand-offs beside the later sign-offs, the last in 579 s; make handoff-bad 42 refusals in 197 s; CI 1402 s beside the release; an earlier run of c530fb5 stopped for the floorplan check's failures"
