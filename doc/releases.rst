@@ -29,7 +29,8 @@ Levels
      - release 1.0 (run r15)
    * - ``vfu_eco``
      - revision 3, the tapeout revision: the drop with a counter freeze,
-       made as a change on the drop's routed layout
+       made as a change on the drop's routed layout up to release 1.8 and
+       laid out anew on the base's floorplan from release 1.9
      - release 1.1 (run r17)
    * - ``vfu_1200``
      - revision 3 at 1,200 MHz for the chip variant with LPDDR5X-9600
@@ -71,10 +72,63 @@ release  commit       run  levels  make signoff    make handoff
 1.6      ``9376c5d``  r35  6       126 min 41 s    42 min 14 s
 1.7      ``4fe6b3d``  r38  7       147 min 58 s    44 min 9 s
 1.8      ``7c1e146``  r41  7       146 min 24 s    49 min 47 s
+1.9      ``aba4776``  r43  7       189 min 15 s    9 min 39 s
 =======  ===========  ===  ======  ==============  ==============
 
-Release 1.3's sign-off ran on ``880ac32``. Its hand-off needed two fixes,
+Release 1.9's hand-off time is the last level's; the other six ran beside
+the later levels' sign-off. Release 1.3's sign-off ran on ``880ac32``. Its hand-off needed two fixes,
 and the time given is that of the last hand-off run, on ``d8a543a``.
+
+
+Release 1.9
+-----------
+
+Release 1.9 is commit ``aba4776`` of the sources. The commits after it add
+only notes, the README, pictures and the records of its runs r42 and r43.
+It mends three faults at the ports in the RTL of every level and lays every
+level out again, revision 3 now from its RTL.
+
+``make signoff`` took 189 min 15 s for the seven levels with the release bars,
+and ``signoff run --release`` gave SIGNOFF PASS on ``vfu``, ``vfu_drop``,
+``vfu_eco``, ``vfu_1200``, ``vfu_lp``, ``vfu_x2`` and ``vfu_1333``. Every
+project check passed on each level and failed on its bad input. The final
+layouts are byte for byte those of run r42. The hand-off read back all seven
+levels (six of them beside the later levels' sign-off, 8 to 10 min each,
+and the last in 9 min 39 s), and ``make handoff-bad`` refused every damaged view
+(42). CI passed on a clean clone of the release in 23 min 22 s beside the
+release run.
+
+Closed in release 1.9
+~~~~~~~~~~~~~~~~~~~~~
+
+- The handshake receivers reset their acknowledge to 1, so a request held
+  across a receiver's own reset is never taken: after a long core reset the
+  core no longer takes a configuration copy replaced long before, and after
+  a long ring reset a counter read no longer returns a stale copy marked
+  fresh. A drained voxel word carries marker 0, also for an index never
+  written. The bench has a case for each, which fails on every level before
+  the mend and passes after it (run r42); the payload SRAM models power up
+  random.
+- Revision 3 is laid out from its RTL on the base's floorplan, since the
+  change from spares failed on the drop's new layout (design review RV-26).
+- The interface specification states seven rules that it left open or
+  stated wrongly (counters during a core reset, the stored sum of the
+  normalized output, the landing edge, the cut install, the drain hold and
+  the engine's times).
+
+Limits of release 1.9
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision 3 is no longer a metal-only change of the drop; the scripts of
+that change stay in the tree and run at ``7c1e146``, and a later metal-only
+change needs the fixes that RV-26 lists. The new layouts moved in ways that
+were not looked into: the derivative's setup fell from +81.4 to +27.5 ps
+and its hold cells rose from 143 to 332, the base's hold cells from 1,287
+to 1,817, and the 1,333 MHz grade's setup is +15.7 ps. The drop and the
+1,333 MHz grade needed decap and spare settings of their own to pass the
+floorplan check. CI took 23 min 22 s beside the release, over the 20-minute
+aim. ``make LEVEL=vfu_1200 mtbf`` still fails on revision 3's early reset
+output.
 
 
 Release 1.8
@@ -287,8 +341,8 @@ Closed in release 1.5
   revision 0x84. Its outline was fixed at its RTL freeze at 51.0% of the
   rows (die 162.432 x 108.270 um), and its ports keep the base's edges and
   order. It draws 88.7 mW on the workload against 95.0 mW (estimate).
-- The derivative's bench patch was written from the specification by an
-  engineer who did not write the RTL patch. It adds four tests and spreads
+- The derivative's bench patch was written from the specification without
+  the RTL patch. It adds four tests and spreads
   the workload over all 64 bricks of each lane. A check of our own watches
   the derivative's 40 SRAM clock pins.
 - RV-15. On the derivative the scan chains are ordered again after the tree
@@ -350,10 +404,9 @@ Release 1.0 was commit ``9000c49``, with the base and the drop (run r15).
 Spares, decap, hold cells and the metal-only change
 ---------------------------------------------------
 
-These figures sit beside the targets in release 1.8 (run r41). Their rules
-are the plan's, or come from the change's patch, rather than from the
-specification. The layouts are byte for byte those of the runs that first
-made them (runs r23 to r40).
+These figures sit beside the targets in release 1.9 (run r43). Their rules
+are the plan's, or came from the change's patch, rather than from the
+specification. Every layout was made again in run r42.
 
 .. list-table::
    :header-rows: 1
@@ -369,31 +422,31 @@ made them (runs r23 to r40).
      - ``vfu_1333``
    * - spare cells
      - by the plan's rule
-     - 813 in 35 clusters
+     - 797 in 35 clusters
      - 782
-     - 782, 25 used
-     - 766
-     - 797
-     - 860 in 40 clusters
-     - 783 in 35 clusters
+     - 783, none used
+     - 783
+     - 783
+     - 892 in 40 clusters
+     - 799 in 35 clusters
    * - decap (clock, SRAM, loop)
      - 11.0, 3.2, 1.4 pF
-     - 12.3, 3.8, 1.7 pF
-     - 11.15, 3.69, 1.46 pF
-     - the drop's
-     - 12.45, 3.88, 1.76 pF
-     - 14.21, 3.57, 1.80 pF
-     - 12.84, 4.91, 1.46 pF (SRAM target 4.1 pF)
-     - 12.51, 5.26, 1.90 pF (SRAM loads served first)
+     - 12.76, 3.41, 1.76 pF
+     - 11.95, 3.70, 1.45 pF (17 fF a driver, loop within 7 um)
+     - 13.99, 3.21, 1.49 pF
+     - 14.59, 3.28, 1.44 pF
+     - 12.82, 3.65, 1.61 pF
+     - 13.31, 4.79, 1.54 pF (SRAM target 4.1 pF)
+     - 11.09, 3.99, 2.84 pF (loop loads first, clock within 5 um)
    * - hold cells in the final layout
      - none; the plan's hold design for each level
-     - 1,287
-     - 1,754
-     - the drop's
-     - 89 (1,648 before release 1.8)
-     - 224
-     - 143
-     - 197 (546 before release 1.8)
+     - 1,817 (1,287 in release 1.8)
+     - 1,357 (1,754)
+     - 1,702 (the drop's 1,754)
+     - 118 (89)
+     - 234 (224)
+     - 332 (143)
+     - 151 (197)
    * - synchronizer MTBF at SS
      - 2.4 x 10^11 years each (plan)
      - handshakes and main resets meet it at 1,067 and 1,200 MHz; the
@@ -411,7 +464,8 @@ made them (runs r23 to r40).
      - targets from the patch: 0, 0, 0, 0; 56
      -
      -
-     - 0, 0, 0, 0; 56; V4 to M7 (7 masks changed, 13 before)
+     - none from release 1.9, laid out anew; in release 1.8 0, 0, 0, 0;
+       56; V4 to M7 (7 masks changed, 13 before)
      -
      -
      -
@@ -469,5 +523,5 @@ level         picture
 ============  ================================
 
 ``doc/images/eco_change.png`` and ``doc/images/eco_cells.png`` draw the
-wiring that the metal-only change added and cut, and the spares that it
-used.
+wiring that the metal-only change of release 1.8 added and cut, and the
+spares that it used.
