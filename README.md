@@ -76,7 +76,7 @@ Each level was first signed off in:
 - Mutants survive on every level (five on revision 4 and the grade, four elsewhere). The SRAM clock enable faults among them are caught by our clock check, not by the bench (verification notes).
 - No dynamic drop analysis judges the decap, since sign-off computes static drop only (plan, section Decoupling capacitance).
 - Cells stand well below the specification's about 48,000 (a lane maps to about 5,000), and sign-off's locked cell figure is twice the statement of work's (runs r01, r32).
-- Sign-off counts fewer synthesized cells than the synthesis report, and leaves about 465 compare points of its RTL check to random cycles. The flow's own equivalence check proves each stitched netlist (runs r15, r20).
+- Sign-off counts fewer synthesized cells than the synthesis report, and leaves 415 to 476 compare points of its RTL check to random cycles (run r43). The flow's own equivalence check proves each stitched netlist.
 - CI took 23 min 22 s beside the release run, over the 20 minutes aimed at; it was not timed alone (run r43).
 
 ## Using it
